@@ -1,0 +1,149 @@
+Belluno-FEC design review
+=========================
+
+The architecture plan was reviewed before any design work by readers who had
+no part in it and worked concrete cases through it. A second reading of the
+plan added three cases. Each finding below keeps the failing case, its
+severity, the fix now in the Belluno-FEC specification (or the reason for
+none), and the test or run that covers it. Bench runs are named by their
+plusargs, as the testbench's run list gives them.
+
+1 Findings
+----------
+
+The findings are listed in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Symbol pairs dealt to each lane put A and B on every lane, so a clean
+       pair from a compliant transmitter was poisoned, and a model written
+       from the plan agreed with the RTL.
+     - serious
+     - Clause 119 distribution: lane 2h carries A(8k+h), lane 2h+1 carries
+       B(8k+h). Partition weights alpha^(2j(3-p)) follow from it
+       (specification, sections 2.2 and 7).
+     - Model test of the decomposition against direct syndromes; bench runs
+       ``test=workload`` and ``test=errors`` (clean pairs pass, single-symbol
+       errors on every lane are poisoned).
+   * - 2
+     - A four-cycle delay line let parity words that start up to two lane
+       words before the last word pass the mux before the decision.
+     - serious
+     - Six cycles, with per-bit masks over the last three lane words of each
+       pair (specification, sections 8 and 9).
+     - Bench run ``test=errors`` with an error in pairs at all five boundary
+       offsets, checking every parity bit of that codeword and no other bit.
+   * - 3
+     - With write then read, the safe skew was 118.6 ns, and at 128 edges the
+       read met the overwrite on one address.
+     - serious
+     - Slots with a read offset of 0 or 1 cycle read the write register, the
+       SRAM is never read at an address written on the same edge, and skew
+       above 3188 bits is refused (specification, sections 5.1 and 5.2).
+     - Bench runs ``test=skew_max`` (3188 bits on several bit phases) and
+       ``test=skew_refused`` (121 ns). Model test of the margin on all 25
+       bit phases.
+   * - 4
+     - Latency was counted for the last symbol of a word. The first symbol
+       waits up to two more cycles, and the longer delay line adds two.
+     - serious
+     - The latest slot reads its write register, which saves two cycles
+       (specification, section 9).
+     - ``FIGURE latency_cycles`` of ``test=workload``, the worst symbol over
+       all bit phases, against the goal of 17.
+   * - 5
+     - Clock gates enabled only by a write or a count gave gated flip-flops no
+       edge in reset, and their X reached the ``clk`` shadows.
+     - serious
+     - Every gate's enable includes its domain's reset, and the minimum
+       reset length counts the latch cycle (specification, section 10).
+     - Four-state reset simulation (no control output unknown after each
+       reset); bench run with resets at their minimum length.
+   * - 6
+     - A main reset alone cleared the shadows while the ring registers kept
+       their values, so a short programmed marker interval was lost.
+     - serious
+     - At the end of a main reset every node copies its bank to the shadows,
+       and the marker search waits for ``config_valid`` (interface, section 4).
+     - Bench run ``test=reset_main``: short interval, main reset alone in
+       mid-traffic, relock and a ring access in the first cycle after it.
+   * - 7
+     - A slot that relocked on a later marker instance, with an interval that
+       is not a multiple of five pairs, sat 30 bits off while reported locked.
+     - serious
+     - The word grid of all slots is set together, and any loss of lock
+       realigns all 16 slots (specification, section 5.1).
+     - Bench run ``test=relock`` with an interval of 16 pairs.
+   * - 8
+     - Four 28 um SRAMs in one column (112 um) did not fit the lower half of
+       a 132 um partition.
+     - serious
+     - Two columns of two, pins facing east, with an 8 um pin-side channel.
+     - Floorplan check in CI (macro places, orientation and keep-outs).
+   * - 9
+     - About 2,500 scan flip-flops left 0.09 um2 for every other cell in
+       66 x 132 um.
+     - minor
+     - First frame 72 x 144 um, set again from the synthesized area.
+     - First synthesis sets the size at 46%; the floorplan check reports the
+       utilization.
+   * - 10
+     - At full skew, an interval of five pairs fitted two lane orders.
+     - minor
+     - Intervals below 10 pairs are refused.
+     - Bench run ``test=ring`` writes 9 and reads back the old value.
+   * - 11
+     - A ring reset could tear the held data while the ``clk`` side captured
+       it.
+     - minor
+     - Held data is not reset while a request is pending.
+     - Bench run ``test=reset_min`` with a ring reset in each cycle of a
+       transfer between the clocks.
+   * - 12
+     - A repeated or missing lane number gave one logical lane two sources
+       and another none, while lock was reported.
+     - minor
+     - Alignment requires the lane numbers to form a permutation.
+     - Bench run ``test=permutation`` with a repeated lane number, which must
+       not align.
+   * - 13
+     - The one-cycle combine was about 815 ps in LVT and 1,040 ps in RVT.
+     - minor
+     - Planned in LVT, with a second stage from the spare cycles if placement
+       needs it.
+     - Placed timing of that path at the slow corner, recorded in the runs.
+   * - 14
+     - The transmit budget seemed to lose the clock insertion delay (400 ps)
+       from the 531 ps left after the output delay and uncertainty.
+     - none
+     - No change. Port budgets are counted from the mean clock arrival at the
+       registers, so insertion delay does not come out of them. What remains
+       is the clock-to-output and the route from the south row, and the
+       port registers must stay within the port skew window.
+     - Placed and flat timing of the ``tx_`` outputs at the slow corner.
+   * - 15
+     - ``ring_in`` had no ready, so words sent in the first cycles after a
+       ring reset were lost, and a node leaving reset mid-message could take
+       a data word for a header.
+     - serious
+     - ``ring_in_ready`` and ``ring_out_ready`` added. A word moves only when
+       valid and ready are both high, and ready is low until every node can
+       take a message (interface, section 3.1).
+     - Bench run ``test=reset_ring``: a word offered in the first cycle after
+       the ring reset ends, and ready checked.
+   * - 16
+     - A slot relocking alone with less skew left the reads timed to the old
+       latest slot, and latency stayed above 100 cycles.
+     - serious
+     - No slot relocks alone. Any loss of lock restarts skew measurement and
+       the read start for all 16 slots (specification, section 5.1).
+     - Bench run ``test=relock``, which measures latency again after a relock
+       that changes the latest slot.

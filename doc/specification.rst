@@ -1,0 +1,440 @@
+Belluno-FEC specification
+=========================
+
+Belluno-FEC checks the RS(544,514) syndromes of a 400GBASE-R stream on its way
+from the line-side SerDes to the host-side SerDes of a low-latency retimer, and
+poisons every codeword that is not clean. It corrects nothing. Every cycle of a
+941 ps clock it takes four 100-bit lane words and sends four, and a symbol
+leaves at most 17 cycles after it arrived on the latest lane. The block is
+built in ASAP7 as four identical hardened partitions (``lane_partition``)
+around the spine of the top level (``belluno_fec``). The ports and registers
+are given in the Belluno-FEC interface document.
+
+1 Function
+----------
+
+The stream carries codeword pairs spread over 16 PCS lanes, which arrive bit
+interleaved four to a physical lane, in unknown order and with up to 120 ns of
+skew between PCS lanes. The block finds each PCS lane by its alignment marker,
+removes the skew, puts the lanes in logical order and sends them on. On the
+way it computes N syndromes of each codeword (N = ``NUM_SYNDROMES``, 20 to 30).
+A codeword with any nonzero syndrome leaves with all its parity symbols
+inverted, so that the host decoder rejects it.
+
+2 Data format
+-------------
+
+2.1 Code
+~~~~~~~~
+
+The code is RS(544,514) over GF(2^10) as IEEE 802.3 Clause 91 defines it,
+which Clause 119 uses.
+
+.. list-table:: The code's parameters are the following.
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Field polynomial
+     - p(x) = x^10 + x^3 + 1, alpha is a root (the element 0x002)
+   * - Symbol bits
+     - bit i is the coefficient of alpha^i; bit 0 is sent first
+   * - Generator
+     - g(x) = product of (x - alpha^j) for j = 0 to 29
+   * - Codeword
+     - c(x) = m(x) x^30 + (m(x) x^30 mod g(x)), 514 message and 30 parity symbols
+   * - Symbol order
+     - symbol i (i = 0 to 543) is the coefficient of x^(543-i); symbol 0 is sent first
+   * - Syndromes checked
+     - S_j = c(alpha^j) for j = 0 to N-1
+
+Any nonzero error pattern of at most N symbols gives a nonzero syndrome,
+because the N checked roots are consecutive.
+
+2.2 Codeword pairs and PCS lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two codewords, A and B, form a pair. The encoder sends A(0), B(0), A(1), B(1)
+and so on, and symbol n of that stream goes to PCS lane n mod 16. Lane 2h
+therefore carries A(8k+h), and lane 2h+1 carries B(8k+h), for k = 0 to 67 and
+h = 0 to 7. Every PCS lane carries 68 symbols (680 bits) of each pair, symbol k
+in lane bits 10k to 10k+9, and both codewords of a pair end at lane bit 679.
+
+.. list-table:: Parity lies in the following lane bits of a pair.
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - PCS lanes
+     - Lane bits
+     - Parity symbols
+   * - 0 to 3
+     - 650 to 679
+     - k = 65 to 67
+   * - 4 to 15
+     - 640 to 679
+     - k = 64 to 67
+
+2.3 Alignment markers
+~~~~~~~~~~~~~~~~~~~~~
+
+Every ``AM_INTERVAL`` pairs, each PCS lane begins its pair with a 40-bit
+marker, as message symbols k = 0 to 3 that the encoder protects like any other
+data. The marker of this specification stands in for the standard's 120-bit
+alignment marker groups, whose bit patterns are not used.
+
+.. list-table:: The marker's lane bits are the following.
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Lane bits
+     - Content
+   * - 0 to 31
+     - common pattern 0xB52E_6C1D, bit b of the constant in lane bit b
+   * - 32 to 35
+     - PCS lane number, least significant bit first
+   * - 36 to 39
+     - complement of the PCS lane number
+
+``AM_INTERVAL`` is at least 10 pairs, because one marker period must exceed
+twice the largest skew (2 x 127.5 cycles) for the marker instance of every lane
+to be known.
+
+2.4 Superframe
+~~~~~~~~~~~~~~
+
+Five pairs take 3400 lane bits, or 136 cycles of 25 bits, and form a
+superframe. Pair n (n = 0 to 4) of a superframe occupies superframe bits 680n
+to 680n+679, so its last bit lies at bit 4, 9, 14, 19 or 24 of a 25-bit lane
+word (cycles 27, 54, 81, 108 and 135). The superframe grid is set when the
+block aligns: superframe bit 0 is lane bit 0 of the marker pair at which
+alignment was reached. Later markers need not fall on a superframe boundary,
+because ``AM_INTERVAL`` need not be a multiple of five. In the deskew buffer
+the 3400 bits form 68 words of 50 bits (five symbols).
+
+2.5 Physical lanes
+~~~~~~~~~~~~~~~~~~
+
+Each physical lane carries four PCS lanes bit-interleaved, 25 bits of each per
+cycle (interface, section 2). The block sends logical lanes 4p to 4p+3 on host
+lane p, deskewed and aligned to the superframe grid.
+
+3 Levels and units
+------------------
+
+The table below lists the units of the partition in data-flow order.
+
+.. list-table:: Units of ``lane_partition``.
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Count
+     - Function
+   * - ``rx_gearbox``
+     - 1
+     - Receive flop, de-interleave into four slot streams, bit alignment to the marker, 50-bit word assembly
+   * - ``am_lock``
+     - 4
+     - Marker search at all 25 bit offsets, lock, loss of lock, lane number
+   * - ``deskew_buffer``
+     - 4
+     - Write register, SRAM write and read control, read-source choice, 25-bit slot words out
+   * - ``syndrome_engine``
+     - 1
+     - Partial syndromes U_j(p) of A and B over the four logical lanes
+   * - ``delay_line``
+     - 1
+     - Logical lanes held six cycles for the poison decision
+   * - ``poison_mux``
+     - 1
+     - Parity inversion by per-bit masks
+   * - ``tx_gearbox``
+     - 1
+     - Interleave of the four logical lanes into the host lane word
+   * - ``ring_node``
+     - 1
+     - Ring transport and the partition registers, with crossings to ``clk``
+
+The spine holds ``deskew_control`` (lock collection, the permutation check,
+skew measurement, read start, superframe count), ``reorder_crossbar`` (16 x 16
+of 25-bit words), ``syndrome_combine`` (weights, sum of four, zero test),
+``poison_broadcast``, its own ``ring_node`` with the global registers, and the
+reset synchronizers. The wrappers ``sram_64x64_2p``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync`` hold every macro, clock gate and synchronizer.
+
+4 Receive path
+--------------
+
+4.1 Gearbox
+~~~~~~~~~~~
+
+The receive flop takes ``rx_data`` in every cycle. Slot s of the lane word is
+bits 4i+s. Each slot stream is shifted by its marker's bit offset o (0 to 24),
+so that its aligned 25-bit words begin on a marker bit. Two aligned words make
+a 50-bit word of five symbols. The word grid of a slot starts at the first bit
+of its marker.
+
+4.2 Marker lock
+~~~~~~~~~~~~~~~
+
+Each slot has its own lock state machine. While searching, it tests all 25 bit
+offsets of every cycle for the common pattern followed by a lane number and its
+complement. A find fixes o and the lane number, and the slot then counts lane
+bits. The slot locks when the marker is found again at the expected place,
+``AM_INTERVAL`` x 680 bits later, with the same lane number. A locked slot
+loses lock when the marker is missing, or carries another lane number, at
+three expected places in a row. A find that fails at its first expected place
+returns the slot to search. Lock is also lost while ``rx_valid`` is low, in
+main reset and while ``config_valid`` is low. The search registers are clock
+gated while the slot is locked.
+
+5 Deskew
+--------
+
+5.1 Alignment
+~~~~~~~~~~~~~
+
+``deskew_control`` aligns when all 16 slots are locked and their lane numbers
+form a permutation of 0 to 15. It then arms every slot, and each slot writes
+from the next marker word on, word 0 at SRAM address 0. The first marker word
+seen on any slot opens a window of 136 cycles. A slot's arrival is taken in
+bits, as 25 times its marker cycle plus its offset. At the window's end the
+attempt is refused when a slot is missing or when the latest and earliest
+arrivals differ by more than 3188 bits, and the next marker word opens a new
+window. A missing slot alone means that the attempt started inside a marker
+instance, and the next instance succeeds. A skew above 3188 bits (120.0 ns is
+3187.5 bits) is refused at every attempt and sets ``STATUS.skew_refused``. It
+is never wrapped.
+
+Once an attempt succeeds, all 16 slots read word w in the same cycle, the
+cycle in which the latest slot's word w is complete in its write register. The
+latest slot reads that register, and every other slot reads its SRAM. The
+superframe count starts with word 0.
+
+Any loss of lock, a lane number that changes, a main reset or
+``config_valid`` low ends alignment for all 16 slots. The block then sends
+idle words and aligns again from the start. No slot relocks alone, so a slot
+that comes back with other skew cannot leave the reads timed to an old latest
+slot.
+
+5.2 Deskew margin
+~~~~~~~~~~~~~~~~~
+
+A slot writes one word every two cycles. With skew D bits, a slot's word w is
+complete at most ceil(D/25) cycles before the latest slot's, or 128 cycles at
+3188 bits over all 25 bit phases. It is written to the SRAM on the edge after
+it is complete, and word w+64 overwrites it 128 cycles later, one edge after
+the read of word w at the largest skew. A slot with a read offset of 0 or 1
+cycle reads its write register. The SRAM is therefore never read at an address
+that is written on the same edge, and a skew of 3188 bits fits on every bit
+phase.
+
+5.3 Memory word
+~~~~~~~~~~~~~~~
+
+Each slot has one ``fakeregfile_64x64`` behind ``sram_64x64_2p``, read and
+written on ``clk``. Bits 49:0 of a word hold five symbols, symbol 0 in bits
+9:0. Bits 63:50 are masked off on write and never read.
+
+6 Reorder
+---------
+
+The crossbar sends the deskewed word of the slot whose lane number is q to
+logical lane q, for all 16 logical lanes in every cycle, with the superframe
+cycle (``lane_pos``) alongside. The crossbar's select is fixed while aligned.
+
+7 Syndrome check
+----------------
+
+Partition p receives logical lanes 4p to 4p+3. Lanes 4p and 4p+2 carry A
+(h' = 0, 1) and lanes 4p+1 and 4p+3 carry B. For each codeword and each j it
+forms
+
+    U_j(p) = alpha^(j e_n) x sum over k and h' of X(8k+2p+h') alpha^(j(8(67-k)+1-h'))
+
+where X is A or B, by Horner's rule with constant multipliers only. The factor
+alpha^(j e_n) may depend on the pair's place n in the superframe and on j, but
+not on p, so the engine may weight each symbol by its distance to the end of
+the 50-bit word that holds it. The spine forms
+
+    T_j = sum over p of alpha^(2j(3-p)) U_j(p),
+
+which is alpha^(j e_n) S_j, and poisons a codeword when any T_j is nonzero and
+``CONTROL.poison_enable`` is set. Partition p's weight follows from the degree
+of its symbols, 8(67-k) + 2(3-p) + (1-h').
+
+8 Poison and transmit
+---------------------
+
+Every logical lane word waits six cycles in the delay line. The poison mux
+inverts the bits that lie in a poisoned codeword's parity (section 2.2) as they
+enter the transmit flop, by per-bit masks over the last three lane words of
+each pair. Partition 0 uses the three-symbol parity of lanes 0 to 3, the others
+the four-symbol parity. The transmit gearbox interleaves the four logical
+lanes into the host lane word.
+
+9 Pipeline and latency
+----------------------
+
+Every partition port is driven by a flip-flop, and every partition input goes
+to one, so that each crossing of the partition edge takes a full cycle. The
+data path is given below, with edges counted from the one that samples the
+symbol's first bit at ``rx_data``, for the first symbol of a five-symbol word
+on the latest slot at the worst bit phase.
+
+.. list-table:: Data path stages.
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Stage
+     - Level
+   * - 1
+     - receive flop
+     - partition
+   * - 2 to 4
+     - bit alignment and word assembly (worst bit phase)
+     - partition
+   * - 5
+     - slot word flop, first half of the word from the write register
+     - partition
+   * - 6
+     - crossbar input flop
+     - spine
+   * - 7
+     - crossbar output flop
+     - spine
+   * - 8
+     - logical lane flop
+     - partition
+   * - 14
+     - transmit flop, after six cycles in the delay line
+     - partition
+
+Let L be the edge at which the logical lane flop takes the word that holds a
+pair's last bit. The decision for that pair follows the table below.
+
+.. list-table:: Syndrome-to-poison loop.
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Stage
+     - Level
+   * - L+1
+     - partial syndrome flop, ``syndrome_valid``
+     - partition
+   * - L+2
+     - weights, sum of four, zero test, poison flop
+     - spine
+   * - L+3
+     - poison input flop
+     - partition
+   * - L+4
+     - transmit flop of the first parity word
+     - partition
+
+A pair's parity begins at most two lane words before its last word, so the
+first parity word reaches the transmit flop at edge L+4, exactly when the
+decision is there. The combine of edge L+2 is the longest path of the design.
+The worst-case latency is measured by the testbench over every bit phase and
+recorded with the run that measured it.
+
+10 Clocks, resets and modes
+---------------------------
+
+.. list-table:: The block has two clocks.
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 941 ps
+     - main, the PCS lane rate over 25
+   * - ``ring_clk``
+     - 4.0 ns
+     - asynchronous to ``clk``
+
+.. list-table:: The block has two modes.
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - as above
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both at 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Each reset is synchronized once in the spine, by ``reset_sync`` (asynchronous
+assertion, two stages), and then registered once in the spine for every place
+that uses it (the spine and each partition). All five places therefore leave
+reset in the same cycle. Functional flip-flops use synchronous reset, because
+the scan flip-flops of the library have no asynchronous reset. The minimum
+reset lengths are given in the interface document, section 4, and follow from
+the two synchronizer stages, the registered copy, one clock-gate latch cycle
+and, for ``ring_rst_n``, one handshake (about 6 ``ring_clk`` cycles).
+
+Clock gates are ``ICGx*_ASAP7_75t_R`` behind ``clock_gate``, with their test
+enable on ``scan_en``. They gate the marker search registers while locked, the
+ring register banks and the counters. Each gate's enable includes its domain's
+reset, so that every gated flip-flop sees its synchronous reset.
+
+11 Floorplan
+------------
+
+The block is an L, because its northeast corner belongs to the neighbouring
+port's link-training controller. Receive pins are on the south edge, transmit
+pins on the north edge, and ring, clock, reset and test pins on the west edge.
+The partitions stand in two mirrored rows around the spine.
+
+.. list-table:: First floorplan (um).
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Object
+     - Place
+     - Orientation
+   * - Die
+     - 0 to 296 by 0 to 310, less the notch 200 to 296 by 186 to 310
+     -
+   * - ``u_part0`` (south-west), ``u_part2`` (north-west)
+     - x 6 to 78, y 6 to 150 and 160 to 304
+     - R0
+   * - Spine
+     - x 78 to 122, full height
+     -
+   * - ``u_part1`` (south-east), ``u_part3`` (north-east)
+     - x 122 to 194, y 6 to 150 and 160 to 304
+     - MY
+   * - Row channel
+     - y 150 to 160
+     -
+   * - Annex under the notch
+     - x 200 to 296, y 0 to 186
+     -
+
+Each partition holds its four SRAMs as two columns of two against its west
+edge, pins facing east, with an 8 um channel on the pin side. The final sizes
+are set from the synthesized area at 46% utilization and are recorded with
+the runs.
+
+The clock enters on the west edge at the row channel, runs to the centre of
+the spine and branches to the four partition clock pins and to the spine's
+sinks. The budget is 150 ps to a partition clock pin and 250 ps inside a
+partition, against 600 ps of insertion delay, and all flip-flops and SRAM clock
+pins lie within 100 ps of each other, measured flat.
+
+12 Power and layers
+-------------------
+
+Partitions route on M1 to M5 and bring their supplies out as M5 straps. The
+top routes signals on M1 to M7 and carries its mesh on M8 and M9. Static IR
+drop is shared out as 1.0% inside a partition and 2.0% at the top, with 2 mW
+for each SRAM.
