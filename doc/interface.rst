@@ -312,15 +312,16 @@ partition's receive lane.
 Where two requests meet on one register, the outcome is as follows.
 
 - A clear of a counter and an increment that reach the counter in the same
-  ``clk`` cycle leave it at 1: the event is counted after the clear.
+  ``clk`` cycle leave it at the increment (1, or 2 for ``CODEWORD_COUNT``):
+  the events are counted after the clear.
 - Two writes to ``AM_INTERVAL`` or ``CONTROL`` less than one handshake apart
   both take effect in the ``ring_clk`` domain. The ``clk`` domain may see only
   the last, and never sees a value that was not written.
 - A read returns the last snapshot of the ``clk`` domain, taken at most 24
   ``ring_clk`` cycles before the read.
 - A change of ``AM_INTERVAL`` reaches the ``clk`` domain within 16
-  ``ring_clk`` cycles. Slots locked with the old interval lose lock at their
-  next expected marker and search again.
+  ``ring_clk`` cycles. Every slot then returns to search at once, and each
+  slot that was locked counts one loss of lock.
 
 4 Resets and clock crossings
 ----------------------------
@@ -345,7 +346,10 @@ in the spine, and held by the logic for the minimum length below.
      - 8 ``ring_clk`` cycles
      - Ring registers return to their reset values, which reach the ``clk``
        domain through the normal handshake. Words held in the ring are lost.
-       Data flow on ``clk`` goes on.
+       Data flow on ``clk`` goes on, and the counters keep counting. Until
+       the first snapshot after the reset, at most 8 ``ring_clk`` cycles,
+       counters and status read 0. When the interval returns to its reset
+       value, the slots search again as after any change of interval.
 
 Configuration crosses from ``ring_clk`` to ``clk`` by a four-phase request and
 acknowledge handshake into shadow registers. Counter and status snapshots

@@ -202,15 +202,23 @@ seen on any slot opens a window of 136 cycles. A slot's arrival is taken in
 bits, as 25 times its marker cycle plus its offset. At the window's end the
 attempt is refused when a slot is missing or when the latest and earliest
 arrivals differ by more than 3188 bits, and the next marker word opens a new
-window. A missing slot alone means that the attempt started inside a marker
-instance, and the next instance succeeds. A skew above 3188 bits (120.0 ns is
-3187.5 bits) is refused at every attempt and sets ``STATUS.skew_refused``. It
-is never wrapped.
+window. A missing slot in the first window after arming means that the
+attempt started inside a marker instance, and the next instance succeeds. A
+skew above 3188 bits (120.0 ns is 3187.5 bits) is refused at every attempt and
+sets ``STATUS.skew_refused``, as does a missing slot in any later window. Skew
+is never wrapped. Until reading starts, each slot sets its word grid again at
+every expected marker, because later markers are off the 50-bit grid when
+``AM_INTERVAL`` is not a multiple of five.
 
 Once an attempt succeeds, all 16 slots read word w in the same cycle, the
-cycle in which the latest slot's word w is complete in its write register. The
-latest slot reads that register, and every other slot reads its SRAM. The
-superframe count starts with word 0.
+cycle in which the latest slot's word w is complete in its write register.
+Reading starts with word 4, because the decision and the read start take six
+cycles to reach the partitions. The latest slot reads its write register. A
+slot one cycle ahead sends the first half of the word from its write register
+and the second half from its SRAM, one edge after that half was written. Every
+other slot reads its SRAM. The superframe count starts with word 0, and
+``lane_valid`` rises with word 68, the first word of the superframe that
+begins 3400 bits after the alignment marker.
 
 Any loss of lock, a lane number that changes, a main reset or
 ``config_valid`` low ends alignment for all 16 slots. The block then sends
@@ -225,10 +233,10 @@ A slot writes one word every two cycles. With skew D bits, a slot's word w is
 complete at most ceil(D/25) cycles before the latest slot's, or 128 cycles at
 3188 bits over all 25 bit phases. It is written to the SRAM on the edge after
 it is complete, and word w+64 overwrites it 128 cycles later, one edge after
-the read of word w at the largest skew. A slot with a read offset of 0 or 1
-cycle reads its write register. The SRAM is therefore never read at an address
-that is written on the same edge, and a skew of 3188 bits fits on every bit
-phase.
+the read of word w at the largest skew. A slot with a read offset of 0 takes
+the word from its write register, and a slot with an offset of 1 takes the
+first half from it. The SRAM is therefore never read at an address that is
+written on the same edge, and a skew of 3188 bits fits on every bit phase.
 
 5.3 Memory word
 ~~~~~~~~~~~~~~~
