@@ -1,0 +1,418 @@
+# ============================================================================
+# Makefile: Belluno-FEC from RTL to sign-off
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# build/ may be a link to a cache folder that does not exist yet.
+BUILD_ROOT   := $(shell mkdir -p "$$(readlink -f build)" && echo build)
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+PARTITION      = lane_partition
+TOP            = belluno_fec
+LEVELS         = $(PARTITION) $(TOP)
+
+RTL_FILE_LIST  = rtl/files.f
+RTL_SOURCES   := $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILE_LIST) 2>/dev/null)
+SDC_HELPER_DIR = /opt/signoff
+
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR        = $(PLATFORM_DIR)/lef
+
+# Liberty by corner: LVT and RVT cells, then the SRAM (typical view only)
+VT_FLAVOURS    = LVT RVT
+cell_libs      = $(foreach vt,$(VT_FLAVOURS),\
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SRAM_LIB       = $(LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF       = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEF         = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+SRAM_LEF       = $(LEF_DIR)/fakeregfile_64x64.lef
+SC_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KIT_LYT        = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Partition views used at the top
+PARTITION_VIEW = build/$(PARTITION)/9_final
+PARTITION_LEF  = $(PARTITION_VIEW).lef
+PARTITION_GDS  = $(PARTITION_VIEW).gds
+partition_lib  = $(PARTITION_VIEW)_$(1).lib
+
+LIB_SLOW_$(PARTITION)     = $(call cell_libs,SS) $(SRAM_LIB)
+LIB_TYPICAL_$(PARTITION)  = $(call cell_libs,TT) $(SRAM_LIB)
+LIB_FAST_$(PARTITION)     = $(call cell_libs,FF) $(SRAM_LIB)
+MACRO_LEF_$(PARTITION)    = $(SRAM_LEF)
+MACRO_GDS_$(PARTITION)    =
+VIEWS_$(PARTITION)        =
+
+LIB_SLOW_$(TOP)           = $(LIB_SLOW_$(PARTITION)) $(call partition_lib,slow)
+LIB_TYPICAL_$(TOP)        = $(LIB_TYPICAL_$(PARTITION)) $(call partition_lib,typical)
+LIB_FAST_$(TOP)           = $(LIB_FAST_$(PARTITION)) $(call partition_lib,fast)
+MACRO_LEF_$(TOP)          = $(SRAM_LEF) $(PARTITION_LEF)
+MACRO_GDS_$(TOP)          = $(PARTITION_GDS)
+VIEWS_$(TOP)              = $(PARTITION_LEF) $(foreach corner,slow typical fast,$(call partition_lib,$(corner)))
+
+# ============================================================================
+# Synthesis settings
+# ============================================================================
+# No scan twin: DFFHQx4, DFFLQx4. Scan flip-flops come from the swap after the
+# floorplan, and clock gates only from the RTL's wrapper. Delay cells are kept
+# for hold repair. DFFASRHQNx1 stays usable because the reset synchronizers,
+# which are on no chain, need its asynchronous clear; the synthesis summary
+# counts it.
+SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG* HB*
+DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* ICG*
+
+# The partition is synthesized alone, the top with the partition as a black box.
+# PARTITION_MODEL=view gives the box the partition's slow timing view, once the
+# partition's layout has written it; the default times it by estimate alone.
+PARTITION_MODEL ?= box
+SYNTH_BLACKBOXES_$(PARTITION) =
+SYNTH_BLACKBOXES_$(TOP)       = $(PARTITION)
+SYNTH_VIEWS_$(PARTITION)      =
+SYNTH_VIEWS_$(TOP)            = $(if $(filter view,$(PARTITION_MODEL)),$(call partition_lib,slow))
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# Each stage reads the database of the one before and writes N_STAGE.odb and
+# N_STAGE.def; a stage is run again only when the content of its inputs changes.
+LAYOUT_STAGES  = floorplan scan pdn global_place detail_place cts route eco final
+VIEW_CORNERS   = slow typical fast
+FLOW_SHARED    = $(sort $(wildcard flow/lib/*))
+
+number_floorplan    = 2
+number_scan         = 3
+number_pdn          = 4
+number_global_place = 5_1
+number_detail_place = 5_2
+number_cts          = 6
+number_route        = 7
+number_eco          = 8
+number_final        = 9
+
+# Placement, clock tree and routing run on more threads, one stage at a time.
+# LAYOUT_THREAD_LIMIT caps them all (CI and shared sessions give 2). The count
+# is not hashed: it does not change what a stage computes.
+LAYOUT_THREAD_LIMIT ?= 8
+threads_floorplan    = 2
+threads_scan         = 2
+threads_pdn          = 2
+threads_global_place = 8
+threads_detail_place = 8
+threads_cts          = 8
+threads_route        = 8
+threads_eco          = 8
+threads_final        = 8
+threads_views        = 2
+
+threads       = $(shell echo $$(( $(threads_$(1)) < $(LAYOUT_THREAD_LIMIT) ? $(threads_$(1)) : $(LAYOUT_THREAD_LIMIT) )))
+base          = $(number_$(1))_$(1)
+upto          = $(if $(filter $(1),$(firstword $(2))),$(firstword $(2)),$(firstword $(2)) $(call upto,$(1),$(wordlist 2,99,$(2))))
+before        = $(word $(words $(call upto,$(1),$(LAYOUT_STAGES))),x $(LAYOUT_STAGES))
+
+# Stage input: the synthesized netlist for the floorplan, else a database
+stage_input   = $(if $(filter floorplan,$(2)),build/$(1)/1_synth.v,build/$(1)/$(call base,$(call before,$(2))).odb)
+
+# Settings that may be given on make's command line
+LAYOUT_OVERRIDES = PLACE_DENSITY FLOW_SEED
+
+# Environment of every layout script
+layout_env = DESIGN=$(1) \
+             PLATFORM_DIR=$(PLATFORM_DIR) \
+             RESULTS_DIR=build/$(1) \
+             REPORTS_DIR=build/$(1)/reports \
+             LOG_DIR=build/$(1)/logs \
+             SYNTH_NETLIST=build/$(1)/1_synth.v \
+             SDC_FUNC=constraints/$(1)_func.sdc \
+             SDC_SHIFT=constraints/$(1)_shift.sdc \
+             TECH_LEF="$(TECH_LEF)" \
+             SC_LEF="$(SC_LEF)" \
+             MACRO_LEF="$(strip $(MACRO_LEF_$(1)))" \
+             LIB_SLOW="$(strip $(LIB_SLOW_$(1)))" \
+             LIB_TYPICAL="$(strip $(LIB_TYPICAL_$(1)))" \
+             LIB_FAST="$(strip $(LIB_FAST_$(1)))" \
+             DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+             $(foreach name,$(LAYOUT_OVERRIDES),$(if $($(name)),$(name)=$($(name))))
+
+# Files a layout stage of a level reads beside its script and input
+layout_files = $(FLOW_SHARED) $(sort $(wildcard flow/$(1)/*)) \
+               constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS_$(1))
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# $(1) files, $(2) settings. The stamp is rewritten only when its content
+# changes, so its date moves only then.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(1)); printf '%s\n' '$(subst ','"'"',$(strip $(2)))'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth_env = DESIGN=$(1) \
+            RESULTS_DIR=build/$(1) \
+            REPORTS_DIR=build/$(1)/reports \
+            RTL_FILE_LIST=$(RTL_FILE_LIST) \
+            SDC_FUNC=constraints/$(1)_func.sdc \
+            SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+            SYNTH_LIBS="$(strip $(call cell_libs,SS) $(SYNTH_VIEWS_$(1)) $(SRAM_LIB))" \
+            SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
+            DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+            SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))"
+
+define synth_rules
+build/$(1)/1_synth.sha256: tools/synth.tcl $(RTL_FILE_LIST) $(RTL_SOURCES) constraints/$(1)_func.sdc $(SYNTH_VIEWS_$(1)) FORCE
+	$$(call content_stamp,tools/synth.tcl $(RTL_FILE_LIST) $(RTL_SOURCES) constraints/$(1)_func.sdc $(SDC_HELPER_DIR)/sdc.tcl $(SYNTH_VIEWS_$(1)),$(SYNTH_STAMP) $(call synth_env,$(1)))
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.sha256
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	@rm -rf build/$(1)/1_synth_stages
+	@echo "synthesis of $(1)"
+	@start=$$$$(date +%s); \
+	$(call synth_env,$(1)) $(SYNTH_RUN) > build/$(1)/logs/1_synth.log 2>&1 \
+	    || { tail -n 40 build/$(1)/logs/1_synth.log; exit 1; }; \
+	echo "seconds            $$$$(( $$$$(date +%s) - start ))" >> build/$(1)/reports/1_synth_summary.txt
+	@$$(call synth_notes,build/$(1)/logs/1_synth.log,build/$(1)/reports/1_synth_summary.txt)
+	@test -s $$@
+	@cat build/$(1)/reports/1_synth_summary.txt
+
+.PHONY: $(1)-synth
+$(1)-synth: build/$(1)/1_synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+.PHONY: synth
+synth: $(addsuffix -synth,$(LEVELS))
+
+# ============================================================================
+# Layout
+# ============================================================================
+# $(1) level, $(2) stage
+define stage_rules
+build/$(1)/$(call base,$(2)).sha256: $(call stage_input,$(1),$(2)) flow/$(2).tcl $(call layout_files,$(1)) FORCE
+	$$(call content_stamp,$(call stage_input,$(1),$(2)) flow/$(2).tcl $(call layout_files,$(1)),$(LAYOUT_STAMP) $(call layout_env,$(1),$(2)))
+
+build/$(1)/$(call base,$(2)).odb: build/$(1)/$(call base,$(2)).sha256
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	@echo "$(2) of $(1)"
+	@$(call layout_env,$(1),$(2)) NUM_CORES=$(call threads,$(2)) \
+	    IN_DB=$(filter %.odb,$(call stage_input,$(1),$(2))) \
+	    OUT_DB=$$@ \
+	    OUT_DEF=build/$(1)/$(call base,$(2)).def \
+	    OUT_NETLIST=build/$(1)/$(call base,$(2)).v \
+	    $$(call LAYOUT_RUN,build/$(1)/logs/$(call base,$(2)).log,flow/$(2).tcl,$(call threads,$(2))) > /dev/null \
+	    || { tail -n 40 build/$(1)/logs/$(call base,$(2)).log; rm -f $$@; exit 1; }
+	@test -s $$@ && test -s build/$(1)/$(call base,$(2)).def
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): build/$(1)/$(call base,$(2)).odb
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Timing views of a finished level, one session for each corner
+define view_rules
+build/$(1)/9_views.sha256: build/$(1)/9_final.odb flow/views.tcl $(call layout_files,$(1)) FORCE
+	$$(call content_stamp,build/$(1)/9_final.odb flow/views.tcl $(call layout_files,$(1)),$(LAYOUT_STAMP) $(call layout_env,$(1),views) $(VIEW_CORNERS))
+
+$(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).lib) &: build/$(1)/9_views.sha256
+	@for corner in $(VIEW_CORNERS); do \
+	    case $$$$corner in \
+	        slow) libraries="$(strip $(LIB_SLOW_$(1)))" ;; \
+	        fast) libraries="$(strip $(LIB_FAST_$(1)))" ;; \
+	        *)    libraries="$(strip $(LIB_TYPICAL_$(1)))" ;; \
+	    esac; \
+	    echo "$$$$corner view of $(1)"; \
+	    $(call layout_env,$(1),views) NUM_CORES=$(call threads,views) \
+	        IN_DB=build/$(1)/9_final.odb CORNER=$$$$corner LIB="$$$$libraries" \
+	        OUT_LIB=build/$(1)/9_final_$$$$corner.lib \
+	        $$(call LAYOUT_RUN,build/$(1)/logs/9_views_$$$$corner.log,flow/views.tcl,$(call threads,views)) > /dev/null \
+	        || { tail -n 40 build/$(1)/logs/9_views_$$$$corner.log; rm -f build/$(1)/9_final_*.lib; exit 1; }; \
+	    test -s build/$(1)/9_final_$$$$corner.lib || { rm -f build/$(1)/9_final_*.lib; exit 1; }; \
+	done
+
+.PHONY: $(1)-views
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).lib)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# GDS of a finished level, merged from its DEF and the cells' GDS
+# The kit's SRAM has no GDS, so its cells stay empty, as in the stock flow.
+GDS_ALLOW_EMPTY = fakeregfile_.*
+
+define gds_rules
+build/$(1)/9_final_gds.sha256: build/$(1)/9_final.odb scripts/merge_gds.py $(MACRO_GDS_$(1)) FORCE
+	$$(call content_stamp,build/$(1)/9_final.def scripts/merge_gds.py $(MACRO_GDS_$(1)),$(KIT_LYT) $(TECH_LEF) $(SC_GDS) $(GDS_ALLOW_EMPTY))
+
+build/$(1)/9_final.gds: build/$(1)/9_final_gds.sha256
+	@echo "GDS of $(1)"
+	@klayout -zz -r scripts/merge_gds.py -rd design=$(1) -rd in_def=build/$(1)/9_final.def -rd out_gds=$$@ \
+	    -rd lyt=$(KIT_LYT) -rd tech_lef=$(TECH_LEF) -rd gds="$(strip $(MACRO_GDS_$(1)) $(SC_GDS))" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' > build/$(1)/logs/9_final_gds.log 2>&1 \
+	    || { tail -n 5 build/$(1)/logs/9_final_gds.log; rm -f $$@; exit 1; }
+	@tail -n 1 build/$(1)/logs/9_final_gds.log
+
+.PHONY: $(1)-gds
+$(1)-gds: build/$(1)/9_final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# The top's layout needs the partition's views.
+$(PARTITION_LEF): build/$(PARTITION)/9_final.odb ; @test -s $@
+
+.PHONY: all layout
+all: layout
+layout: $(addsuffix -views,$(LEVELS)) $(addsuffix -gds,$(LEVELS))
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Global placement report: four counts, each present, numeric and zero
+PLACE_CHECKS   = unconstrained_endpoints unmatched_constraints illegal_macros unconnected_supplies
+
+define place_check_rules
+.PHONY: $(1)-place-checks
+$(1)-place-checks: build/$(1)/5_1_global_place.odb
+	@awk -v expected="$(PLACE_CHECKS)" ' \
+	    BEGIN { count = split(expected, names, " "); status = 0 } \
+	    NF == 0 { next } \
+	    NF != 2 || $$$$2 !~ /^[0-9]+$$$$/ { print "unparsed line: " $$$$0; status = 1; next } \
+	    { seen[$$$$1] = 1; print; if ($$$$2 > 0) status = 1 } \
+	    END { for (i = 1; i <= count; i++) if (!(names[i] in seen)) { print "missing: " names[i]; status = 1 } \
+	          if (NR == 0) print "empty report"; exit status }' build/$(1)/reports/global_place_checks.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call place_check_rules,$(level))))
+
+.PHONY: place-checks
+place-checks: $(PARTITION)-place-checks
+
+# Floorplan and scan targets of the placed partition
+TARGET_CHECK   = flow/check/floorplan_check.tcl
+
+.PHONY: check-targets
+check-targets: build/$(PARTITION)/5_1_global_place.odb $(TARGET_CHECK)
+	@mkdir -p build/ci
+	@$(call layout_env,$(PARTITION),floorplan) NUM_CORES=$(call threads,floorplan) IN_DB=$< \
+	    $(call LAYOUT_RUN,build/ci/check_targets.log,$(TARGET_CHECK),$(call threads,floorplan)) \
+	    || { tail -n 40 build/ci/check_targets.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ----------------------------------------------------------------------------
+# Scan outputs are rewired by the layout flow and are left out on both sides;
+# scan_en is held at 0.
+EQUIV_REMOVED  = scan_out
+EQUIV_CLOCKS   = clk ring_clk
+EQUIV_HOLD     = scan_en=0
+
+# $(1) level, $(2) name, $(3) netlist
+define equivalence_rules
+build/ci/eqcheck_$(1)_$(2).sha256: $(3) build/$(1)/1_synth.v $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIV_FILES) FORCE
+	$$(call content_stamp,$(3) build/$(1)/1_synth.v $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIV_FILES),$(EQUIV_STAMP) $(EQUIV_REMOVED) $(EQUIV_CLOCKS) $(EQUIV_HOLD))
+
+build/ci/eqcheck_$(1)_$(2).pass: build/ci/eqcheck_$(1)_$(2).sha256
+	@echo "equivalence of $(3) with the RTL"
+	@rm -f $$@
+	@$$(call equivalence_check,$(1),$(3),build/ci/eqcheck_$(1)_$(2),$(call cell_libs,SS) $(SRAM_LIB),$(SYNTH_BLACKBOXES_$(1)),build/$(1)/1_synth_stages,$(EQUIV_REMOVED),$(EQUIV_CLOCKS),$(EQUIV_HOLD))
+	@touch $$@
+
+.PHONY: eqcheck-$(1)-$(2)
+eqcheck-$(1)-$(2): build/ci/eqcheck_$(1)_$(2).pass
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),synth,build/$(level)/1_synth.v)))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),place,build/$(level)/5_1_global_place.v)))
+
+# Netlist of the placement stage, written with its database
+$(foreach level,$(LEVELS),$(eval build/$(level)/5_1_global_place.v: build/$(level)/5_1_global_place.odb ; @test -s $$@))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF        = signoff
+EARLY_INPUT_$(PARTITION) = build/$(PARTITION)/5_1_global_place.def
+EARLY_INPUT_$(TOP)       = build/$(TOP)/1_synth.v
+
+define signoff_rules
+.PHONY: bench-$(1) early-$(1) signoff-$(1)
+bench-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+
+early-$(1): $(EARLY_INPUT_$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
+
+signoff-$(1): $(1)-final $(1)-gds
+	$(SIGNOFF) run signoff/$(1).toml
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+$(EARLY_INPUT_$(PARTITION)): build/$(PARTITION)/5_1_global_place.odb ; @test -s $@
+
+# Whole sign-off, partition first
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-$(PARTITION)
+	$(MAKE) signoff-$(TOP)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Steps run in this order; each failure is counted, and the run goes on so
+# that one report shows every step.
+CI_STEPS = tools \
+           bench-$(PARTITION) bench-$(TOP) \
+           $(PARTITION)-global_place place-checks eqcheck-$(PARTITION)-place \
+           $(TOP)-synth early-$(PARTITION) early-$(TOP) \
+           check-targets
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    begin=$$(date +%s); \
+	    if $(MAKE) --no-print-directory LAYOUT_THREAD_LIMIT=2 $$step > build/ci/$$step.log 2>&1; then \
+	        result=pass; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); tail -n 30 build/ci/$$step.log; \
+	    fi; \
+	    printf '%-32s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - begin )); \
+	done; \
+	printf '%-32s %11d s\n' total $$(( $$(date +%s) - start )); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: tools
+tools:
+	@$(tool_check)
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+define clean_rules
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf build/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call clean_rules,$(level))))
+
+.PHONY: clean
+clean: $(addprefix clean-,$(LEVELS))
+	rm -rf build/ci

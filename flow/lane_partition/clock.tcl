@@ -1,0 +1,112 @@
+# ============================================================================
+# clock.tcl: lane_partition clock trees
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a tree of their own, clocked well before the flops. Their
+# clock pins are taken off and joined to the register tree once it stands.
+set srams [instances_of_master $sram_master]
+foreach sram $srams {
+    foreach pin $sram_clock_pin_names {
+        [$sram findITerm $pin] disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf buffers of clk that no clock gate follows: each drives register clock pins.
+proc ungated_from {net port} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $port}]
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+                    return 0
+                }
+                set input [[$iterm getInst] findITerm A]
+                if {$input ne "NULL"} {
+                    set next [$input getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+set leaf_buffers {}
+foreach inst [[current_block] getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    foreach driver [$net getITerms] {
+        set buffer [$driver getInst]
+        if {[$driver isOutputSignal] && [regexp {^BUF} [[$buffer getMaster] getName]] &&
+            [lsearch -exact $leaf_buffers $buffer] < 0 && [ungated_from $net $sram_clock_port]} {
+            lappend leaf_buffers $buffer
+        }
+    }
+}
+if {![llength $leaf_buffers]} {
+    flow_fail "no ungated leaf of $sram_clock_port for the SRAM clock pins"
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed by the parent of the nearest leaf
+# buffer, so that it is clocked with that leaf's registers.
+set block [current_block]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach sram $srams {
+    lassign [inst_location $sram] sram_x sram_y
+
+    set nearest ""
+    foreach buffer $leaf_buffers {
+        lassign [inst_location $buffer] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+
+    set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
+    set sram_buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+    set sram_net [odb::dbNet_create $block clknet_$name]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$sram_buffer findITerm Y] connect $sram_net
+    foreach pin $sram_clock_pin_names {
+        [$sram findITerm $pin] connect $sram_net
+    }
+
+    # Beside the pin edge of the macro, in the channel
+    set box [$sram getBBox]
+    if {$sram_orientation eq "MY"} {
+        set x [expr {[$box xMax] + [dbu $macro_halo]}]
+    } else {
+        set x [expr {[$box xMin] - [dbu $macro_halo] - [$buffer_master getWidth]}]
+    }
+    $sram_buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    $sram_buffer setPlacementStatus PLACED
+    puts [format "%s: clock from %s, %.1f um from the SRAM" [$sram getName] [$nearest getName] \
+              [microns $nearest_distance]]
+}
+global_connect
+detailed_placement

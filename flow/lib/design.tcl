@@ -1,0 +1,163 @@
+# ============================================================================
+# design.tcl: libraries, netlist, constraints and stage outputs
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings and failures
+# ----------------------------------------------------------------------------
+
+proc flow_fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+proc env_value {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        flow_fail "environment variable $name is not set"
+    }
+    return $default
+}
+
+proc stage_setup {} {
+    set ::design       [env_value DESIGN]
+    set ::platform_dir [env_value PLATFORM_DIR]
+    set ::reports_dir  [env_value REPORTS_DIR build/$::design/reports]
+    file mkdir $::reports_dir
+    set_thread_count [env_value NUM_CORES 1]
+    uplevel #0 [list source flow/$::design/setup.tcl]
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+proc read_physical_libraries {} {
+    read_lef [env_value TECH_LEF]
+    foreach lef [env_value SC_LEF] {
+        read_lef $lef
+    }
+    foreach lef [env_value MACRO_LEF] {
+        read_lef $lef
+    }
+}
+
+# The flow times the slow and the fast corner together; a view is written from one corner alone.
+proc read_timing_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach liberty [env_value LIB_[string toupper $corner]] {
+            read_liberty -corner $corner $liberty
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+proc read_netlist {} {
+    read_physical_libraries
+    read_timing_libraries
+    read_verilog [env_value SYNTH_NETLIST]
+    link_design $::design
+}
+
+proc read_stage_db {} {
+    read_timing_libraries
+    read_db [env_value IN_DB]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+proc set_wire_model {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Extracted parasitics reach the timer through a SPEF file, kept beside the stage's database.
+proc read_extracted_parasitics {} {
+    set spef [file rootname [env_value OUT_DB]].spef
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# The flow reads the functional constraints with scan_en and test_mode free, so that the scan paths
+# are repaired as well. The count of patterns that matched nothing is kept for the stage checks.
+# Behind the tree the port budgets count from registers chosen by their latency, so the parasitics
+# must be in place first, as at sign-off; they can be read only once then.
+proc read_constraints {{tree_built 0}} {
+    set ::flow_test_pins_free 1
+    set ::clock_tree_built    $tree_built
+
+    with_output_to_variable text {
+        read_sdc [env_value SDC_FUNC]
+    }
+    puts $text
+    set ::unmatched_constraints 0
+    foreach line [split $text "\n"] {
+        if {[regexp {WARNING.*(not found|does nothing|matches nothing)} $line]} {
+            incr ::unmatched_constraints
+        }
+    }
+
+    set_dont_use [env_value DONT_USE_CELLS]
+}
+
+# ----------------------------------------------------------------------------
+# Stage outputs
+# ----------------------------------------------------------------------------
+
+proc write_stage {} {
+    write_db  [env_value OUT_DB]
+    write_def [env_value OUT_DEF]
+    if {[info exists ::env(OUT_NETLIST)] && $::env(OUT_NETLIST) ne ""} {
+        write_verilog $::env(OUT_NETLIST)
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc current_block {} {
+    return [[[ord::get_db] getChip] getBlock]
+}
+
+proc instances_of_master {pattern} {
+    set found {}
+    foreach inst [[current_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[current_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc inst_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[current_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[current_block] getDbUnitsPerMicron])}]
+}

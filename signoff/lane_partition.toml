@@ -1,0 +1,213 @@
+# ============================================================================
+# lane_partition.toml: sign-off configuration of the lane partition
+# ============================================================================
+include = "signoff/lane_partition.limits.toml"
+design  = "designs/lane_partition.json"
+
+[files]
+synth = "build/lane_partition/1_synth.v"
+def   = "build/lane_partition/9_final.def"
+gds   = "build/lane_partition/9_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_partition_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The top's share of each cycle, as the partition constraints give it; every
+# copy of the partition meets the same budgets.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Line and host lanes
+[[timing.port]]
+name     = "rx_*"
+modes    = ["func"]
+input_ns = [0.0, 0.55]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["func"]
+output_ns = [0.0, 0.505]
+load_ff   = 5.0
+
+# Spine, clk
+[[timing.port]]
+name      = "slot_*"
+modes     = ["func"]
+output_ns = [0.0, 0.661]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "syndrome*"
+modes     = ["func"]
+output_ns = [0.0, 0.771]
+load_ff   = 5.0
+
+[[timing.port]]
+name     = "deskew_arm"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "read_start"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "lane_*"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "poison*"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "am_interval*"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "config_valid"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "node_id*"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "reset_n"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+driver   = "BUFx4_ASAP7_75t_R"
+
+# Ring, ring_clk
+[[timing.port]]
+name     = "ring_in_valid"
+modes    = ["func"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "ring_in_data*"
+modes    = ["func"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "ring_out_ready"
+modes    = ["func"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "ring_reset_n"
+modes    = ["func"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "ring_in_ready"
+modes     = ["func"]
+output_ns = [0.0, 2.25]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ring_out_valid"
+modes     = ["func"]
+output_ns = [0.0, 2.25]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ring_out_data*"
+modes     = ["func"]
+output_ns = [0.0, 2.25]
+load_ff   = 5.0
+
+# Test: chain 0 on clk, chain 1 on ring_clk
+[[timing.port]]
+name     = "scan_in[0]"
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "scan_in[1]"
+modes    = ["func"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[0]"
+modes     = ["func"]
+output_ns = [0.0, 0.6]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_out[1]"
+modes     = ["func"]
+output_ns = [0.0, 2.25]
+load_ff   = 5.0
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+driver   = "BUFx4_ASAP7_75t_R"
+
+# Clocks
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
