@@ -146,7 +146,8 @@ grid. The word sent in cycle q of a superframe (see the specification, section
 
 ``tx_valid`` rises on all four lanes together, on the first word of the first
 superframe after alignment, and falls on all four lanes together when
-alignment is lost. While ``tx_valid`` is low, ``tx_data`` is all zeros (idle).
+alignment is lost. Words that are inside the block when alignment is lost
+are not sent. While ``tx_valid`` is low, ``tx_data`` is all zeros (idle).
 Bits of a codeword that the block found in error leave with the codeword's
 parity symbols inverted. No other bit is changed.
 

@@ -282,6 +282,11 @@ each pair. Partition 0 uses the three-symbol parity of lanes 0 to 3, the others
 the four-symbol parity. The transmit gearbox interleaves the four logical
 lanes into the host lane word.
 
+When alignment is lost, the pair that is arriving never gets a decision, and
+its first parity words may already be in the delay line. Every word held in
+the delay line is therefore dropped when ``lane_valid`` falls, and
+``tx_valid`` falls two cycles after the logical lane flop sees it fall.
+
 9 Pipeline and latency
 ----------------------
 

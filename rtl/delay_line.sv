@@ -39,12 +39,13 @@ module delay_line
     end
   end
 
-  // Valid
+  // Valid. A fall of valid_in ends alignment, and the pair that was arriving
+  // then never gets a decision, so every word still held is dropped with it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !valid_in) begin
       valid_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[STAGES-2:0], valid_in};
+      valid_stage <= {valid_stage[STAGES-2:0], 1'b1};
     end
   end
 
