@@ -361,8 +361,9 @@ not reset while its request is pending.
 ------
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. Chain c (c = 0 to 3) holds the ``clk`` flip-flops of ``u_partc`` and a
-quarter of the spine's. Chain 4 holds every ``ring_clk`` flip-flop. No chain
+10 ns. Chain c (c = 0 to 3) holds the ``clk`` flip-flops of ``u_partc`` and the
+spine's flip-flops nearest to it, so that the spine's share of each chain
+follows the floorplan. Chain 4 holds every ``ring_clk`` flip-flop. No chain
 mixes clocks, and the stages of the reset synchronizers are on no chain.
 ``test_mode`` takes the reset synchronizers out of the reset paths, so that
 the pins drive the resets directly.
