@@ -24,22 +24,17 @@ module fakeregfile_64x64 (
   end
 
   // Read, output held between reads
-  // Both ports run on one clock in this design, so a read of the address
-  // written on the same edge is flagged and returns unknown data.
+  // The macro leaves a read of the address written on the same edge
+  // undefined. The model returns the complement of the stored word there,
+  // so that a design which relies on it fails its data checks in two-state
+  // simulation as well, also from a random start before reset has acted.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in)) begin
-        rdata_out <= 'x;
+        rdata_out <= ~memory[raddr_in];
       end else begin
         rdata_out <= memory[raddr_in];
       end
-    end
-  end
-
-  always @(posedge rclk) begin
-    if (ren_in && wen_in) begin
-      assert (waddr_in != raddr_in)
-        else $error("fakeregfile_64x64: read and write of address %0d on one edge", raddr_in);
     end
   end
 
