@@ -30,7 +30,6 @@ cd "$(dirname "$0")/../.."
 
 work=${SCAN_SIM_DIR:-build/scan_sim}/$level
 seed=${SCAN_SEED:-1}
-threads=${SCAN_THREADS:-2}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 cell_models=$platform/verilog/stdcell
 
@@ -38,7 +37,7 @@ cell_models=$platform/verilog/stdcell
 # Inputs
 # ----------------------------------------------------------------------------
 
-for program in verilator tclsh sed awk sha256sum realpath; do
+for program in tclsh sed awk realpath; do
     command -v "$program" > /dev/null || fail "missing program $program"
 done
 
@@ -83,7 +82,7 @@ fi
 trace_time=$(seconds_since "$started")
 
 # ----------------------------------------------------------------------------
-# Simulation build
+# Netlist copies
 # ----------------------------------------------------------------------------
 
 # The kit models its regular threshold cells only. A cell's function does not
@@ -97,31 +96,12 @@ done
 
 defines=()
 [[ $level == belluno_fec ]] && defines=(-DTOP_LEVEL)
-build_command=(verilator --binary --timing -j "$threads" --top-module scan_bench --timescale 1ns/1ps
-    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
-    "${defines[@]}" -Mdir "$work/build" -o scan_bench)
-stamp=$( { echo "${build_command[*]}"; verilator --version; cat "${sources[@]}" "${copies[@]}"; } | sha256sum)
-
-build_started=$EPOCHREALTIME
-if [[ -x $work/build/scan_bench && -f $work/build/stamp && $(cat "$work/build/stamp") == "$stamp" ]]; then
-    echo "build      up to date"
-else
-    rm -rf "$work/build"
-    nice -n 10 "${build_command[@]}" "${sources[@]}" "${copies[@]}" > "$work/run/build.log" 2>&1 || {
-        grep -m 20 '%Error' "$work/run/build.log"
-        fail "simulation build failed, see $work/run/build.log"
-    }
-    echo "$stamp" > "$work/build/stamp"
-fi
-build_time=$(seconds_since "$build_started")
 
 # ----------------------------------------------------------------------------
 # Shift
 # ----------------------------------------------------------------------------
 
-# In shift mode the SRAM inputs carry shifted bits, so the model's check of a
-# read and a write of one address on one edge is turned off.
-arguments=(+verilator+rand+reset+2 "+verilator+seed+$seed" +verilator+noassert "+seed=$seed")
+arguments=()
 while read -r kind index head tail clock length inverted; do
     case "$kind" in
         chain)
@@ -133,7 +113,7 @@ while read -r kind index head tail clock length inverted; do
 done < "$work/run/plan.txt"
 
 shift_started=$EPOCHREALTIME
-nice -n 10 "$work/build/scan_bench" "${arguments[@]}" > "$work/run/shift.log" 2>&1
+tools/scan_sim.sh "$work/run/shift.log" "$seed" "${defines[@]}" -- "${sources[@]}" "${copies[@]}" -- "${arguments[@]}"
 shift_status=$?
 shift_time=$(seconds_since "$shift_started")
 grep -E '^(PASS|FAIL) chain' "$work/run/shift.log"
@@ -143,9 +123,9 @@ grep -E '^(PASS|FAIL) chain' "$work/run/shift.log"
 # ----------------------------------------------------------------------------
 
 passed_chains=$(grep -c '^PASS chain' "$work/run/shift.log")
-echo "time       trace $trace_time s, build $build_time s, shift $shift_time s, total $(seconds_since "$started") s"
+echo "time       trace $trace_time s, simulation $shift_time s, total $(seconds_since "$started") s"
 if (( shift_status != 0 || passed_chains != chains )) || ! grep -q '^scan shift: every chain passed' "$work/run/shift.log"; then
-    grep -m 3 -E '%Error|%Fatal' "$work/run/shift.log"
+    grep -m 3 -E 'FATAL|[Ee]rror' "$work/run/shift.log"
     fail "$passed_chains of $chains chains shifted correctly, see $work/run/shift.log"
 fi
 if (( trace_status != 0 )); then
