@@ -87,6 +87,9 @@
       "model": [
         "rtl/sim/fakeregfile_64x64.sv"
       ]
+    },
+    {
+      "name": "lane_partition"
     }
   ],
   "platform": "asap7",
