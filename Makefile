@@ -103,22 +103,11 @@ number_route        = 7
 number_eco          = 8
 number_final        = 9
 
-# Placement, clock tree and routing run on more threads, one stage at a time.
-# LAYOUT_THREAD_LIMIT caps them all (CI and shared sessions give 2). The count
-# is not hashed: it does not change what a stage computes.
-LAYOUT_THREAD_LIMIT ?= 8
-threads_floorplan    = 2
-threads_scan         = 2
-threads_pdn          = 2
-threads_global_place = 8
-threads_detail_place = 8
-threads_cts          = 8
-threads_route        = 8
-threads_eco          = 8
-threads_final        = 8
-threads_views        = 2
+# Every layout stage runs on the same thread count, in every context (CI too),
+# and the count is part of each stage's stamp: some steps (global placement,
+# routing) give results that depend on it.
+LAYOUT_THREADS = 8
 
-threads       = $(shell echo $$(( $(threads_$(1)) < $(LAYOUT_THREAD_LIMIT) ? $(threads_$(1)) : $(LAYOUT_THREAD_LIMIT) )))
 base          = $(number_$(1))_$(1)
 upto          = $(if $(filter $(1),$(firstword $(2))),$(firstword $(2)),$(firstword $(2)) $(call upto,$(1),$(wordlist 2,99,$(2))))
 before        = $(word $(words $(call upto,$(1),$(LAYOUT_STAGES))),x $(LAYOUT_STAGES))
@@ -145,6 +134,7 @@ layout_env = DESIGN=$(1) \
              LIB_TYPICAL="$(strip $(LIB_TYPICAL_$(1)))" \
              LIB_FAST="$(strip $(LIB_FAST_$(1)))" \
              DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+             NUM_CORES=$(LAYOUT_THREADS) \
              $(foreach name,$(LAYOUT_OVERRIDES),$(if $($(name)),$(name)=$($(name))))
 
 # Files a layout stage of a level reads beside its script and input
@@ -214,12 +204,12 @@ build/$(1)/$(call base,$(2)).sha256: $(call stage_input,$(1),$(2)) flow/$(2).tcl
 build/$(1)/$(call base,$(2)).odb: build/$(1)/$(call base,$(2)).sha256
 	@mkdir -p build/$(1)/reports build/$(1)/logs
 	@echo "$(2) of $(1)"
-	@$(call layout_env,$(1),$(2)) NUM_CORES=$(call threads,$(2)) \
+	@$(call layout_env,$(1),$(2)) \
 	    IN_DB=$(filter %.odb,$(call stage_input,$(1),$(2))) \
 	    OUT_DB=$$@ \
 	    OUT_DEF=build/$(1)/$(call base,$(2)).def \
 	    OUT_NETLIST=build/$(1)/$(call base,$(2)).v \
-	    $$(call LAYOUT_RUN,build/$(1)/logs/$(call base,$(2)).log,flow/$(2).tcl,$(call threads,$(2))) > /dev/null \
+	    $$(call LAYOUT_RUN,build/$(1)/logs/$(call base,$(2)).log,flow/$(2).tcl,$(LAYOUT_THREADS)) > /dev/null \
 	    || { tail -n 40 build/$(1)/logs/$(call base,$(2)).log; rm -f $$@; exit 1; }
 	@test -s $$@ && test -s build/$(1)/$(call base,$(2)).def
 
@@ -241,10 +231,10 @@ $(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).lib) &: build/$(1)
 	        *)    libraries="$(strip $(LIB_TYPICAL_$(1)))" ;; \
 	    esac; \
 	    echo "$$$$corner view of $(1)"; \
-	    $(call layout_env,$(1),views) NUM_CORES=$(call threads,views) \
+	    $(call layout_env,$(1),views) \
 	        IN_DB=build/$(1)/9_final.odb CORNER=$$$$corner LIB="$$$$libraries" \
 	        OUT_LIB=build/$(1)/9_final_$$$$corner.lib \
-	        $$(call LAYOUT_RUN,build/$(1)/logs/9_views_$$$$corner.log,flow/views.tcl,$(call threads,views)) > /dev/null \
+	        $$(call LAYOUT_RUN,build/$(1)/logs/9_views_$$$$corner.log,flow/views.tcl,$(LAYOUT_THREADS)) > /dev/null \
 	        || { tail -n 40 build/$(1)/logs/9_views_$$$$corner.log; rm -f build/$(1)/9_final_*.lib; exit 1; }; \
 	    test -s build/$(1)/9_final_$$$$corner.lib || { rm -f build/$(1)/9_final_*.lib; exit 1; }; \
 	done
@@ -260,12 +250,13 @@ GDS_ALLOW_EMPTY = fakeregfile_.*
 
 define gds_rules
 build/$(1)/9_final_gds.sha256: build/$(1)/9_final.odb scripts/merge_gds.py $(MACRO_GDS_$(1)) FORCE
-	$$(call content_stamp,build/$(1)/9_final.def scripts/merge_gds.py $(MACRO_GDS_$(1)),$(KIT_LYT) $(TECH_LEF) $(SC_GDS) $(GDS_ALLOW_EMPTY))
+	$$(call content_stamp,build/$(1)/9_final.def scripts/merge_gds.py $(MACRO_GDS_$(1)) $(MACRO_LEF_$(1)),$(KIT_LYT) $(TECH_LEF) $(SC_LEF) $(SC_GDS) $(GDS_ALLOW_EMPTY))
 
 build/$(1)/9_final.gds: build/$(1)/9_final_gds.sha256
 	@echo "GDS of $(1)"
 	@klayout -zz -r scripts/merge_gds.py -rd design=$(1) -rd in_def=build/$(1)/9_final.def -rd out_gds=$$@ \
-	    -rd lyt=$(KIT_LYT) -rd tech_lef=$(TECH_LEF) -rd gds="$(strip $(MACRO_GDS_$(1)) $(SC_GDS))" \
+	    -rd lyt=$(KIT_LYT) -rd tech_lef=$(TECH_LEF) -rd lefs="$(strip $(SC_LEF) $(MACRO_LEF_$(1)))" \
+	    -rd gds="$(strip $(MACRO_GDS_$(1)) $(SC_GDS))" \
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' > build/$(1)/logs/9_final_gds.log 2>&1 \
 	    || { tail -n 5 build/$(1)/logs/9_final_gds.log; rm -f $$@; exit 1; }
 	@tail -n 1 build/$(1)/logs/9_final_gds.log
@@ -310,8 +301,8 @@ TARGET_CHECK   = flow/check/floorplan_check.tcl
 .PHONY: check-targets
 check-targets: build/$(PARTITION)/5_1_global_place.odb $(TARGET_CHECK)
 	@mkdir -p build/ci
-	@$(call layout_env,$(PARTITION),floorplan) NUM_CORES=$(call threads,floorplan) IN_DB=$< \
-	    $(call LAYOUT_RUN,build/ci/check_targets.log,$(TARGET_CHECK),$(call threads,floorplan)) \
+	@$(call layout_env,$(PARTITION),floorplan) IN_DB=$< \
+	    $(call LAYOUT_RUN,build/ci/check_targets.log,$(TARGET_CHECK),$(LAYOUT_THREADS)) \
 	    || { tail -n 40 build/ci/check_targets.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -325,17 +316,17 @@ EQUIV_HOLD     = scan_en=0
 
 # $(1) level, $(2) name, $(3) netlist
 define equivalence_rules
-build/ci/eqcheck_$(1)_$(2).sha256: $(3) build/$(1)/1_synth.v $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIV_FILES) FORCE
+build/ci/equivalence_$(1)_$(2).sha256: $(3) build/$(1)/1_synth.v $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIV_FILES) FORCE
 	$$(call content_stamp,$(3) build/$(1)/1_synth.v $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIV_FILES),$(EQUIV_STAMP) $(EQUIV_REMOVED) $(EQUIV_CLOCKS) $(EQUIV_HOLD))
 
-build/ci/eqcheck_$(1)_$(2).pass: build/ci/eqcheck_$(1)_$(2).sha256
+build/ci/equivalence_$(1)_$(2).pass: build/ci/equivalence_$(1)_$(2).sha256
 	@echo "equivalence of $(3) with the RTL"
 	@rm -f $$@
-	@$$(call equivalence_check,$(1),$(3),build/ci/eqcheck_$(1)_$(2),$(call cell_libs,SS) $(SRAM_LIB),$(SYNTH_BLACKBOXES_$(1)),build/$(1)/1_synth_stages,$(EQUIV_REMOVED),$(EQUIV_CLOCKS),$(EQUIV_HOLD))
+	@$$(call equivalence_check,$(1),$(3),build/ci/equivalence_$(1)_$(2),$(call cell_libs,SS) $(SRAM_LIB),$(SYNTH_BLACKBOXES_$(1)),build/$(1)/1_synth_stages,$(EQUIV_REMOVED),$(EQUIV_CLOCKS),$(EQUIV_HOLD))
 	@touch $$@
 
-.PHONY: eqcheck-$(1)-$(2)
-eqcheck-$(1)-$(2): build/ci/eqcheck_$(1)_$(2).pass
+.PHONY: equivalence-$(1)-$(2)
+equivalence-$(1)-$(2): build/ci/equivalence_$(1)_$(2).pass
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),synth,build/$(level)/1_synth.v)))
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),place,build/$(level)/5_1_global_place.v)))
@@ -353,7 +344,7 @@ EARLY_INPUT_$(TOP)       = build/$(TOP)/1_synth.v
 define signoff_rules
 .PHONY: bench-$(1) early-$(1) signoff-$(1)
 bench-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants
 
 early-$(1): $(EARLY_INPUT_$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
@@ -365,11 +356,49 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 $(EARLY_INPUT_$(PARTITION)): build/$(PARTITION)/5_1_global_place.odb ; @test -s $@
 
-# Whole sign-off, partition first
+# ============================================================================
+# Own checks
+# ============================================================================
+# Targets that the sign-off command does not measure, on the final layouts.
+OWN_CHECK_DIR = build/checks
+
+.PHONY: flat-timing clock-report targets scan-shift x-check own-checks
+flat-timing: layout
+	@mkdir -p $(OWN_CHECK_DIR)
+	CHECK_DIR=$(OWN_CHECK_DIR) nice sta -no_splash -exit scripts/flat_timing.tcl
+
+clock-report: layout
+	@mkdir -p $(OWN_CHECK_DIR)
+	CHECK_DIR=$(OWN_CHECK_DIR) CLOCK_REPORT=$(OWN_CHECK_DIR)/clock_report.rst \
+	    nice sta -no_splash -exit scripts/clock_report.tcl
+
+targets: layout
+	@mkdir -p $(OWN_CHECK_DIR)
+	CHECK_DIR=$(OWN_CHECK_DIR) nice openroad -no_splash -threads 4 -exit scripts/targets.tcl
+
+scan-shift: layout
+	tests/scan/scan_shift.sh $(PARTITION)
+	tests/scan/scan_shift.sh $(TOP)
+
+x-check:
+	tools/x_check.sh
+
+# Every check runs, and the target fails if one of them failed.
+own-checks:
+	@failed=0; \
+	for check in flat-timing clock-report targets scan-shift x-check; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
+
+# Whole sign-off, partition first, then the own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-$(PARTITION)
-	$(MAKE) signoff-$(TOP)
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-$(PARTITION) || failed=1; \
+	$(MAKE) --no-print-directory signoff-$(TOP) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Continuous integration
@@ -378,9 +407,9 @@ signoff:
 # that one report shows every step.
 CI_STEPS = tools \
            bench-$(PARTITION) bench-$(TOP) \
-           $(PARTITION)-global_place place-checks eqcheck-$(PARTITION)-place \
+           $(PARTITION)-global_place place-checks equivalence-$(PARTITION)-place \
            $(TOP)-synth early-$(PARTITION) early-$(TOP) \
-           check-targets
+           check-targets x-check
 
 .PHONY: ci
 ci:
@@ -388,7 +417,7 @@ ci:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	    begin=$$(date +%s); \
-	    if $(MAKE) --no-print-directory LAYOUT_THREAD_LIMIT=2 $$step > build/ci/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
 	        result=pass; passed=$$((passed + 1)); \
 	    else \
 	        result=FAIL; failed=$$((failed + 1)); tail -n 30 build/ci/$$step.log; \

@@ -60,7 +60,11 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with ideal port drivers (flow_view_ideal_drivers): the driver's delay
+# would otherwise enter every arc of the view, and the top's own cells drive these pins.
+if {![info exists ::flow_view_ideal_drivers] || !$::flow_view_ideal_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -3,12 +3,19 @@
 # ============================================================================
 
 source flow/lib/design.tcl
+source flow/lib/pins.tcl
 source flow/lib/checks.tcl
 stage_setup
 
 read_stage_db
 set_wire_model
 read_constraints
+
+# Port buffers
+# Each input port drives one buffer beside it, so that no gate hangs on a wire of the level above, and
+# an output whose driver also feeds cells inside (a chain's last flop) gets a buffer of its own.
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_shared_outputs $port_buffer
 
 # Repair
 estimate_parasitics -placement

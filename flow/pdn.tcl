@@ -7,15 +7,18 @@ stage_setup
 
 read_stage_db
 
-# Each connection is {lower upper ?cut_pitch?}.
+# Each connection is {lower upper ?cut_pitch? ?min_width_layers?}.
 proc connect_layers {grid connections} {
     foreach connection $connections {
-        lassign $connection lower upper cut_pitch
-        if {$cut_pitch eq ""} {
-            add_pdn_connect -grid $grid -layers [list $lower $upper]
-        } else {
-            add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+        lassign $connection lower upper cut_pitch min_width_layers
+        set options {}
+        if {$cut_pitch ne ""} {
+            lappend options -cut_pitch $cut_pitch
         }
+        if {$min_width_layers ne ""} {
+            lappend options -min_width_layers $min_width_layers
+        }
+        add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$options
     }
 }
 

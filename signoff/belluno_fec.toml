@@ -101,10 +101,54 @@ gds  = "build/lane_partition/9_final.gds"
 lib  = { slow = "build/lane_partition/9_final_slow.lib", typical = "build/lane_partition/9_final_typical.lib", fast = "build/lane_partition/9_final_fast.lib" }
 
 # ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_main_reset_sync.first_stage", "u_main_reset_sync.second_stage"]
+reason = "main reset, asynchronous at its pin, synchronised once by two stages with asynchronous assertion"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+reason = "ring reset, asynchronous at its pin, synchronised once by two stages with asynchronous assertion"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["spine_reset_n", "partition_reset_n"]
+reason = "assertion reaches the registered copies through the synchroniser's asynchronous clear and is held for the reset's minimum length, so every copy settles low; release comes from the synchroniser's last stage in clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+to     = ["spine_ring_reset_n", "partition_ring_reset_n"]
+reason = "assertion reaches the registered copies through the synchroniser's asynchronous clear and is held for the reset's minimum length, so every copy settles low; release comes from the synchroniser's last stage in ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_crossing.request", "u_registers.u_crossing.acknowledge"]
+reason = "request and acknowledge of the register crossing's four-phase handshake, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_crossing.config_held"]
+to     = ["u_registers.u_crossing.config_out"]
+reason = "configuration held in the ring_clk domain, loaded into clk only by a clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_crossing.status_held"]
+to     = ["u_registers.u_crossing.status_out"]
+reason = "status held in the clk domain, loaded into ring_clk only by a clock gate that the synchronised acknowledge opens"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; each chain runs through the spine's flops into a partition's scan input, which only the partition's scan multiplexers read, in shift mode"

@@ -204,6 +204,36 @@ name  = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
 # ============================================================================
+# Structure and crossings
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en; test_mode stands among the ports for the shift mode's case analysis alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_crossing.request", "u_registers.u_crossing.acknowledge"]
+reason = "request and acknowledge of the register crossing's four-phase handshake, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_crossing.config_held"]
+to     = ["u_registers.u_crossing.config_out"]
+reason = "configuration held in the ring_clk domain, loaded into clk only by a clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_crossing.status_held"]
+to     = ["u_registers.u_crossing.status_out"]
+reason = "status held in the clk domain, loaded into ring_clk only by a clock gate that the synchronised acknowledge opens"
+
+[[crossing]]
+scheme = "static"
+from   = ["node_id"]
+reason = "node_id is the partition number, tied at the top, and never changes"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]

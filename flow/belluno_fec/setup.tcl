@@ -33,6 +33,7 @@ set macro_orientations     [dict create u_part0 R0 u_part1 MY u_part2 R0 u_part3
 
 # The top has no utilization target of its own; the CI check reports its figure.
 set target_utilization     {}
+set cell_area_growth       1.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -81,8 +82,10 @@ set power_straps {
     {M8 1.600 1.600 20.000 2.000}
     {M9 1.600 1.600 20.000 2.000}
 }
-set strap_connections      {{M1 M2} {M2 M5} {M5 M8} {M8 M9 {0.114 0.114}}}
-set macro_connections      {{M5 M8}}
+# Between M5 and M8 the stack keeps M6 at its minimum width (the rules allow it 0.64 um across) and
+# its V6 cuts 78 nm apart, which the rules' 45 nm spacing needs.
+set strap_connections      {{M1 M2} {M2 M5} {M5 M8 {0.078 0.078} {M6}} {M8 M9 {0.114 0.114}}}
+set macro_connections      {{M5 M8 {0.078 0.078} {M6}}}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -104,6 +107,7 @@ set synchronizer_first     {first_stage}
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+set port_buffer            BUFx2_ASAP7_75t_R
 set place_density          0.50
 set place_seed             1
 set setup_margin           10
@@ -118,4 +122,7 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
 set clock_cluster_size     24
 set clock_max_skew         25
 set clock_latency_budget   {clk 400}
+set clock_port             clk
+set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
 set partition_pin_latency  150
+set partition_pin_spread   10

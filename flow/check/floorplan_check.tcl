@@ -31,21 +31,36 @@ set core [$block getCoreArea]
 # Utilization
 # ----------------------------------------------------------------------------
 
+# Standard cells are projected to the routed block by the growth still to come after global placement
+# (repair, clock tree, hold buffers); taps and macros stay. The floorplan's own cell_area_growth counts
+# from the synthesized netlist, of which placement has already taken about a third.
+set placed_cell_growth [expr {1.0 + ($cell_area_growth - 1.0) * 0.6}]
 set used 0.0
+set projected 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isFiller]} {
-        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isFiller]} {
+        continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        set projected [expr {$projected + $area}]
+    } else {
+        set projected [expr {$projected + $placed_cell_growth * $area}]
     }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - [notch_area]}]
 set utilization [expr {$used / $core_area}]
+set projected_utilization [expr {$projected / $core_area}]
 if {$target_utilization eq ""} {
     verdict utilization 1 [format "%.1f%% of %.0f um2, no target at this level" [expr {100 * $utilization}] $core_area]
 } else {
     lassign $utilization_tolerance below above
-    verdict utilization [expr {$utilization >= $target_utilization + $below && $utilization <= $target_utilization + $above}] \
-        [format "%.1f%% of %.0f um2, target %.0f%% (%+.0f to %+.0f)" [expr {100 * $utilization}] $core_area \
+    verdict utilization [expr {$projected_utilization >= $target_utilization + $below &&
+                               $projected_utilization <= $target_utilization + $above}] \
+        [format "%.1f%% of %.0f um2 now, %.1f%% projected at the end, target %.0f%% (%+.0f to %+.0f)" \
+             [expr {100 * $utilization}] $core_area [expr {100 * $projected_utilization}] \
              [expr {100 * $target_utilization}] [expr {100 * $below}] [expr {100 * $above}]]
 }
 

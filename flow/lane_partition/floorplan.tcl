@@ -28,12 +28,13 @@ foreach inst [$block getInsts] {
 # Taps: one every tap distance in each row, and one at each row end.
 set tap_master_cell [$db findMaster $tap_master]
 set tap_area [expr {[microns [$tap_master_cell getWidth]] * [microns [$tap_master_cell getHeight]]}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set final_cell_area [expr {$cell_area_growth * $cell_area}]
+set core_area [expr {($final_cell_area + $macro_area) / $target_utilization}]
 foreach pass {1 2} {
     set width  [expr {sqrt($core_area / $aspect_ratio)}]
     set height [expr {$aspect_ratio * $width}]
     set taps   [expr {($height / $row_height) * ($width / $tap_distance + 2)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
+    set core_area [expr {($final_cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
 }
 
 # ----------------------------------------------------------------------------
@@ -54,8 +55,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 puts [format "outline: %.3f x %.3f um, %d rows, cells %.1f um2, SRAMs %.1f um2, taps about %.0f" \
           $width $height $rows $cell_area $macro_area $taps]
-puts [format "planned utilization: %.1f%%" \
-          [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($width * ($height - 2 * $row_height))}]]
+set rows_area [expr {$width * ($height - 2 * $row_height)}]
+puts [format "utilization: %.1f%% of the scan netlist, %.1f%% planned at the end" \
+          [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / $rows_area}] \
+          [expr {100.0 * ($final_cell_area + $macro_area + $taps * $tap_area) / $rows_area}]]
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -6,9 +6,13 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Standard cells (flops counted as their scan twins), taps and SRAMs over the core.
+# Final utilization: standard cells, taps and SRAMs over the core of the routed block. Repair, the
+# clock tree and hold buffers add about 15% to the standard-cell area of the scan netlist (flops
+# counted as their scan twins), so the core is sized for the cells as they will be at the end. The
+# check after global placement projects the final figure by the same growth.
 set target_utilization     0.46
-set utilization_tolerance  {-0.02 0.04}
+set cell_area_growth       1.15
+set utilization_tolerance  {-0.01 0.01}
 set aspect_ratio           2.0
 
 # Width is an odd number of sites, so that a copy mirrored about its y axis keeps every M3 pin on the
@@ -105,6 +109,7 @@ set synchronizer_first     {first_stage}
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+set port_buffer            BUFx2_ASAP7_75t_R
 set place_density          0.60
 set place_seed             1
 set setup_margin           10

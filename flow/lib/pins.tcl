@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl: port ordering and pin placement on tracks
+# pins.tcl: port ordering, pin placement and port buffers
 # ============================================================================
 
 # Ports of each named bus or scalar, buses in ascending bit order.
@@ -88,5 +88,30 @@ proc check_all_pins_placed {} {
     }
     if {[llength $missing]} {
         flow_fail "ports without a pin: [lrange $missing 0 9]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Output buffers
+# ----------------------------------------------------------------------------
+
+# Puts a buffer in front of each output port whose net also has loads inside the block.
+proc buffer_shared_outputs {buffer_cell} {
+    foreach bterm [[current_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+                -buffer_name output_buffer -net_name output_net
+            puts "output buffer: [$bterm getName], $loads loads inside"
+        }
     }
 }
