@@ -383,6 +383,13 @@ scan-shift: layout
 x-check:
 	tools/x_check.sh
 
+# The README's picture of the routed top, committed as doc/layout.png
+.PHONY: picture
+picture: layout
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF_$(TOP))" \
+	    IN_DEF=build/$(TOP)/9_final.def OUT_IMAGE=doc/layout.png IMAGE_WIDTH=800 \
+	    openroad -no_splash -gui -exit flow/picture.tcl > build/$(TOP)/logs/picture.log 2>&1
+
 # Every check runs, and the target fails if one of them failed.
 own-checks:
 	@failed=0; \
