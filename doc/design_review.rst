@@ -48,7 +48,7 @@ The findings are listed in the order in which they were raised.
      - Slots with a read offset of 0 or 1 cycle read the write register, the
        SRAM is never read at an address written on the same edge, and skew
        above 3188 bits is refused (specification, sections 5.1 and 5.2).
-     - Bench runs ``test=skew_max`` (3188 bits on several bit phases) and
+     - Bench runs ``test=skew`` (3188 bits on several bit phases) and
        ``test=skew_refused`` (121 ns). Model test of the margin on all 25
        bit phases.
    * - 4
@@ -73,7 +73,7 @@ The findings are listed in the order in which they were raised.
      - serious
      - At the end of a main reset every node copies its bank to the shadows,
        and the marker search waits for ``config_valid`` (interface, section 4).
-     - Bench run ``test=reset_main``: short interval, main reset alone in
+     - Bench run ``test=resets``: short interval, main reset alone in
        mid-traffic, relock and a ring access in the first cycle after it.
    * - 7
      - A slot that relocked on a later marker instance, with an interval that
@@ -119,7 +119,8 @@ The findings are listed in the order in which they were raised.
      - minor
      - Planned in LVT, with a second stage from the spare cycles if placement
        needs it.
-     - Placed timing of that path at the slow corner, recorded in the runs.
+     - Flat timing at SS on the routed layout: the combine path is not among
+       the worst, which meet the period by 33.8 ps (run pd8).
    * - 14
      - The transmit budget seemed to lose the clock insertion delay (400 ps)
        from the 531 ps left after the output delay and uncertainty.
@@ -128,7 +129,8 @@ The findings are listed in the order in which they were raised.
        registers, so insertion delay does not come out of them. What remains
        is the clock-to-output and the route from the south row, and the
        port registers must stay within the port skew window.
-     - Placed and flat timing of the ``tx_`` outputs at the slow corner.
+     - Flat timing at SS with the clock tree built: every ``tx_`` output
+       meets its budget (run pd8, worst path of the design +33.8 ps).
    * - 15
      - ``ring_in`` had no ready, so words sent in the first cycles after a
        ring reset were lost, and a node leaving reset mid-message could take
@@ -137,7 +139,7 @@ The findings are listed in the order in which they were raised.
      - ``ring_in_ready`` and ``ring_out_ready`` added. A word moves only when
        valid and ready are both high, and ready is low until every node can
        take a message (interface, section 3.1).
-     - Bench run ``test=reset_ring``: a word offered in the first cycle after
+     - Bench run ``test=resets``: a word offered in the first cycle after
        the ring reset ends, and ready checked.
    * - 16
      - A slot relocking alone with less skew left the reads timed to the old
@@ -147,3 +149,19 @@ The findings are listed in the order in which they were raised.
        the read start for all 16 slots (specification, section 5.1).
      - Bench run ``test=relock``, which measures latency again after a relock
        that changes the latest slot.
+   * - 17
+     - Data that copies a marker exactly, and recurs at the marker interval,
+       can be taken for a marker when the search starts between the two.
+     - minor
+     - No change: any marker lock has the same exposure. Lock needs two
+       finds one interval apart, and a false lock is lost at the next three
+       missing markers.
+     - Bench run ``test=relock`` with near-miss and repeated markers around
+       the real ones.
+   * - 18
+     - Node numbers are fixed in every instance, so two instances on one
+       ring chain are both addressed by the first of them.
+     - minor
+     - No change in the block. Each instance gets its own ring segment
+       (Belluno-FEC integration notes, section 4).
+     - None in the block's bench. It is a rule for chip integration.
