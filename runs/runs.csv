@@ -1,0 +1,12 @@
+run,date,commit,level,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),cells,record
+synth1,2026-12-25,1b75cb5,lane_partition,synthesis,-35 (estimate),,,,,3403,20128,synth1.rst
+synth1,2026-12-25,1b75cb5,belluno_fec,synthesis,+3 (estimate),,,,,1585,11939,synth1.rst
+pd1,2026-12-25,f81a3f7,lane_partition,GDS and views,-0.6,0.0006,0.0,0,0,3106.2,,pd1.rst
+pd1,2026-12-25,f81a3f7,belluno_fec,GDS and views,0.0,0,0.0,0,0,2997.2,,pd1.rst
+pd2,2026-12-25,d53b1d3,lane_partition,sign-off FAIL (gatesim electrical record),+21.5,0,+16.6,0,0,3065.4,,pd2.rst
+pd3,2026-12-25,d53b1d3,lane_partition,sign-off OPEN (record),+14.8,0,+17.0,0,0,3152.3,25610,pd3.rst
+pd4,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (equiv rtl lvs drc ir),+35.4,0,+17.5,0,277742,2988.1,,pd3.rst
+pd6,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (electrical drc),,,,0,269,,,pd5.rst
+pd7,2026-12-25,d53b1d3,belluno_fec,final (rejected),-120.2,,,0,0,2951.9,,pd5.rst
+pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,25610,pd5.rst
+pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,pd5.rst
