@@ -4,10 +4,6 @@
 include = "signoff/belluno_fec.limits.toml"
 design  = "design.json"
 
-# The top's mutant proofs run beside the other checks; at the default time-out
-# an equivalent mutant of the poison mux was left undecided in a whole run.
-patience = 2
-
 [files]
 synth = "build/belluno_fec/1_synth.v"
 def   = "build/belluno_fec/9_final.def"
