@@ -65,7 +65,7 @@ command, with those figures in its place.
 One whole run left the top's mutants at 25 of 30 against a bar of 26: a
 mutant of the poison mux's clear of its held decision, which a run of the
 mutants alone had proved equivalent, was left undecided at the default
-time-out. The top's configuration now gives its proofs twice the time.
+time-out.
 
 .. list-table:: Figures of pd8 (sign-off; the top timed by the partition's views).
    :header-rows: 1
@@ -93,6 +93,10 @@ time-out. The top's configuration now gives its proofs twice the time.
      - 7.5%
 
 The recorded runs on pd8's layout gave SIGNOFF PASS for ``lane_partition``
-and SIGNOFF OPEN for ``belluno_fec``, open on ``ir`` and ``drc`` alone. With
-the longer time-out the top's mutants came to 26 of 30 (86.7%) and 18 of 20
-in control logic. Their figures stand in ``runs/signoff.csv``.
+and SIGNOFF OPEN for ``belluno_fec``, open on ``ir`` and ``drc`` alone. In
+that run the top's mutants came to 26 of 30 (86.7%) and 18 of 20 in control
+logic. Their figures stand in ``runs/signoff.csv``. A later CI run and a run
+of the mutants alone with four times the time-out left the same mutant
+undecided again, and a further run proved it. That mutant is now listed as a
+fault of the command, since the verdict on one design changes from run to
+run.
