@@ -350,9 +350,16 @@ pair's last bit. The decision for that pair follows the table below.
 
 A pair's parity begins at most two lane words before its last word, so the
 first parity word reaches the transmit flop at edge L+4, exactly when the
-decision is there. The combine of edge L+2 is the longest path of the design.
-The worst-case latency is measured by the testbench over every bit phase and
-recorded with the run that measured it.
+decision is there.
+
+The first symbol of a word leaves at edge 14, 13 cycles after it arrived.
+The worst symbol is symbol 2 of a five-symbol word (word bits 20 to 29) at
+bit phases 1 to 4 of the latest slot. Its first bit is sampled with the
+word's first bit, but its last bit travels in the second half of the word,
+which reaches the logical lane flop one edge after the first half, so it
+leaves at edge 15. The worst-case latency is therefore 15 cycles, against
+the limit of 17. At bit phase 0 every stage from edge 3 on is one edge
+earlier. The testbench measures 15 cycles over all 25 bit phases.
 
 10 Clocks, resets and modes
 ---------------------------
