@@ -352,7 +352,7 @@ A pair's parity begins at most two lane words before its last word, so the
 first parity word reaches the transmit flop at edge L+4, exactly when the
 decision is there.
 
-The first symbol of a word leaves at edge 14, 13 cycles after it arrived.
+The first symbol of a word leaves with edge 14, a latency of 14 cycles.
 The worst symbol is symbol 2 of a five-symbol word (word bits 20 to 29) at
 bit phases 1 to 4 of the latest slot. Its first bit is sampled with the
 word's first bit, but its last bit travels in the second half of the word,
