@@ -45,6 +45,62 @@ connect_layers macros $macro_connections
 
 pdngen
 
+# Single-row pads on macro supply pins
+# A via of two cut rows on an SRAM's 0.096 um M4 supply pin has a pad of the pin's height, four minimum
+# widths, which M4's width table forbids. Each such via is replaced by one single-row via for each of
+# its cut rows, so that every pad is one minimum width tall and the pin keeps all of its cuts.
+if {[llength $split_via_layers]} {
+    set block [current_block]
+    set split_vias [dict create]
+    set split_boxes {}
+    foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} {
+                    continue
+                }
+                set params [$via getViaParams]
+                if {[[$params getBottomLayer] getName] ni $split_via_layers || [$params getNumCutRows] < 2} {
+                    continue
+                }
+                lappend split_boxes [list $swire $box $via]
+            }
+        }
+    }
+    foreach entry $split_boxes {
+        lassign $entry swire box via
+        set name [$via getName]
+        if {![dict exists $split_vias $name]} {
+            set params [$via getViaParams]
+            $params setNumCutRows 1
+            $params setYBottomEnclosure 0
+            $params setYTopEnclosure 0
+            set row_via [odb::dbVia_create $block ${name}_row]
+            $row_via setViaGenerateRule [$via getViaGenerateRule]
+            $row_via setViaParams $params
+            set rows {}
+            foreach cut [$via getBoxes] {
+                if {[[$cut getTechLayer] getType] eq "CUT"} {
+                    lappend rows [expr {([$cut yMin] + [$cut yMax]) / 2}]
+                }
+            }
+            dict set split_vias $name [list $row_via $rows 0]
+        }
+        lassign [dict get $split_vias $name] row_via rows count
+        lassign [$box getViaXY] x y
+        set shape [$box getWireShapeType]
+        foreach row $rows {
+            odb::dbSBox_create $swire $row_via $x [expr {$y + $row}] $shape
+        }
+        odb::dbSBox_destroy $box
+        dict set split_vias $name [list $row_via $rows [incr count]]
+    }
+    dict for {name entry} $split_vias {
+        lassign $entry row_via rows count
+        puts "split $count vias $name into [llength $rows] rows of [$row_via getName]"
+    }
+}
+
 foreach net [list $power_net $ground_net] {
     if {[catch {check_power_grid -net $net -floorplanning} message]} {
         flow_fail "power grid of $net: $message"

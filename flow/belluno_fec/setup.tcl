@@ -86,6 +86,7 @@ set power_straps {
 # its V6 cuts 78 nm apart, which the rules' 45 nm spacing needs.
 set strap_connections      {{M1 M2} {M2 M5} {M5 M8 {0.078 0.078} {M6}} {M8 M9 {0.114 0.114}}}
 set macro_connections      {{M5 M8 {0.078 0.078} {M6}}}
+set split_via_layers       {}
 
 # ----------------------------------------------------------------------------
 # Scan

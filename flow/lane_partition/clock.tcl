@@ -110,3 +110,61 @@ foreach sram $srams {
 }
 global_connect
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock arrival
+# ----------------------------------------------------------------------------
+
+# A leaf's parent leaves the SRAM clock pins well after the registers, because the macro's pins load
+# its buffer heavily. Each SRAM buffer is moved up the tree, one level at a time, while that brings the
+# pins' arrival at SS nearer the registers' mean arrival.
+proc sram_pin_arrival {sram} {
+    set pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == [lindex $::sram_clock_pin_names 0]"]
+    with_output_to_variable text {
+        report_arrival -scene slow -digits 2 $pin
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        flow_fail "no clock arrival at [$sram getName]: $text"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc driver_input_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            if {$input eq "NULL" || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                return NULL
+            }
+            return [$input getNet]
+        }
+    }
+    return NULL
+}
+
+read_constraints 1
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach sram $srams {
+    set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
+    set input [[$block findInst clkbuf_$name] findITerm A]
+    set arrival [sram_pin_arrival $sram]
+    set levels 0
+    while {[set parent [driver_input_net [$input getNet]]] ne "NULL"} {
+        set net [$input getNet]
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        set next [sram_pin_arrival $sram]
+        if {abs($next - $register_mean) >= abs($arrival - $register_mean)} {
+            $input disconnect
+            $input connect $net
+            break
+        }
+        set arrival $next
+        incr levels
+    }
+    estimate_parasitics -placement
+    puts [format "%s: clock %d levels up, arrival %.1f ps against a register mean of %.1f ps (SS)" \
+              [$sram getName] $levels $arrival $register_mean]
+}
