@@ -362,6 +362,9 @@ $(EARLY_INPUT_$(PARTITION)): build/$(PARTITION)/5_1_global_place.odb ; @test -s 
 # Targets that the sign-off command does not measure, on the final layouts.
 OWN_CHECK_DIR = build/checks
 
+# Run name that generated reports cite, such as make clock-report RUN=pd9
+RUN          ?=
+
 .PHONY: flat-timing clock-report targets scan-shift x-check own-checks
 flat-timing: layout
 	@mkdir -p $(OWN_CHECK_DIR)
@@ -369,7 +372,7 @@ flat-timing: layout
 
 clock-report: layout
 	@mkdir -p $(OWN_CHECK_DIR)
-	CHECK_DIR=$(OWN_CHECK_DIR) CLOCK_REPORT=$(OWN_CHECK_DIR)/clock_report.rst \
+	CHECK_DIR=$(OWN_CHECK_DIR) CLOCK_REPORT=$(OWN_CHECK_DIR)/clock_report.rst RUN_NAME=$(RUN) \
 	    nice sta -no_splash -exit scripts/clock_report.tcl
 
 targets: layout

@@ -101,6 +101,59 @@ if {[llength $split_via_layers]} {
     }
 }
 
+# Cut rows through the stacks to the upper mesh
+# V5 and V6 cuts must be exactly as wide as the M6 and M7 they land on, so each via of the stack from
+# M5 to the upper mesh has one row of cuts, while the via at the top of the stack fills the mesh strap
+# with many. The single-row vias below are repeated at every other cut row of the one above: their
+# 54 nm M6 pads need the 72 nm spacing of wide metal between them, which a pitch of two rows gives.
+if {[llength $stack_row_layers]} {
+    set block [current_block]
+    set pitch [dbu $stack_row_pitch]
+    set added 0
+    foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+        foreach swire [$net getSWires] {
+            set stacks [dict create]
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [set via [$box getBlockVia]] ne "NULL" && [$via hasParams]} {
+                    dict lappend stacks [$box getViaXY] [list $box $via]
+                }
+            }
+            dict for {location vias} $stacks {
+                set rows {}
+                foreach entry $vias {
+                    set cut_rows {}
+                    foreach cut [[lindex $entry 1] getBoxes] {
+                        if {[[$cut getTechLayer] getType] eq "CUT"} {
+                            lappend cut_rows [expr {([$cut yMin] + [$cut yMax]) / 2}]
+                        }
+                    }
+                    set cut_rows [lsort -integer -unique $cut_rows]
+                    if {[llength $cut_rows] > [llength $rows]} {
+                        set rows $cut_rows
+                    }
+                }
+                set middle [lindex [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} $rows] 0]
+                set rows [lmap row $rows { expr {($row - $middle) % $pitch == 0 ? $row : [continue]} }]
+                lassign $location x y
+                foreach entry $vias {
+                    lassign $entry box via
+                    set params [$via getViaParams]
+                    if {[[$params getBottomLayer] getName] ni $stack_row_layers || [$params getNumCutRows] != 1} {
+                        continue
+                    }
+                    set shape [$box getWireShapeType]
+                    foreach row $rows {
+                        odb::dbSBox_create $swire $via $x [expr {$y + $row}] $shape
+                    }
+                    odb::dbSBox_destroy $box
+                    incr added [expr {[llength $rows] - 1}]
+                }
+            }
+        }
+    }
+    puts "added $added single-row vias on [join $stack_row_layers {, }] under the upper mesh"
+}
+
 foreach net [list $power_net $ground_net] {
     if {[catch {check_power_grid -net $net -floorplanning} message]} {
         flow_fail "power grid of $net: $message"

@@ -87,6 +87,8 @@ set power_straps {
 set strap_connections      {{M1 M2} {M2 M5} {M5 M8 {0.078 0.078} {M6}} {M8 M9 {0.114 0.114}}}
 set macro_connections      {{M5 M8 {0.078 0.078} {M6}}}
 set split_via_layers       {}
+set stack_row_layers       {M5 M6}
+set stack_row_pitch        0.156
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -93,6 +93,7 @@ set power_straps {
 set strap_connections      {{M1 M2} {M2 M5}}
 set macro_connections      {{M4 M5}}
 set split_via_layers       {M4}
+set stack_row_layers       {}
 
 # ----------------------------------------------------------------------------
 # Scan
