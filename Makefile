@@ -47,6 +47,7 @@ KIT_LYT        = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # Partition views used at the top
 PARTITION_VIEW = build/$(PARTITION)/9_final
 PARTITION_LEF  = $(PARTITION_VIEW).lef
+PARTITION_CLOCK = $(PARTITION_VIEW)_clock.txt
 PARTITION_GDS  = $(PARTITION_VIEW).gds
 partition_lib  = $(PARTITION_VIEW)_$(1).lib
 
@@ -62,7 +63,7 @@ LIB_TYPICAL_$(TOP)        = $(LIB_TYPICAL_$(PARTITION)) $(call partition_lib,typ
 LIB_FAST_$(TOP)           = $(LIB_FAST_$(PARTITION)) $(call partition_lib,fast)
 MACRO_LEF_$(TOP)          = $(SRAM_LEF) $(PARTITION_LEF)
 MACRO_GDS_$(TOP)          = $(PARTITION_GDS)
-VIEWS_$(TOP)              = $(PARTITION_LEF) $(foreach corner,slow typical fast,$(call partition_lib,$(corner)))
+VIEWS_$(TOP)              = $(PARTITION_LEF) $(PARTITION_CLOCK) $(foreach corner,slow typical fast,$(call partition_lib,$(corner)))
 
 # ============================================================================
 # Synthesis settings
@@ -127,6 +128,7 @@ layout_env = DESIGN=$(1) \
              SYNTH_NETLIST=build/$(1)/1_synth.v \
              SDC_FUNC=constraints/$(1)_func.sdc \
              SDC_SHIFT=constraints/$(1)_shift.sdc \
+             PARTITION_CLOCK=$(PARTITION_CLOCK) \
              TECH_LEF="$(TECH_LEF)" \
              SC_LEF="$(SC_LEF)" \
              MACRO_LEF="$(strip $(MACRO_LEF_$(1)))" \
@@ -267,7 +269,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # The top's layout needs the partition's views.
-$(PARTITION_LEF): build/$(PARTITION)/9_final.odb ; @test -s $@
+$(PARTITION_LEF) $(PARTITION_CLOCK): build/$(PARTITION)/9_final.odb ; @test -s $@
 
 .PHONY: all layout
 all: layout

@@ -19,8 +19,20 @@ read_constraints 1
 report_clock_latency_budget $reports_dir/clock.txt
 
 # Repair
+# The setup slack of the syndrome and poison paths is reported on both sides of hold repair, whose
+# buffers must not take it.
 repair_timing -setup -setup_margin $setup_margin
+set before_hold [watched_setup_slacks]
 repair_timing -hold -hold_margin $hold_margin
+set after_hold [watched_setup_slacks]
+set out [open $reports_dir/hold_repair.txt w]
+dict for {label slack} $before_hold {
+    set line [format "setup_slack_ps %s before_hold_repair %.1f after_hold_repair %.1f" $label $slack \
+                  [dict get $after_hold $label]]
+    puts $out $line
+    puts $line
+}
+close $out
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement is not legal: $message"

@@ -47,6 +47,104 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Spine against the partitions
+# ----------------------------------------------------------------------------
+
+# The tree balances the spine's registers against the latest path in each partition's view, which
+# ends at its latest register, while the partitions' registers lie earlier on average. Delay buffers
+# in front of the four partition clock pins take up the difference, as far as the pin budget allows.
+proc partition_tree_latency {corner} {
+    set in [open [env_value PARTITION_CLOCK]]
+    set lines [split [read $in] "\n"]
+    close $in
+    foreach line $lines {
+        if {[llength $line] == 3 && [lindex $line 0] eq $::clock_port && [lindex $line 1] eq $corner} {
+            return [lindex $line 2]
+        }
+    }
+    flow_fail "no $corner latency of $::clock_port in [env_value PARTITION_CLOCK]"
+}
+
+proc pin_arrival {pin corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 2 $pin
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        flow_fail "no clock arrival at [get_full_name $pin]: $text"
+    }
+    return [list $early $late]
+}
+
+# Mean arrival of the spine's registers less that of the partitions' registers, and the latest
+# arrival at a partition clock pin
+proc spine_balance {} {
+    estimate_parasitics -placement
+    set partition_means {}
+    set latest 0
+    foreach partition $::partitions {
+        lassign [pin_arrival [get_pins [lindex $partition 0]/clk] slow] early late
+        lappend partition_means [expr {($early + $late) / 2 + [partition_tree_latency slow]}]
+        set latest [expr {max($latest, $late)}]
+    }
+    set partition_mean [expr {[tcl::mathop::+ {*}$partition_means] / [llength $partition_means]}]
+    return [list [expr {[mean_clock_arrival $::clock_port slow] - $partition_mean}] $latest]
+}
+
+set ::clock_tree_built 1
+set buffer_master [[ord::get_db] findMaster $partition_pin_buffer]
+set added 0
+lassign [spine_balance] balance latest
+puts [format "spine against partitions: %+.1f ps, latest partition pin %.1f ps (SS)" $balance $latest]
+while {$balance > $spine_balance / 4} {
+    set step {}
+    foreach partition $partitions {
+        set name [lindex $partition 0]
+        set iterm [[$block findInst $name] findITerm $clock_port]
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_pin_${name}_$added]
+        set pin_net [odb::dbNet_create $block clknet_pin_${name}_$added]
+        $pin_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pin_net
+        lappend step [list $iterm $net $buffer $pin_net]
+
+        # Beside the pin, outside the partition
+        set box [$iterm getBBox]
+        set outline [[$block findInst $name] getBBox]
+        if {[$box xMax] >= [$outline xMax]} {
+            set x [expr {[$outline xMax] + [dbu $macro_halo]}]
+        } else {
+            set x [expr {[$outline xMin] - [dbu $macro_halo] - [$buffer_master getWidth]}]
+        }
+        $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+    global_connect
+    lassign [spine_balance] next_balance next_latest
+
+    # A step that overshoots or passes the pin budget is taken back.
+    if {$next_latest > $partition_pin_latency || abs($next_balance) >= abs($balance)} {
+        foreach entry $step {
+            lassign $entry iterm net buffer pin_net
+            $iterm disconnect
+            $iterm connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $pin_net
+        }
+        puts [format "spine against partitions: one more buffer a pin would give %+.1f ps and %.1f ps at the pin" \
+                  $next_balance $next_latest]
+        break
+    }
+    incr added
+    lassign [list $next_balance $next_latest] balance latest
+    puts [format "spine against partitions: %+.1f ps, latest partition pin %.1f ps (SS), after %d buffers a pin" \
+              $balance $latest $added]
+}
+estimate_parasitics -placement
+
 # Arrival at each partition's clock pin, against the budget; the four branches must match.
 estimate_parasitics -placement
 set arrivals {}

@@ -116,6 +116,12 @@ set place_seed             1
 set setup_margin           10
 set hold_margin            15
 
+# Setup slack reported on both sides of hold repair
+set watched_paths {
+    {syndrome -through pins u_part*/syndrome*}
+    {poison   -through pins u_part*/poison*}
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -129,3 +135,5 @@ set clock_port             clk
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
 set partition_pin_latency  150
 set partition_pin_spread   10
+set partition_pin_buffer   BUFx4_ASAP7_75t_L
+set spine_balance          20

@@ -121,6 +121,12 @@ set setup_margin           10
 # that the flow used.
 set hold_margin            15
 
+# Setup slack reported on both sides of hold repair
+set watched_paths {
+    {syndrome -to   ports syndrome*}
+    {poison   -from ports poison*}
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -279,3 +279,26 @@ proc route_violations {file} {
     }
     return $count
 }
+
+# ----------------------------------------------------------------------------
+# Watched paths
+# ----------------------------------------------------------------------------
+
+# Worst setup slack in ps of each group in watched_paths, {label option kind patterns} each, at SS
+proc watched_setup_slacks {} {
+    set slacks {}
+    foreach watch $::watched_paths {
+        lassign $watch label option kind patterns
+        set objects [get_$kind $patterns]
+        if {![llength $objects]} {
+            flow_fail "watched paths $label: no $kind match $patterns"
+        }
+        set ends [find_timing_paths -path_delay max $option $objects -scene slow -group_path_count 1]
+        if {![llength $ends]} {
+            flow_fail "watched paths $label: no timed path"
+        }
+        set worst [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+        dict set slacks $label [expr {$worst * 1e12}]
+    }
+    return $slacks
+}
