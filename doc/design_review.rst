@@ -1,12 +1,12 @@
 Belluno-FEC design review
 =========================
 
-The architecture plan was reviewed before any design work by readers who had
-no part in it and worked concrete cases through it. A second reading of the
-plan added three cases. Each finding below keeps the failing case, its
-severity, the fix now in the Belluno-FEC specification (or the reason for
-none), and the test or run that covers it. Bench runs are named by their
-plusargs, as the testbench's run list gives them.
+The table below records the findings of reading the architecture plan against
+the statement of work, by working concrete cases through it, and the findings
+that closure runs and tests raised later. Each keeps the failing case, its
+severity, the fix now in the Belluno-FEC specification or the layout flow (or
+the reason for none), and the test or run that covers it. Bench runs are named
+by their plusargs, as the testbench's run list gives them.
 
 1 Findings
 ----------

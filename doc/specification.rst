@@ -414,36 +414,51 @@ port's link-training controller. Receive pins are on the south edge, transmit
 pins on the north edge, and ring, clock, reset and test pins on the west edge.
 The partitions stand in two mirrored rows around the spine.
 
-.. list-table:: First floorplan (um).
+.. list-table:: Floorplan as first planned and as built (um).
    :header-rows: 1
-   :widths: 40 45 15
+   :widths: 24 30 36 10
 
    * - Object
-     - Place
+     - First plan
+     - As built (runs pd8 and pd9)
      - Orientation
    * - Die
      - 0 to 296 by 0 to 310, less the notch 200 to 296 by 186 to 310
+     - 0 to 281.124 by 0 to 291.870, less the notch 189.918 to 281.124 by
+       175.230 to 291.870
+     -
+   * - Partition
+     - 72 by 144
+     - 66.906 by 134.460
      -
    * - ``u_part0`` (south-west), ``u_part2`` (north-west)
      - x 6 to 78, y 6 to 150 and 160 to 304
+     - x 6.048 to 72.954, y 6.480 to 140.940 and 151.200 to 285.660
      - R0
    * - Spine
      - x 78 to 122, full height
+     - x 72.954 to 116.964, full height
      -
    * - ``u_part1`` (south-east), ``u_part3`` (north-east)
      - x 122 to 194, y 6 to 150 and 160 to 304
+     - x 116.964 to 183.870, y as the west partitions
      - MY
    * - Row channel
      - y 150 to 160
+     - y 140.940 to 151.200
      -
    * - Annex under the notch
      - x 200 to 296, y 0 to 186
+     - x 189.918 to 281.124, y 0 to 174.960
      -
 
+The built outline follows from the partition's synthesized area at 46%
+utilization, which gave a smaller partition than the first plan, and it is
+held by the outline goal of each level's limits (9,000 um2 for the partition,
+82,100 um2 for the top's bounding box).
+
 Each partition holds its four SRAMs as two columns of two against its west
-edge, pins facing east, with an 8 um channel on the pin side. The final sizes
-are set from the synthesized area at 46% utilization and are recorded with
-the runs.
+edge, pins facing east, with an 8 um channel on the pin side.
 
 The clock enters on the west edge at the row channel, runs to the centre of
 the spine and branches to the four partition clock pins and to the spine's
