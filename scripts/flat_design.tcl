@@ -115,44 +115,31 @@ proc spef_file {variable module corner} {
     return [input_file ${variable}_[string toupper $corner] $default]
 }
 
-proc read_flat_design {corner} {
-    # Libraries
+proc read_libraries {corner} {
     foreach file [liberty_files $corner] {
         if {[catch {read_liberty $file} message]} {
             check_fail "read_liberty $file: $message"
         }
     }
+}
 
-    # Netlists of both levels
+# Physical cells link as black boxes; any other missing module fails.
+proc link_netlists {netlists module} {
     set text [quiet_step link {
-        read_verilog $::partition_netlist
-        read_verilog $::top_netlist
-        link_design $::top_module
+        foreach netlist $netlists {
+            read_verilog $netlist
+        }
+        link_design $module
     } {{^Warning 198: .* module \S+ not found\. Creating black box}}]
     foreach {line master} [regexp -all -inline -line {module (\S+) not found} $text] {
         if {![regexp $::physical_masters $master]} {
             check_fail "link: $master has no timing view"
         }
     }
+}
 
-    # Partition copies
-    set ::partitions [lsort [lmap instance [get_cells -quiet -filter "ref_name == $::partition_module" *] {get_full_name $instance}]]
-    if {![llength $::partitions]} {
-        check_fail "$::top_module holds no $::partition_module"
-    }
-
-    # Parasitics of each level
-    set top_spef       [spef_file TOP_SPEF       $::top_module       $corner]
-    set partition_spef [spef_file PARTITION_SPEF $::partition_module $corner]
-    quiet_step parasitics {
-        read_spef $top_spef
-        foreach partition $::partitions {
-            read_spef -path $partition $partition_spef
-        }
-    }
-
-    # Annotation
-    # A driver without parasitics is a fault only if its net has loads, since unused outputs stay open.
+# A driver without parasitics is a fault only if its net has loads, since unused outputs stay open.
+proc check_annotation {} {
     set text [quiet_step annotation {report_parasitic_annotation -report_unannotated}]
     set missing 0
     foreach line [lrange [split $text "\n"] 1 end] {
@@ -184,6 +171,36 @@ proc read_flat_design {corner} {
     if {$missing} {
         check_fail "$missing loaded nets have no parasitics"
     }
+}
+
+proc read_flat_design {corner} {
+    read_libraries $corner
+    link_netlists [list $::partition_netlist $::top_netlist] $::top_module
+
+    # Partition copies
+    set ::partitions [lsort [lmap instance [get_cells -quiet -filter "ref_name == $::partition_module" *] {get_full_name $instance}]]
+    if {![llength $::partitions]} {
+        check_fail "$::top_module holds no $::partition_module"
+    }
+
+    # Parasitics of each level
+    set top_spef       [spef_file TOP_SPEF       $::top_module       $corner]
+    set partition_spef [spef_file PARTITION_SPEF $::partition_module $corner]
+    quiet_step parasitics {
+        read_spef $top_spef
+        foreach partition $::partitions {
+            read_spef -path $partition $partition_spef
+        }
+    }
+    check_annotation
+}
+
+# The partition alone, as it was laid out
+proc read_partition_design {corner} {
+    read_libraries $corner
+    link_netlists [list $::partition_netlist] $::partition_module
+    quiet_step parasitics {read_spef [spef_file PARTITION_SPEF $::partition_module $corner]}
+    check_annotation
 }
 
 # ----------------------------------------------------------------------------
