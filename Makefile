@@ -407,6 +407,9 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	test $$failed -eq 0
 
+# Hand-off views, their check against flat timing and the boundary report
+include mk/handoff.mk
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

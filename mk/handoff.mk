@@ -1,0 +1,123 @@
+# ============================================================================
+# handoff.mk: hand-off views of both levels
+# ============================================================================
+
+HANDOFF_DIR     = build/handoff
+HANDOFF_THREADS = 4
+HANDOFF_MODES   = func shift
+VIEWS_DIR       = views
+
+# The manifest names the run that made the layouts; make handoff RUN=NAME.
+RUN            ?=
+
+# Commit of the checkout, marked when tracked files differ from it
+handoff_commit = $$(git rev-parse --short=12 HEAD)$$(git diff --quiet HEAD -- . 2>/dev/null || echo -modified)
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode, written on the final layout
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) mode
+define handoff_sdc_rules
+build/$(1)/9_final_$(2)_sdc.sha256: build/$(1)/9_final.odb build/$(1)/9_final_slow.lib flow/handoff_sdc.tcl constraints/$(1)_$(2).sdc FORCE
+	$$(call content_stamp,build/$(1)/9_final.odb build/$(1)/9_final_slow.spef flow/handoff_sdc.tcl $(call layout_files,$(1)) $(SDC_HELPER_DIR)/sdc.tcl,$(LAYOUT_STAMP) $(call layout_env,$(1),handoff) $(2))
+
+build/$(1)/9_final_$(2).sdc: build/$(1)/9_final_$(2)_sdc.sha256
+	@echo "$(2) constraints of $(1)"
+	@$(call layout_env,$(1),handoff) NUM_CORES=$(HANDOFF_THREADS) \
+	    IN_DB=build/$(1)/9_final.odb IN_SPEF=build/$(1)/9_final_slow.spef \
+	    SDC_MODE=constraints/$(1)_$(2).sdc OUT_SDC=$$@ \
+	    $$(call LAYOUT_RUN,build/$(1)/logs/9_final_$(2)_sdc.log,flow/handoff_sdc.tcl,$(HANDOFF_THREADS)) > /dev/null \
+	    || { tail -n 40 build/$(1)/logs/9_final_$(2)_sdc.log; rm -f $$@; exit 1; }
+	@test -s $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+# ----------------------------------------------------------------------------
+# Hand-off folder and manifest
+# ----------------------------------------------------------------------------
+
+# Final file of a level, and its name in the hand-off folder
+handoff_files = build/$(1)/9_final.gds:$(1).gds \
+                build/$(1)/9_final.lef:$(1).lef \
+                build/$(1)/9_final.v:$(1).v \
+                $(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).lib:$(1)_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).spef:$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),build/$(1)/9_final_$(mode).sdc:$(1)_$(mode).sdc)
+
+HANDOFF_PAIRS   = $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+HANDOFF_SOURCES = $(foreach pair,$(HANDOFF_PAIRS),$(firstword $(subst :, ,$(pair))))
+
+# The spine's netlist, parasitics and per-corner views come with the views rule.
+$(foreach level,$(LEVELS),$(eval build/$(level)/9_final.v: build/$(level)/9_final.odb ; @test -s $$@))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval build/$(level)/9_final_$(corner).spef: build/$(level)/9_final_$(corner).lib ; @test -s $$@)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_SOURCES)
+	@test -n "$(RUN)" || { echo "name the run that made the layouts: make handoff RUN=NAME"; exit 1; }
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@for pair in $(HANDOFF_PAIRS); do \
+	    cp $${pair%%:*} $(HANDOFF_DIR)/$${pair##*:}; \
+	done
+	@commit=$(handoff_commit); \
+	{ printf '# Belluno-FEC hand-off views of run %s, checkout %s\n' '$(RUN)' "$$commit"; \
+	  printf '%-32s %10s  %-64s  %-8s  %s\n' file bytes sha256 run commit; \
+	  for pair in $(HANDOFF_PAIRS); do \
+	      file=$${pair##*:}; \
+	      printf '%-32s %10d  %-64s  %-8s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
+	          $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1) '$(RUN)' "$$commit"; \
+	  done; } > $(HANDOFF_DIR)/MANIFEST.txt
+	@cat $(HANDOFF_DIR)/MANIFEST.txt
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# LEF and Liberty of both levels, copied into the repository from the last build
+VIEW_FILES = $(foreach level,$(LEVELS),build/$(level)/9_final.lef:$(level)/$(level).lef \
+                 $(foreach corner,$(VIEW_CORNERS),build/$(level)/9_final_$(corner).lib:$(level)/$(level)_$(corner).lib))
+
+.PHONY: views-commit
+views-commit: $(foreach pair,$(VIEW_FILES),$(firstword $(subst :, ,$(pair))))
+	@for pair in $(VIEW_FILES); do \
+	    mkdir -p $(VIEWS_DIR)/$$(dirname $${pair##*:}); \
+	    cp $${pair%%:*} $(VIEWS_DIR)/$${pair##*:}; \
+	    echo "$(VIEWS_DIR)/$${pair##*:}"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Views against flat timing
+# ----------------------------------------------------------------------------
+
+VIEW_CHECK_BAD = tests/cases/bad_view.tcl
+
+.PHONY: view-check view-check-bad
+view-check: layout
+	@mkdir -p $(OWN_CHECK_DIR)
+	CHECK_DIR=$(OWN_CHECK_DIR) CHECK_THREADS=$(HANDOFF_THREADS) nice sta -no_splash -exit scripts/view_check.tcl
+
+# Deliberately altered copies of the partition's slow view must fail the check: one with an input's
+# setup 20 ps larger, one without an output pin.
+VIEW_CHECK_BAD_DIR = $(OWN_CHECK_DIR)/view_check_bad
+
+view-check-bad: layout
+	@rm -rf $(VIEW_CHECK_BAD_DIR)
+	@for fault in setup drop; do \
+	    mkdir -p $(VIEW_CHECK_BAD_DIR)/$$fault; \
+	    tclsh $(VIEW_CHECK_BAD) build/$(PARTITION)/9_final_slow.lib $(VIEW_CHECK_BAD_DIR)/$$fault/$(PARTITION)_slow.lib $$fault; \
+	    if CHECK_DIR=$(VIEW_CHECK_BAD_DIR)/$$fault CHECK_THREADS=$(HANDOFF_THREADS) \
+	            VIEW_CHECK_LEVELS=$(PARTITION) VIEW_CHECK_CORNERS=slow \
+	            PARTITION_VIEW_SLOW=$(VIEW_CHECK_BAD_DIR)/$$fault/$(PARTITION)_slow.lib \
+	            nice sta -no_splash -exit scripts/view_check.tcl > $(VIEW_CHECK_BAD_DIR)/$$fault.log 2>&1; then \
+	        cat $(VIEW_CHECK_BAD_DIR)/$$fault.log; echo "view with fault $$fault: passed the check"; exit 1; \
+	    fi; \
+	    case $$fault in \
+	        setup) expected='SS setup rx_data[5]: view slack -20' ;; \
+	        drop)  expected='late syndrome[17]: flat' ;; \
+	    esac; \
+	    grep -F "$$expected" $(VIEW_CHECK_BAD_DIR)/$$fault.log \
+	        || { echo "view with fault $$fault: failed the check, but not on the fault"; exit 1; }; \
+	    echo "view with fault $$fault: failed the check on the fault, as it must"; \
+	done
