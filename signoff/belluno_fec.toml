@@ -87,6 +87,27 @@ name   = "test_mode"
 driver = "BUFx4_ASAP7_75t_R"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# Committed by make views-commit from copies without the writer's header line, each equal to
+# the one just built
+[[rebuilt]]
+committed = "views/belluno_fec/belluno_fec.lef"
+built     = "build/belluno_fec/views/belluno_fec.lef"
+
+[[rebuilt]]
+committed = "views/belluno_fec/belluno_fec_slow.lib"
+built     = "build/belluno_fec/views/belluno_fec_slow.lib"
+
+[[rebuilt]]
+committed = "views/belluno_fec/belluno_fec_typical.lib"
+built     = "build/belluno_fec/views/belluno_fec_typical.lib"
+
+[[rebuilt]]
+committed = "views/belluno_fec/belluno_fec_fast.lib"
+built     = "build/belluno_fec/views/belluno_fec_fast.lib"
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

@@ -197,6 +197,27 @@ name   = "ring_clk"
 driver = "BUFx4_ASAP7_75t_R"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# Committed by make views-commit from copies without the writer's header line, each equal to
+# the one just built
+[[rebuilt]]
+committed = "views/lane_partition/lane_partition.lef"
+built     = "build/lane_partition/views/lane_partition.lef"
+
+[[rebuilt]]
+committed = "views/lane_partition/lane_partition_slow.lib"
+built     = "build/lane_partition/views/lane_partition_slow.lib"
+
+[[rebuilt]]
+committed = "views/lane_partition/lane_partition_typical.lib"
+built     = "build/lane_partition/views/lane_partition_typical.lib"
+
+[[rebuilt]]
+committed = "views/lane_partition/lane_partition_fast.lib"
+built     = "build/lane_partition/views/lane_partition_fast.lib"
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]
