@@ -121,3 +121,16 @@ view-check-bad: layout
 	        || { echo "view with fault $$fault: failed the check, but not on the fault"; exit 1; }; \
 	    echo "view with fault $$fault: failed the check on the fault, as it must"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Boundary report of the partition copies
+# ----------------------------------------------------------------------------
+
+BOUNDARY_REPORT = doc/generated/boundary_report.rst
+
+.PHONY: boundary-report
+boundary-report: layout
+	@test -n "$(RUN)" || { echo "name the run that made the layouts: make boundary-report RUN=NAME"; exit 1; }
+	@mkdir -p $(OWN_CHECK_DIR)
+	CHECK_DIR=$(OWN_CHECK_DIR) CHECK_THREADS=$(HANDOFF_THREADS) RUN='$(RUN)' BOUNDARY_REPORT=$(BOUNDARY_REPORT) \
+	    nice sta -no_splash -exit scripts/boundary_report.tcl

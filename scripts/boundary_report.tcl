@@ -1,0 +1,303 @@
+# ============================================================================
+# boundary_report.tcl: partition port groups and clock pins, timed flat
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set folder     $check_dir/boundary_report
+set corners    {slow fast}
+set labels     {slow SS fast FF}
+set main_clock [setting MAIN_CLOCK clk]
+set run        [setting RUN ""]
+set report     [setting BOUNDARY_REPORT doc/generated/boundary_report.rst]
+set partition_sdc [input_file PARTITION_SDC_FUNC constraints/${partition_module}_func.sdc]
+
+# The partition's clock latency budget: to its clock pin, and from the pin to its registers
+set pin_budget_ps    [upper_limit PIN_LATENCY_LIMIT_PS    150]
+set inside_budget_ps [upper_limit INSIDE_LATENCY_LIMIT_PS 250]
+
+# ----------------------------------------------------------------------------
+# Port groups and budgets of the partition constraints
+# ----------------------------------------------------------------------------
+
+# Groups are the constraints' own variables (set NAME [get_ports {...}]), and a group's budget is the
+# -max delay that they give it in functional mode.
+proc read_port_groups {sdc} {
+    set file [open $sdc]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set groups {}
+    foreach {line name patterns} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[get_ports\s+\{([^\}]*)\}\]\s*$} $text] {
+        dict set groups $name patterns $patterns
+        dict set groups $name budget ""
+    }
+    foreach {line command value name} [regexp -all -inline -line \
+            {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+(?:-max\s+)?(\d+)\s+\$(\w+)\s*$} $text] {
+        if {![dict exists $groups $name]} {
+            check_fail "$sdc: a budget names $name, which is no port group"
+        }
+        dict set groups $name budget "$value ($command)"
+    }
+    if {![dict size $groups]} {
+        check_fail "$sdc: no port group found"
+    }
+    return $groups
+}
+
+# SDC patterns take brackets literally, so they are escaped for string match.
+proc port_group {groups name} {
+    set found {}
+    dict for {group entry} $groups {
+        foreach pattern [dict get $entry patterns] {
+            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+                lappend found $group
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set groups [read_port_groups $partition_sdc]
+
+# ----------------------------------------------------------------------------
+# One corner
+# ----------------------------------------------------------------------------
+
+proc slack_value {pin side} {
+    set value [get_property $pin slack_$side]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+        return $value
+    }
+    if {[string match -nocase *inf* $value] || [string is double -strict $value]} {
+        return ""
+    }
+    check_fail "slack_$side of [get_full_name $pin]: unparsed value '$value'"
+}
+
+proc lesser {a b} {
+    if {$a eq ""} {
+        return $b
+    }
+    if {$b eq ""} {
+        return $a
+    }
+    return [expr {min($a, $b)}]
+}
+
+# Leaf loads of a boundary pin's net on the far side: inside the partition for an input, outside it
+# for an output. Every path through such a load crosses the boundary at the pin.
+proc far_loads {pin partition direction} {
+    set found {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {![$other is_leaf] || ![$other is_load]} {
+            continue
+        }
+        set inside [string match $partition/* [get_full_name $other]]
+        if {$inside == ($direction eq "input")} {
+            lappend found $other
+        }
+    }
+    $connected finish
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+if {[info exists ::env(CHECK_SESSION)]} {
+    set corner $::env(CHECK_SESSION)
+    read_flat_design $corner
+    read_mode_constraints func
+    sta::find_timing -full_update
+
+    set values [dict create partitions $partitions]
+    foreach partition $partitions {
+        set pins [get_pins -quiet $partition/*]
+        if {![llength $pins]} {
+            check_fail "$partition has no pins"
+        }
+        foreach pin $pins {
+            set name [string range [get_full_name $pin] [string length $partition/] end]
+            set direction [get_property $pin direction]
+            if {$name eq $main_clock} {
+                set loads [far_loads $pin $partition input]
+                if {![llength $loads]} {
+                    check_fail "$partition/$name drives nothing inside the partition"
+                }
+                set early {}
+                set late {}
+                foreach load $loads {
+                    lappend early [get_property $load arrival_min_rise]
+                    lappend late  [get_property $load arrival_max_rise]
+                }
+                dict set values clock $partition pin [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+                continue
+            }
+            if {$name eq "ring_clk"} {
+                continue
+            }
+            set group [port_group $groups $name]
+            if {[llength $group] != 1} {
+                check_fail "$partition/$name belongs to [llength $group] port groups of $partition_sdc"
+            }
+            set setup ""
+            set hold  ""
+            foreach load [far_loads $pin $partition $direction] {
+                set setup [lesser $setup [slack_value $load max]]
+                set hold  [lesser $hold  [slack_value $load min]]
+            }
+            set key [list group $partition $group]
+            if {![dict exists $values {*}$key]} {
+                dict set values {*}$key [list 0 "" "" "" ""]
+            }
+            lassign [dict get $values {*}$key] count worst_setup setup_pin worst_hold hold_pin
+            incr count
+            if {$setup ne "" && ($worst_setup eq "" || $setup < $worst_setup)} {
+                set worst_setup $setup
+                set setup_pin $name
+            }
+            if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} {
+                set worst_hold $hold
+                set hold_pin $name
+            }
+            dict set values {*}$key [list $count $worst_setup $setup_pin $worst_hold $hold_pin]
+        }
+
+        # Mean arrival at the partition's rising-edge registers on the main clock, SRAMs left out
+        set middles {}
+        foreach pin [all_registers -rise_clock $main_clock -edge_triggered -clock_pins] {
+            if {[string match $partition/* [get_full_name $pin]] && [get_property [$pin instance] ref_name] ni $macro_masters} {
+                lappend middles [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            }
+        }
+        if {![llength $middles]} {
+            check_fail "no $main_clock register found in $partition"
+        }
+        dict set values clock $partition registers [list [llength $middles] [mean $middles]]
+    }
+    write_result $folder/$corner.result $values
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Both corners and the include file
+# ----------------------------------------------------------------------------
+
+if {$run eq ""} {
+    check_fail "name the run that made the layouts (RUN)"
+}
+file mkdir $folder [file dirname $report]
+set script [file normalize [info script]]
+set results {}
+foreach corner $corners {
+    set result [run_session $script $folder $corner]
+    if {[dict get $result status]} {
+        check_fail "boundary report, [dict get $labels $corner]: [dict get $result failure]"
+    }
+    dict set results $corner $result
+}
+set partitions [dict get $results slow partitions]
+
+proc ps {value} {
+    return [expr {$value eq "" ? "none" : [format %.1f $value]}]
+}
+
+# A simple reStructuredText table with a caption sentence above it
+proc rst_table {caption header rows} {
+    set widths [lmap cell $header {string length $cell}]
+    foreach row $rows {
+        set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $caption "" $rule]
+    lappend lines [string trimright [join [lmap width $widths cell $header {format %-*s $width $cell}] "  "]] $rule
+    foreach row $rows {
+        lappend lines [string trimright [join [lmap width $widths cell $row {format %-*s $width $cell}] "  "]]
+    }
+    lappend lines $rule
+    return [join $lines "\n"]
+}
+
+# Port groups
+set misses {}
+set rows {}
+foreach partition $partitions {
+    foreach group [dict keys $groups] {
+        set row [list $partition $group]
+        set count 0
+        foreach corner $corners {
+            if {![dict exists $results $corner group $partition $group]} {
+                check_fail "$partition has no pin of group $group"
+            }
+            lassign [dict get $results $corner group $partition $group] count setup setup_pin hold hold_pin
+            lappend row [ps $setup] [ps $hold]
+            foreach check {setup hold} value [list $setup $hold] at [list $setup_pin $hold_pin] {
+                if {$value ne "" && $value < 0} {
+                    lappend misses "$partition/$at $check [ps $value] ps at [dict get $labels $corner]"
+                }
+            }
+        }
+        set budget [dict get $groups $group budget]
+        lappend rows [linsert $row 2 $count [expr {$budget eq "" ? "" : [lindex $budget 0]}]]
+    }
+}
+set port_table [rst_table "The worst slack across the boundary is given in ps for each port group of each copy." \
+                    {Instance Group Pins Budget "SS setup" "SS hold" "FF setup" "FF hold"} $rows]
+
+# Clock pins
+set rows {}
+foreach partition $partitions {
+    set row [list $partition]
+    foreach corner $corners {
+        lassign [dict get $results $corner clock $partition pin] early late
+        lassign [dict get $results $corner clock $partition registers] count middle
+        set inside [expr {$middle - ($early + $late) / 2}]
+        lappend row "[ps $early] to [ps $late]" [ps $inside]
+        if {$late > $pin_budget_ps} {
+            lappend misses "$partition clock pin [ps $late] ps at [dict get $labels $corner]"
+        }
+        if {$inside > $inside_budget_ps} {
+            lappend misses "$partition tree [ps $inside] ps at [dict get $labels $corner]"
+        }
+    }
+    lappend rows $row
+}
+set clock_table [rst_table "The arrival of ``$main_clock`` is given in ps at each copy's clock pin (early and late), and inside the copy (the mean register arrival less the pin's mean arrival)." \
+                     {Instance "SS pin" "SS inside" "FF pin" "FF inside"} $rows]
+
+# Checkout that timed the layouts, marked when tracked files differ from it
+if {[catch {exec git rev-parse --short=7 HEAD} commit]} {
+    check_fail "no commit found: $commit"
+}
+if {[catch {exec git diff --quiet HEAD -- .}]} {
+    append commit -modified
+}
+
+set file [open $report w]
+puts $file ".. Generated by scripts/boundary_report.tcl (make boundary-report RUN=$run) from the layouts of run $run,"
+puts $file "   timed at commit $commit."
+puts $file ""
+puts $file "Each copy was timed flat with the top, in the functional mode at SS and FF, on extracted"
+puts $file "parasitics with 5% on-chip variation. A slack is the worst of the paths through the group's"
+puts $file "pins, and a group without a timed path reads none. Budgets are the partition constraints'"
+puts $file "largest input or output delay of the group, in ps."
+puts $file ""
+puts $file $port_table
+puts $file ""
+puts $file $clock_table
+close $file
+
+puts "boundary report written to $report"
+if {[llength $misses]} {
+    puts "Misses:"
+    foreach miss $misses {
+        puts "  $miss"
+    }
+    puts "BOUNDARY REPORT: [llength $misses] MISSES"
+    exit 1
+}
+puts "BOUNDARY REPORT: every group and clock pin within its budget"
+exit 0
