@@ -393,7 +393,7 @@ picture: layout
 # Every check runs, and the target fails if one of them failed.
 own-checks:
 	@failed=0; \
-	for check in flat-timing clock-report targets scan-shift x-check; do \
+	for check in flat-timing clock-report targets scan-shift x-check view-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
