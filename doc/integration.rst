@@ -4,47 +4,209 @@ Belluno-FEC integration notes
 Belluno-FEC is delivered as one hardened block, ``belluno_fec``, which holds
 its four partitions and the spine. The chip carries 16 instances, one for
 each direction of each port. These notes give what chip integration needs
-beside the ports and registers of the Belluno-FEC interface document.
+beside the ports and registers of the Belluno-FEC interface document. Sizes
+and pin positions are those of the layouts rebuilt at commit 84f08b4, read
+from the committed abstracts in ``views/``.
 
 1 Hand-off views
 ----------------
 
-``make all`` builds every view from the repository. The views of each level
-are listed below. Views of ``lane_partition`` are needed only to time or
-check the top in a hierarchical flow.
+``make handoff RUN=NAME`` builds every view from the repository and gathers
+them in ``build/handoff/``, with a manifest (``MANIFEST.txt``) that gives each
+file's size, its SHA-256 checksum, the run that made the layouts and the
+commit of the checkout. The files of each level are listed below. Views of
+``lane_partition`` are needed only to time or check the top in a
+hierarchical flow.
 
-.. list-table:: Views built by make.
+.. list-table:: Files of each level in the hand-off folder.
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - File
      - Content
-   * - ``build/LEVEL/9_final.gds``
+   * - ``LEVEL.gds``
      - Layout, kit cells and partitions merged; the SRAMs are black boxes
-   * - ``build/LEVEL/9_final.lef``
-     - Abstract with pins and obstructions
-   * - ``build/LEVEL/9_final_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing views, each written in a session with its corner alone
-   * - ``build/LEVEL/9_final.v``
-     - Netlist after routing and ECO
-   * - ``build/LEVEL/9_final.spef``
-     - Extracted parasitics
-   * - ``build/LEVEL/9_final.sdc``
-     - Constraints as the layout was timed
-   * - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
-     - Constraints by mode, as sign-off reads them
+   * - ``LEVEL.lef``
+     - Abstract with pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views, each written in a session with its corner alone and
+       without port drivers
+   * - ``LEVEL.v``
+     - Netlist after routing, ECO and fill
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Extracted parasitics, one extraction for each view's session. The kit
+       has one rule set, so the three hold the same values
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as read on the final layout at SS, with
+       each port budget counted from the register clock pin that stands for
+       the mean arrival. The commented sources are
+       ``constraints/LEVEL_MODE.sdc``
+
+The LEF and Liberty files are also committed under ``views/``, and sign-off
+holds them equal to the ones just built. ``scripts/view_check.tcl`` (``make
+view-check``) holds each level's Liberty views against flat timing of its
+layout at SS and FF. Its findings on the current views are given in the
+scripts' README. In short, the views agree with the layout within 3 ps
+everywhere except at a few ring inputs and ``ring_in_ready``, where they are
+up to 18 ps pessimistic on hold and early clock to output.
 
 2 Outline and pins
 ------------------
 
-The block is an L. Its northeast corner is left free for the neighbouring
-port's link-training controller, and only filler, decap and spare cells lie in
-the annex under it. Receive pins are on the south edge, transmit pins on the
-north edge, and ring, clock, reset and test pins on the west edge. Signals
-use M1 to M7. Supplies are carried on M8 and M9, and the chip's bumps connect
-to the M9 straps.
+The block is an L of 281.124 x 291.870 um, less a notch above y = 175.230 um
+and east of x = 189.918 um. The notch is left free for the neighbouring
+port's link-training controller, and only filler, decap and spare cells lie
+in the annex under it. The partitions stand at the places below, in um from
+the block's origin.
 
-3 Clocks and timing
+.. list-table:: Partition placements.
+   :header-rows: 1
+   :widths: 16 30 20 34
+
+   * - Instance
+     - Origin (x, y)
+     - Orientation
+     - Position
+   * - ``u_part0``
+     - 6.048, 6.480
+     - R0
+     - south-west
+   * - ``u_part1``
+     - 116.964, 6.480
+     - MY
+     - south-east
+   * - ``u_part2``
+     - 6.048, 151.200
+     - R0
+     - north-west
+   * - ``u_part3``
+     - 116.964, 151.200
+     - MY
+     - north-east
+
+Signal pins are on three edges, as listed below. Receive and transmit lanes
+0 and 2 share the span of the west column of partitions (x 7.36 to 71.68 um,
+their bits interleaved), and lanes 1 and 3 the span of the east column
+(x 118.27 to 182.59 um).
+
+.. list-table:: Signal pins by edge.
+   :header-rows: 1
+   :widths: 36 12 10 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``rx_data[399:0]``, ``rx_valid[3:0]``
+     - south
+     - M7
+     - x 7.38 to 182.61
+   * - ``tx_data[399:0]``, ``tx_valid[3:0]``
+     - north
+     - M7
+     - x 7.38 to 182.61
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``, ``scan_en``, ``test_mode``
+     - west
+     - M6
+     - y 107.73 to 138.00
+   * - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``
+     - west
+     - M6
+     - y 140.75 to 148.18
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - M6
+     - y 149.20 to 185.04
+
+``clk`` (y = 145.62 um) and ``ring_clk`` (y = 143.50 um) enter at the row
+channel, between the two rows of partitions.
+
+3 Supplies
+----------
+
+The supply pins are ``VDD`` and ``VSS``. They are carried on upright M9
+straps, 1.6 um wide at a 20 um pitch (``VDD`` at x = 4.4 + 20k um, ``VSS``
+at x = 1.2 + 20k um), over the full height west of the notch and up to
+y = 174.23 um under it, and the chip's bumps or its top mesh connect to these
+straps. The M8 straps of the block's mesh run across at the same pitch and
+reach the east and west edges, where the abstract shows their ends. The partitions bring their
+supplies out on M5 straps, which the top's grid joins. The block routes
+signals on M1 to M7 and leaves M8 and M9 to the supplies. The static IR-drop
+budget is 2.0% at the top and 1.0% in each partition, against the bump
+pattern assumed by the sign-off configuration of the top.
+
+4 Register ring
+---------------
+
+Inside an instance the ring runs through five nodes in a fixed order, each
+with its node number tied in the netlist.
+
+.. list-table:: Ring order inside an instance.
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Order
+     - Node
+     - Number
+     - Connection
+   * - 1
+     - spine (``u_ring_node``)
+     - 4
+     - takes ``ring_in_*`` from the block's pins
+   * - 2
+     - ``u_part0``
+     - 0
+     - from the spine node
+   * - 3
+     - ``u_part1``
+     - 1
+     - from ``u_part0``
+   * - 4
+     - ``u_part2``
+     - 2
+     - from ``u_part1``
+   * - 5
+     - ``u_part3``
+     - 3
+     - drives ``ring_out_*`` on the block's pins
+
+The node numbers are the same in every instance, and an addressed node
+answers every message with its number. Two instances on one chain would
+therefore both be reached by the first of them, so each instance must have a
+ring segment of its own from the chip's ring controller: ``ring_in_*`` from
+the controller, and ``ring_out_*`` back to it. A message passes an instance
+in at most 12 ``ring_clk`` cycles, and responses leave in the order of their
+requests. ``ring_in_ready`` is low while ``ring_rst_n`` is low.
+
+5 Resets
+--------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and may be released
+at any time. Each is synchronized once in the spine and reaches every
+partition as a registered synchronous reset, so the spine and the four
+partitions leave reset in the same cycle. Each must stay low for its minimum
+length: 16 ``clk`` cycles and 8 ``ring_clk`` cycles. Either may be applied
+alone. Release ``ring_rst_n`` first at power-up, so that the configuration is
+in place before marker search starts, or program ``AM_INTERVAL`` afterwards,
+which makes every slot search again. The constraints bound each reset pin to
+its synchronizer by one period of its clock and give it no hold check.
+
+6 Test
+------
+
+Five scan chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``. Chains 0 to
+3 run on ``clk``, and chain c holds the flip-flops of ``u_partc`` and the
+spine's flip-flops nearest to it. Chain 4 runs on ``ring_clk`` and holds
+every ``ring_clk`` flip-flop, passing the partitions in ring order. In
+shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+10 ns. In the functional mode both must be tied or driven low. ``test_mode``
+also takes the reset synchronizers out of the reset paths, so that the pins
+drive the resets directly. Chain lengths are printed by the scan shift
+simulation (``tests/scan``) for the current layout. Scan flip-flops of the
+library have an inverting output, so a chain's output may be the complement
+of its input.
+
+7 Clocks and timing
 -------------------
 
 ``clk`` must be a 941 ps clock from the same source as the SerDes lane words.
@@ -55,41 +217,9 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 ``clk`` and runs at 250 MHz or slower. In shift mode both clocks run at
 10 ns, with ``scan_en`` and ``test_mode`` high.
 
-4 Register ring
----------------
-
-The node numbers 0 to 4 are fixed inside an instance, and an addressed node
-answers every message with its number. Two instances on one chain would
-therefore both be reached by the first of them, so each instance must have a
-ring segment of its own from the chip's ring controller: ``ring_in_*`` from
-the controller, and ``ring_out_*`` back to it. A message passes an instance
-in at most 12 ``ring_clk`` cycles, and responses leave in the order of their
-requests.
-
-5 Resets
---------
-
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and may be released
-at any time. Each must stay low for its minimum length: 16 ``clk`` cycles and
-8 ``ring_clk`` cycles. Either may be applied alone. Release ``ring_rst_n``
-first at power-up, so that the configuration is in place before marker search
-starts, or program ``AM_INTERVAL`` afterwards, which makes every slot search
-again.
-
-6 Test
-------
-
-Five scan chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``. Chains 0 to
-3 run on ``clk`` and chain 4 on ``ring_clk``. Chain lengths are printed by the
-scan shift simulation (``tests/scan``) for the current layout. Scan flip-flops
-of the library have an inverting output, so a chain's output may be the
-complement of its input.
-
-7 Power
+8 Power
 -------
 
 The block's power on the bench's sustained workload is given with the
 sign-off run in the README. The SRAMs are modelled with 2 mW each, because
-their views carry no power. The static IR-drop budget is 2.0% at the top and
-1.0% in each partition, against the bump pattern assumed by the sign-off
-configuration of the top.
+their views carry no power.

@@ -1,0 +1,199 @@
+Belluno-FEC partition constraints
+=================================
+
+``lane_partition`` is hardened once and placed four times in ``belluno_fec``:
+``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1``
+(south-east) and ``u_part3`` (north-east) mirrored about the spine (MY). One
+set of constraints holds in all four placements. It stands in
+``constraints/lane_partition_func.sdc`` and
+``constraints/lane_partition_shift.sdc``, one file for each mode, in ps and
+fF. This note gives where each number comes from and how the four copies
+meet them in the flat timing of the layout.
+
+1 Clocks and latency budget
+---------------------------
+
+The partition has the two clocks of the block, each on a port of its own on
+the spine edge.
+
+.. list-table:: Clocks of the partition.
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - main clock
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - asynchronous to ``clk``
+
+The clock latency budget follows the clock plan of the Belluno-FEC
+specification, section 11: 150 ps from the clock root to the partition's
+clock pin and 250 ps from the pin to the partition's registers, against the
+specification's 600 ps of insertion delay. The constraints state the first as
+a source latency of ``clk`` and, before the partition's tree is built, the
+second as its ideal latency. After the tree the partition's own latency is
+propagated.
+
+Every port budget counts from the mean arrival of the clock at the
+partition's registers (the sign-off helper's ``at_mean_arrival``), and the top
+balances its spine flip-flops to the partition's flip-flops. Neither latency
+value therefore moves a port slack. They state what the top's tree must
+deliver, and the boundary report of section 5 measures both.
+
+2 Uncertainty and derates
+-------------------------
+
+Both modes carry the specification's uncertainty of 30 ps for setup and 10 ps
+for hold on both clocks. Cell and wire delays are derated by 5% early and late
+for on-chip variation. The SRAM (``fakeregfile_64x64``) has a typical view
+only, so it takes twice that derate, 10%. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, as at the block's own pins.
+The timing views are written without the input driver, because the top's own
+cells drive the partition's pins and the driver's delay would otherwise enter
+every arc of the view.
+
+3 Modes
+-------
+
+The two modes of the block apply to the partition unchanged.
+
+.. list-table:: Modes.
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Case analysis
+     - Port budgets
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - by port group, section 4
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - 5500 ps in and out on every port, against its clock
+
+In the layout flow ``scan_en`` is left free in the functional mode, with its
+setup to ``clk`` removed, so that hold repair also covers the shift paths at
+the functional clock. Sign-off holds it at 0.
+
+The crossings between ``ring_clk`` and ``clk`` are four-phase handshakes
+through two-stage synchronizers. Each direction keeps a bound of one ``clk``
+period without clock latency and has no hold check. In shift mode the bound is
+one shift period.
+
+4 Port budgets
+--------------
+
+A budget is the part of the cycle that lies outside the partition: the input
+delay of an input, the output delay of an output, counted from the mean
+register arrival. The partition keeps the rest, less the uncertainty. Every
+minimum delay is 0, so that hold is met with no delay outside the partition.
+The groups below are the variables of the functional constraints.
+
+.. list-table:: Port budgets in the functional mode.
+   :header-rows: 1
+   :widths: 18 30 8 8 36
+
+   * - Group
+     - Ports
+     - Clock
+     - Budget
+     - Derivation
+   * - ``receive_inputs``
+     - ``rx_data[99:0]``, ``rx_valid``
+     - ``clk``
+     - 550 in
+     - The block's input delay of 425 ps, and 125 ps for the north row's
+       receive lanes, which cross the south row on M7 and are buffered in
+       the row channel
+   * - ``transmit_outputs``
+     - ``tx_data[99:0]``, ``tx_valid``
+     - ``clk``
+     - 505 out
+     - The block's output delay of 380 ps, and 125 ps for the south row's
+       transmit lanes across the north row
+   * - ``spine_inputs``
+     - ``deskew_arm``, ``read_start``, ``lane_data``, ``lane_valid``,
+       ``lane_pos``, ``poison``, ``poison_valid``, ``am_interval``,
+       ``config_valid``, ``node_id``, ``reset_n``
+     - ``clk``
+     - 300 in
+     - A spine flip-flop's clock to output and 230 ps of spine wire
+   * - ``slot_outputs``
+     - ``slot_data``, ``slot_locked``, ``slot_lane``, ``slot_marker``,
+       ``slot_offset``
+     - ``clk``
+     - 661 out
+     - 250 ps left to the partition for its flip-flop and the path to the
+       pin (941 - 30 - 250)
+   * - ``syndrome_outputs``
+     - ``syndrome``, ``syndrome_valid``
+     - ``clk``
+     - 771 out
+     - 140 ps left to the partition (941 - 30 - 140), because the spine
+       weighs, sums and tests the partial syndromes in the same cycle. The
+       scan flip-flop has an inverted output only, so one inverter stands
+       between it and the pin
+   * - ``test_inputs``, ``test_outputs``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 600 in, 600 out
+     - The top's scan ports and the spine flip-flops of the chain fit on
+       either side
+   * - ``test_controls``
+     - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0 in
+     - Constant in this mode, and timed in ``shift``
+   * - ``ring_inputs``
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``,
+       ``ring_reset_n``, ``scan_in[1]``
+     - ``ring_clk``
+     - 2250 in
+     - Ring words pass from node to node, so an input and an output budget
+       together cover a cycle and 500 ps of wire (4000 + 500), leaving each
+       partition 1720 ps
+   * - ``ring_outputs``
+     - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``,
+       ``scan_out[1]``
+     - ``ring_clk``
+     - 2250 out
+     - As for the ring inputs
+
+In the shift mode every port has 5500 ps in and out. The ring's chain runs
+from partition to partition, so an input and an output budget together cover
+the 10 ns shift period and 1 ns of wire, leaving each partition 4470 ps. The
+scan enable reaches flip-flops of both clocks and takes the budget against
+each.
+
+5 Boundary timing of the four copies
+------------------------------------
+
+The constraints hold where the four copies meet them with the top's real
+paths on the other side. ``scripts/boundary_report.tcl`` (``make
+boundary-report RUN=NAME``) times both levels flat at SS and FF, in the
+functional mode and with the top's constraints, and takes for every port
+group of every copy the worst slack of the paths that cross its pins. It also
+reads the clock arrival at each copy's clock pin and the mean arrival of the
+copy's registers behind it, and fails if a slack is negative or a latency is
+over its budget. The tables below are its output for the layouts rebuilt at
+commit 84f08b4, which the generated text names. They are regenerated from
+the release run.
+
+.. include:: generated/boundary_report.rst
+
+Every group of every copy has positive slack at both corners, and every
+clock pin is reached within its budget. The mirrored copies differ little.
+The least setup margin is on the partial syndromes, which the partition must
+launch within 140 ps, and on the north row's receive inputs, whose lanes
+cross the south row. The least hold margin is on the south row's receive
+inputs at FF. ``u_part3``'s ring groups show less setup margin than the
+others, because its ``ring_out_*`` and ``ring_out_ready`` are the block's own
+ring ports, with the top's budget of 2000 ps. The test controls are constant
+in the functional mode and have no timed path.
