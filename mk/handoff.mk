@@ -63,10 +63,10 @@ handoff: $(HANDOFF_SOURCES)
 	done
 	@commit=$(handoff_commit); \
 	{ printf '# Belluno-FEC hand-off views of run %s, checkout %s\n' '$(RUN)' "$$commit"; \
-	  printf '%-32s %10s  %-64s  %-8s  %s\n' file bytes sha256 run commit; \
+	  printf '%-28s %10s  %-64s  %-20s  %s\n' file bytes sha256 run commit; \
 	  for pair in $(HANDOFF_PAIRS); do \
 	      file=$${pair##*:}; \
-	      printf '%-32s %10d  %-64s  %-8s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
+	      printf '%-28s %10d  %-64s  %-20s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
 	          $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1) '$(RUN)' "$$commit"; \
 	  done; } > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
