@@ -42,10 +42,12 @@ second as its ideal latency. After the tree the partition's own latency is
 propagated.
 
 Every port budget counts from the mean arrival of the clock at the
-partition's registers (the sign-off helper's ``at_mean_arrival``), and the top
-balances its spine flip-flops to the partition's flip-flops. Neither latency
-value therefore moves a port slack. They state what the top's tree must
-deliver, and the boundary report of section 5 measures both.
+partition's registers (the sign-off helper's ``at_mean_arrival``), and the
+top's tree is to clock the spine's flip-flops with the partition's. Neither
+latency value therefore moves a port slack. They state what the top's tree
+must deliver, and the boundary report of section 5 measures both. How far the
+spine's flip-flops lie from the partitions' is given by group in the clock
+report.
 
 2 Uncertainty and derates
 -------------------------
@@ -79,7 +81,7 @@ The two modes of the block apply to the partition unchanged.
      - 5500 ps in and out on every port, against its clock
 
 In the layout flow ``scan_en`` is left free in the functional mode, with its
-setup to ``clk`` removed, so that hold repair also covers the shift paths at
+setup check removed, so that hold repair also covers the shift paths at
 the functional clock. Sign-off holds it at 0.
 
 The crossings between ``ring_clk`` and ``clk`` are four-phase handshakes
@@ -90,9 +92,9 @@ one shift period.
 4 Port budgets
 --------------
 
-A budget is the part of the cycle that lies outside the partition: the input
-delay of an input, the output delay of an output, counted from the mean
-register arrival. The partition keeps the rest, less the uncertainty. Every
+A budget is the part of the cycle that lies outside the partition, given as
+the input delay of an input or the output delay of an output and counted from
+the mean register arrival. The partition keeps the rest, less the uncertainty. Every
 minimum delay is 0, so that hold is met with no delay outside the partition.
 The groups below are the variables of the functional constraints.
 
