@@ -48,14 +48,16 @@ handoff_files = build/$(1)/9_final.gds:$(1).gds \
 HANDOFF_PAIRS   = $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 HANDOFF_SOURCES = $(foreach pair,$(HANDOFF_PAIRS),$(firstword $(subst :, ,$(pair))))
 
-# The spine's netlist, parasitics and per-corner views come with the views rule.
+# A level's netlist comes with its final stage, and its parasitics of a corner with that corner's view.
 $(foreach level,$(LEVELS),$(eval build/$(level)/9_final.v: build/$(level)/9_final.odb ; @test -s $$@))
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
     $(eval build/$(level)/9_final_$(corner).spef: build/$(level)/9_final_$(corner).lib ; @test -s $$@)))
 
-.PHONY: handoff
-handoff: $(HANDOFF_SOURCES)
-	@test -n "$(RUN)" || { echo "name the run that made the layouts: make handoff RUN=NAME"; exit 1; }
+.PHONY: run-name handoff
+run-name:
+	@test -n "$(RUN)" || { echo "name the run that made the layouts: make $(MAKECMDGOALS) RUN=NAME"; exit 1; }
+
+handoff: run-name $(HANDOFF_SOURCES)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@for pair in $(HANDOFF_PAIRS); do \
@@ -129,8 +131,7 @@ view-check-bad: layout
 BOUNDARY_REPORT = doc/generated/boundary_report.rst
 
 .PHONY: boundary-report
-boundary-report: layout
-	@test -n "$(RUN)" || { echo "name the run that made the layouts: make boundary-report RUN=NAME"; exit 1; }
+boundary-report: run-name layout
 	@mkdir -p $(OWN_CHECK_DIR)
 	CHECK_DIR=$(OWN_CHECK_DIR) CHECK_THREADS=$(HANDOFF_THREADS) RUN='$(RUN)' BOUNDARY_REPORT=$(BOUNDARY_REPORT) \
 	    nice sta -no_splash -exit scripts/boundary_report.tcl
