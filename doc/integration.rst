@@ -35,7 +35,8 @@ hierarchical flow.
      - Netlist after routing, ECO and fill
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Extracted parasitics, one extraction for each view's session. The kit
-       has one rule set, so the three hold the same values
+       has one rule set, so the three are the same extraction, apart from a
+       few partition resistances that differ in the last digit
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of each mode as read on the final layout at SS, with
        each port budget counted from the register clock pin that stands for
