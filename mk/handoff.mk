@@ -34,14 +34,37 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
 # ----------------------------------------------------------------------------
+# Views as committed and handed off
+# ----------------------------------------------------------------------------
+
+# The writer's first line names the program that wrote the file; the copies leave it out.
+strip_writer = sed '1{/generated-by/d}' $(1) > $(2)
+
+define view_copy_rules
+build/$(1)/views/$(1).lef: build/$(1)/9_final.lef
+	@mkdir -p $$(@D)
+	@$$(call strip_writer,$$<,$$@)
+
+$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib: build/$(1)/9_final_$(corner).lib
+	@mkdir -p $$(@D)
+	@$$(call strip_writer,$$<,$$@)
+)
+VIEW_COPIES_$(1) = build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+
+# Sign-off holds the committed views equal to these copies.
+signoff-$(1): $$(VIEW_COPIES_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_copy_rules,$(level))))
+
+# ----------------------------------------------------------------------------
 # Hand-off folder and manifest
 # ----------------------------------------------------------------------------
 
 # Final file of a level, and its name in the hand-off folder
 handoff_files = build/$(1)/9_final.gds:$(1).gds \
-                build/$(1)/9_final.lef:$(1).lef \
+                build/$(1)/views/$(1).lef:$(1).lef \
                 build/$(1)/9_final.v:$(1).v \
-                $(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).lib:$(1)_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib:$(1)_$(corner).lib) \
                 $(foreach corner,$(VIEW_CORNERS),build/$(1)/9_final_$(corner).spef:$(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),build/$(1)/9_final_$(mode).sdc:$(1)_$(mode).sdc)
 
@@ -78,15 +101,12 @@ handoff: run-name $(HANDOFF_SOURCES)
 # ----------------------------------------------------------------------------
 
 # LEF and Liberty of both levels, copied into the repository from the last build
-VIEW_FILES = $(foreach level,$(LEVELS),build/$(level)/9_final.lef:$(level)/$(level).lef \
-                 $(foreach corner,$(VIEW_CORNERS),build/$(level)/9_final_$(corner).lib:$(level)/$(level)_$(corner).lib))
-
 .PHONY: views-commit
-views-commit: $(foreach pair,$(VIEW_FILES),$(firstword $(subst :, ,$(pair))))
-	@for pair in $(VIEW_FILES); do \
-	    mkdir -p $(VIEWS_DIR)/$$(dirname $${pair##*:}); \
-	    cp $${pair%%:*} $(VIEWS_DIR)/$${pair##*:}; \
-	    echo "$(VIEWS_DIR)/$${pair##*:}"; \
+views-commit: $(foreach level,$(LEVELS),$(VIEW_COPIES_$(level)))
+	@for level in $(LEVELS); do \
+	    mkdir -p $(VIEWS_DIR)/$$level; \
+	    cp build/$$level/views/* $(VIEWS_DIR)/$$level/; \
+	    ls $(VIEWS_DIR)/$$level/*.lef $(VIEWS_DIR)/$$level/*.lib; \
 	done
 
 # ----------------------------------------------------------------------------
