@@ -398,7 +398,7 @@ picture: layout
 # Every check runs, and the target fails if one of them failed.
 own-checks:
 	@failed=0; \
-	for check in flat-timing clock-report targets scan-shift x-check; do \
+	for check in flat-timing clock-report targets scan-shift x-check view-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
@@ -411,6 +411,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-$(TOP) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	test $$failed -eq 0
+
+# Hand-off views, their check against flat timing and the boundary report
+include mk/handoff.mk
 
 # ============================================================================
 # Continuous integration
