@@ -452,3 +452,4 @@ $(foreach level,$(LEVELS),$(eval $(call clean_rules,$(level))))
 .PHONY: clean
 clean: $(addprefix clean-,$(LEVELS))
 	rm -rf build/ci
+include mk/annex.mk
