@@ -38,11 +38,24 @@ check the top in a hierarchical flow.
 ------------------
 
 The block is an L. Its northeast corner is left free for the neighbouring
-port's link-training controller, and only filler, decap and spare cells lie in
-the annex under it. Receive pins are on the south edge, transmit pins on the
-north edge, and ring, clock, reset and test pins on the west edge. Signals
-use M1 to M7. Supplies are carried on M8 and M9, and the chip's bumps connect
-to the M9 straps.
+port's link-training controller, and the annex under it holds no logic.
+Receive pins are on the south edge, transmit pins on the north edge, and ring,
+clock, reset and test pins on the west edge. Signals use M1 to M7. Supplies
+are carried on M8 and M9, and the chip's bumps connect to the M9 straps.
+
+2.1 Annex under the notch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The annex is kept free of logic by a soft placement blockage and is filled
+at the end of the layout flow. It contains decap cells, which take almost all
+of its area, their well taps and a few filler cells. The figures below are
+read from the final layout by ``make annex-report`` and give the decoupling
+that the block adds to the chip's supply at each corner. The capacitance of
+each decap cell is simulated with ngspice on the kit's extracted netlist
+(``make decap-capacitance``), with the cell's own wiring and device
+capacitances but without the supply rails and the grid above them.
+
+.. include:: generated/annex.rst
 
 3 Clocks and timing
 -------------------
