@@ -56,8 +56,8 @@ up to 18 ps pessimistic on hold and early clock to output.
 
 The block is an L of 281.124 x 291.870 um, less a notch above y = 175.230 um
 and east of x = 189.918 um. The notch is left free for the neighbouring
-port's link-training controller, and only filler, decap and spare cells lie
-in the annex under it. The partitions stand at the places below, in um from
+port's link-training controller, and the annex under it holds no logic.
+The partitions stand at the places below, in um from
 the block's origin.
 
 .. list-table:: Partition placements.
@@ -121,6 +121,20 @@ their bits interleaved), and lanes 1 and 3 the span of the east column
 
 ``clk`` (y = 145.62 um) and ``ring_clk`` (y = 143.50 um) enter at the row
 channel, between the two rows of partitions.
+
+2.1 Annex under the notch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The annex is kept free of logic by a soft placement blockage and is filled
+at the end of the layout flow. It contains decap cells, which take almost all
+of its area, their well taps and a few filler cells. The figures below are
+read from the final layout by ``make annex-report`` and give the decoupling
+that the block adds to the chip's supply at each corner. The capacitance of
+each decap cell is simulated with ngspice on the kit's extracted netlist
+(``make decap-capacitance``), with the cell's own wiring and device
+capacitances but without the supply rails and the grid above them.
+
+.. include:: generated/annex.rst
 
 3 Supplies
 ----------
