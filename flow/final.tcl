@@ -4,6 +4,7 @@
 
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 stage_setup
 
 read_stage_db
@@ -15,6 +16,9 @@ global_connect
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement is not legal: $message"
 }
+
+# Spare cells
+check_spare_cells $spare_cells $spare_tie $reports_dir/spares.txt
 
 # Parasitics and timing
 read_extracted_parasitics

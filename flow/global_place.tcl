@@ -5,6 +5,7 @@
 source flow/lib/design.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 stage_setup
 
 read_stage_db
@@ -17,6 +18,11 @@ stitch_scan_chains $scan_chains $synchronizer_first $reports_dir/scan_chains.txt
 
 # Timing-driven placement from the first one
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# Spare cells
+# They come after both placements, so that the chains and the placer's timing never see them; the
+# detailed placement legalizes them.
+place_spare_cells $spare_share $spare_cells $spare_tie $reports_dir/spares_placed.txt
 
 # Checks
 estimate_parasitics -placement

@@ -126,3 +126,14 @@ set clock_port             clk
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
 set partition_pin_latency  150
 set partition_pin_spread   10
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group for each grid point, inputs on the group's tie cell. Repair and the tree add about 13%
+# to the cells of the first placement, so the share gives about 1% of the final cells.
+set spare_share            0.011
+set spare_cells            {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                            BUFx2_ASAP7_75t_R XOR2xp5_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_tie              TIELOx1_ASAP7_75t_R

@@ -133,3 +133,14 @@ set clock_latency_budget   {clk 400}
 set sram_clock_pin_names   {rclk wclk}
 set sram_clock_buffer      BUFx8_ASAP7_75t_L
 set sram_clock_port        clk
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group for each grid point, inputs on the group's tie cell. Repair and the tree add about 13%
+# to the cells of the first placement, so the share gives about 1% of the final cells.
+set spare_share            0.011
+set spare_cells            {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                            BUFx2_ASAP7_75t_R XOR2xp5_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_tie              TIELOx1_ASAP7_75t_R

@@ -7,14 +7,30 @@
 # ----------------------------------------------------------------------------
 
 # Returns {unconstrained others text}: endpoints without a check, and every other finding of
-# check_setup. Output that is not understood counts as a finding.
+# check_setup. Output that is not understood counts as a finding. Unclocked pins are counted from
+# their list, where the clock pins of spare flops, tied low on purpose, are left out.
 proc constraint_findings {} {
     with_output_to_variable text {
         check_setup -verbose
     }
     set unconstrained 0
     set others 0
+    set unclocked_list 0
+    set unclocked_unlisted 0
     foreach line [split $text "\n"] {
+        if {[regexp {There (?:is|are) (\d+) unclocked register} $line -> count]} {
+            set unclocked_list 1
+            incr unclocked_unlisted $count
+            continue
+        }
+        if {$unclocked_list && [regexp {^\s+(\S+)$} $line -> pin]} {
+            incr unclocked_unlisted -1
+            if {![string match spare_* $pin]} {
+                incr others
+            }
+            continue
+        }
+        set unclocked_list 0
         if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $line -> count]} {
             incr unconstrained $count
         } elseif {[regexp {There (?:is|are) (\d+) } $line -> count]} {
@@ -23,6 +39,7 @@ proc constraint_findings {} {
             incr others
         }
     }
+    incr others [expr {abs($unclocked_unlisted)}]
     return [list $unconstrained $others $text]
 }
 

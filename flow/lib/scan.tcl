@@ -18,8 +18,9 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# Spare flops (spare_*) are on no chain.
 proc is_scan_flop {inst} {
-    return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+    return [expr {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc is_register {inst} {
