@@ -341,7 +341,7 @@ proc check_partition {module} {
 }
 
 # Every scan flop sits on exactly one chain, and only reset synchronizer
-# stages stay off the chains.
+# stages and spare flops (spare_*, clock tied low) stay off the chains.
 proc check_coverage {module on_chain clocks} {
     set missing {}
     set twice {}
@@ -349,7 +349,7 @@ proc check_coverage {module on_chain clocks} {
     set by_clock [dict create]
     foreach name $::instances($module) {
         set cell $::cell($module,$name)
-        if {![is_register $cell]} {
+        if {![is_register $cell] || [string match spare_* $name]} {
             continue
         }
         set count [expr {[dict exists $on_chain $name] ? [dict get $on_chain $name] : 0}]
