@@ -146,7 +146,7 @@ proc place_spare_cells {share group_masters tie_master_name report_file} {
         foreach master $masters {
             set label [spare_label [$master getName]]
             dict incr index $label
-            set name ${prefix}_${label}[dict get $index $label]
+            set name ${prefix}_${label}_[dict get $index $label]
             set inst [odb::dbInst_create $block $master $name]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
