@@ -383,12 +383,27 @@ scan-shift: layout
 x-check:
 	tools/x_check.sh
 
-# The README's picture of the routed top, committed as doc/layout.png
+# Pictures of the routed levels with their spare cells, committed as doc/layout.png (top, in the
+# README) and doc/layout_partition.png
+PICTURE_$(TOP)       = doc/layout.png
+PICTURE_$(PARTITION) = doc/layout_partition.png
+PICTURE_WIDTH_$(TOP)       = 1600
+PICTURE_WIDTH_$(PARTITION) = 600
+
 .PHONY: picture
 picture: layout
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF_$(TOP))" \
-	    IN_DEF=build/$(TOP)/9_final.def OUT_IMAGE=doc/layout.png IMAGE_WIDTH=800 \
-	    openroad -no_splash -gui -exit flow/picture.tcl > build/$(TOP)/logs/picture.log 2>&1
+	@for level in $(LEVELS); do \
+	    case $$level in \
+	        $(TOP)) image=$(PICTURE_$(TOP)); width=$(PICTURE_WIDTH_$(TOP)); lefs="$(MACRO_LEF_$(TOP))" ;; \
+	        *)      image=$(PICTURE_$(PARTITION)); width=$(PICTURE_WIDTH_$(PARTITION)); lefs="$(MACRO_LEF_$(PARTITION))" ;; \
+	    esac; \
+	    QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF="$$lefs" \
+	        IN_DEF=build/$$level/9_final.def OUT_IMAGE=$$image IMAGE_WIDTH=$$width \
+	        openroad -no_splash -gui -exit flow/picture.tcl > build/$$level/logs/picture.log 2>&1 \
+	        || { tail -n 20 build/$$level/logs/picture.log; exit 1; }; \
+	    test -s $$image || { echo "no picture written: $$image"; exit 1; }; \
+	    echo "picture of $$level: $$image"; \
+	done
 
 # Every check runs, and the target fails if one of them failed.
 own-checks:

@@ -8,19 +8,65 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
     read_lef $lef
 }
 read_def $::env(IN_DEF)
+set block [ord::get_db_block]
 
-# Cells and signal wires; the supply grid hides them, so it is left out.
+# Cells, macros and pins; wires and the supply grid would hide the cells, and fill the free rows.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Labels" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Spare cells
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 0
+        incr spares
+    }
+}
+
+# Labels: hardened blocks by instance name, the annex beside an L-shaped die, and the key
+proc microns_of {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+set die [$block getDieArea]
+set label_size 16
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+        set box [$inst getBBox]
+        add_label -position [list [microns_of [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                 [microns_of [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+            -anchor center -color white -size $label_size [$inst getName]
+    }
+}
+# The annex lies east of the partitions, up to the top row that reaches the east edge.
+set polygon [$block getDieAreaPolygon]
+if {![$polygon isRect]} {
+    set blocks_east [$die xMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set blocks_east [expr {max($blocks_east, [[$inst getBBox] xMax])}]
+        }
+    }
+    set annex_top [$die yMin]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] xMax] > $blocks_east} {
+            set annex_top [expr {max($annex_top, [[$row getBBox] yMax])}]
+        }
+    }
+    add_label -position [list [microns_of [expr {($blocks_east + [$die xMax]) / 2}]] \
+                             [microns_of [expr {([$die yMin] + $annex_top) / 2}]]] \
+        -anchor center -color white -size $label_size "annex: fill and decap"
+}
+add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
+                         [microns_of [expr {[$die yMin] + [$die dy] / 50}]]] \
+    -anchor center -color green -size $label_size "spare cells ($spares)"
 
 # Without an explicit area the offscreen view has no size and nothing is written.
-set die [[ord::get_db_block] getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns_of $value }]
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
 save_image -area $area -width $width $::env(OUT_IMAGE)
