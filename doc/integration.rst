@@ -38,7 +38,7 @@ check the top in a hierarchical flow.
 ------------------
 
 The block is an L. Its northeast corner is left free for the neighbouring
-port's link-training controller, and only filler, decap and spare cells lie in
+port's link-training controller, and only filler, decap and tap cells lie in
 the annex under it. Receive pins are on the south edge, transmit pins on the
 north edge, and ring, clock, reset and test pins on the west edge. Signals
 use M1 to M7. Supplies are carried on M8 and M9, and the chip's bumps connect
@@ -93,3 +93,97 @@ sign-off run in the README. The SRAMs are modelled with 2 mW each, because
 their views carry no power. The static IR-drop budget is 2.0% at the top and
 1.0% in each partition, against the bump pattern assumed by the sign-off
 configuration of the top.
+
+8 Spare cells
+-------------
+
+Both levels carry spare cells for a metal-only change after release. They
+stand in groups of eight cells beside one tie-low cell, which holds every
+input of its group low. Their outputs are open. The table gives one group,
+with the instance names of group NNN.
+
+.. list-table:: Cells of one spare group.
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Instances
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - ``spare_gNNN_inv_1``, ``spare_gNNN_inv_2``
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - ``spare_gNNN_nand2_1``
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - ``spare_gNNN_nor2_1``
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``spare_gNNN_buf_1``
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - ``spare_gNNN_xor2_1``
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNNN_sdfh_1``, ``spare_gNNN_sdfh_2``
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ``spare_gNNN_tie``, driving net ``spare_gNNN_low``
+
+The groups are made after global placement, 1.1% of the placed cells (taps
+aside), and placed on a square grid over the core. A grid point is dropped
+where its group would touch a macro or its halo, a placement blockage or the
+notch, and surplus points are thinned evenly. In a partition the groups
+therefore avoid the SRAMs and their pin channels. At the top they lie in the
+spine, the row channel and the margin along the north edge, and none lie in
+the annex, which is blocked for placement. Detailed placement legalizes them.
+The table gives the population of the layout built from commit 65afc3b, as
+the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
+
+.. list-table:: Spare cells of each level.
+   :header-rows: 1
+   :widths: 22 10 14 10 16 14 14
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Ties
+     - Share of cells
+     - Grid pitch
+     - Area
+   * - ``lane_partition``
+     - 31
+     - 248
+     - 31
+     - 0.95%
+     - 14.2 um
+     - 39.3 um2
+   * - ``belluno_fec``
+     - 28
+     - 224
+     - 28
+     - 0.90%
+     - 23.1 um
+     - 35.5 um2
+
+The share is that of the spare cells among the final cells, with taps, fill
+and decap left out, and each partition instance holds its own population. The spare flip-flops have their clock,
+data, scan input and scan enable tied low. They are on no scan chain and no
+clock tree, and the flow's constraint check leaves their clock pins out of
+its count of unclocked pins. A flip-flop that is put to use takes its clock
+from the nearest leaf net of the ``clk`` tree. The combinational spares, the
+tie cells and the tie nets are marked dont_touch, so repair neither sizes nor
+removes them. The flip-flops are not marked, because the tree builder stops
+on any dont_touch flip-flop. To use a spare cell, its inputs are taken off
+the tie net and wired on the routing layers. ``doc/layout.png`` and
+``doc/layout_partition.png`` show the spare cells in green.
+
+The final stage fails when a spare cell is missing, unplaced or has an input
+that no tie drives, or when an output is on a net. This was seen to fail once
+on a damaged copy of the partition's final database (``flow/check/bad_spares.tcl``,
+one spare flip-flop removed and one NAND2 input untied): the report read 278
+of 279 cells with two faults, and the run stopped. The sign-off checks of
+structure, LVS, electrical limits and equivalence passed at both levels on
+the layout of commit 65afc3b, with no entry for the spare cells.
+
