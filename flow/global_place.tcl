@@ -20,9 +20,11 @@ stitch_scan_chains $scan_chains $synchronizer_first $reports_dir/scan_chains.txt
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
 # Spare cells
-# They come after both placements, so that the chains and the placer's timing never see them; the
-# detailed placement legalizes them.
+# They come after the timing-driven placement, whose buffering sets the cell count, and stay fixed
+# through an incremental placement that makes room for them; detailed placement then legalizes them.
 place_spare_cells $spare_share $spare_cells $spare_tie $reports_dir/spares_placed.txt
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+release_spare_cells
 
 # Checks
 estimate_parasitics -placement

@@ -101,7 +101,7 @@ proc spare_grid {count width keepouts} {
 # ----------------------------------------------------------------------------
 
 # Creates groups for share of the level's cells (taps, fill and macros aside), places them on the
-# grid and keeps them from repair. Flip-flops stay free of dont_touch, which the tree builder refuses
+# grid, fixed until release_spare_cells, and keeps them from repair. Flip-flops stay free of dont_touch, which the tree builder refuses
 # on any flop; their clock is tied low, so no clock tree or chain reaches them.
 proc place_spare_cells {share group_masters tie_master_name report_file} {
     set db [ord::get_db]
@@ -158,7 +158,7 @@ proc place_spare_cells {share group_masters tie_master_name report_file} {
         foreach inst $cells_of_group {
             $inst setOrient [$row getOrient]
             $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
             incr x [[$inst getMaster] getWidth]
             if {![regexp {^SDF} [[$inst getMaster] getName]]} {
                 $inst setDoNotTouch 1
@@ -179,6 +179,15 @@ proc place_spare_cells {share group_masters tie_master_name report_file} {
     close $out
     puts [format "spare cells: %d groups of %d on a %.1f um grid, for %d cells" $groups \
               [expr {[llength $group_masters] + 1}] $pitch $cells]
+}
+
+# Hands the groups to detailed placement, which legalizes them.
+proc release_spare_cells {} {
+    foreach inst [[current_block] getInsts] {
+        if {[is_spare $inst]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
