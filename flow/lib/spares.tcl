@@ -101,8 +101,9 @@ proc spare_grid {count width keepouts} {
 # ----------------------------------------------------------------------------
 
 # Creates groups for share of the level's cells (taps, fill and macros aside), places them on the
-# grid, fixed until release_spare_cells, and keeps them from repair. Flip-flops stay free of dont_touch, which the tree builder refuses
-# on any flop; their clock is tied low, so no clock tree or chain reaches them.
+# grid, fixed until release_spare_cells, and keeps them from repair. Flip-flops stay free of
+# dont_touch, which the tree builder refuses on any flop; their clock is tied low, so no clock tree
+# or chain reaches them.
 proc place_spare_cells {share group_masters tie_master_name report_file} {
     set db [ord::get_db]
     set block [current_block]
