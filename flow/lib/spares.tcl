@@ -233,7 +233,8 @@ proc check_spare_cells {group_masters tie_master_name report_file {expected_grou
                 set tie_driven 0
                 if {$net ne "NULL"} {
                     foreach other [$net getITerms] {
-                        if {[$other isOutputSignal] && [[$other getInst] getMaster] eq [[ord::get_db] findMaster $tie_master_name]} {
+                        set driver_master [[[$other getInst] getMaster] getName]
+                        if {[$other isOutputSignal] && $driver_master eq $tie_master_name} {
                             set tie_driven 1
                         }
                     }
