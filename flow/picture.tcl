@@ -20,11 +20,13 @@ gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Spare cells
-set spares 0
+set groups 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         gui::highlight_inst [$inst getName] 0
-        incr spares
+    }
+    if {[string match spare_*_tie [$inst getName]]} {
+        incr groups
     }
 }
 
@@ -64,7 +66,7 @@ if {![$polygon isRect]} {
 }
 add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
                          [microns_of [expr {[$die yMin] + [$die dy] / 50}]]] \
-    -anchor center -color green -size $label_size "spare cells ($spares)"
+    -anchor center -color green -size $label_size "spare cell groups ($groups)"
 
 # Without an explicit area the offscreen view has no size and nothing is written.
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns_of $value }]
