@@ -131,15 +131,17 @@ with the instance names of group NNN.
      - 1
      - ``spare_gNNN_tie``, driving net ``spare_gNNN_low``
 
-The groups are made after global placement, 1.1% of the placed cells (taps
-aside), and placed on a square grid over the core. A grid point is dropped
-where its group would touch a macro or its halo, a placement blockage or the
-notch, and surplus points are thinned evenly. In a partition the groups
-therefore avoid the SRAMs and their pin channels. At the top they lie in the
-spine, the row channel and the margin along the north edge, and none lie in
-the annex, which is blocked for placement. Detailed placement legalizes them.
-The table gives the population of the layout built from commit 65afc3b, as
-the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
+The groups are made after the timing-driven global placement, with 1.1% of
+the placed cells (taps aside) as spare cells, and set on a square grid over
+the core. A grid point is dropped where its group would touch a macro or its
+halo, a placement blockage or the notch, and surplus points are thinned
+evenly. The groups stay fixed through an incremental placement of the logic
+around them, and detailed placement then legalizes them. In a partition the
+groups avoid the SRAMs and their pin channels. At the top, 19 of the 28
+groups lie in the spine, 5 in the row channel and 4 in the margin along the
+north edge, and none lie in the annex, which is blocked for placement. The
+table gives the population of the layout built from commit a53c19c, as the
+final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
 
 .. list-table:: Spare cells of each level.
    :header-rows: 1
@@ -156,14 +158,14 @@ the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
      - 31
      - 248
      - 31
-     - 0.95%
+     - 0.96%
      - 14.2 um
      - 39.3 um2
    * - ``belluno_fec``
      - 28
      - 224
      - 28
-     - 0.90%
+     - 0.95%
      - 23.1 um
      - 35.5 um2
 
@@ -181,9 +183,10 @@ the tie net and wired on the routing layers. ``doc/layout.png`` and
 
 The final stage fails when a spare cell is missing, unplaced or has an input
 that no tie drives, or when an output is on a net. This was seen to fail once
-on a damaged copy of the partition's final database (``flow/check/bad_spares.tcl``,
-one spare flip-flop removed and one NAND2 input untied): the report read 278
+on a damaged copy of the partition's final database of commit a53c19c
+(``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
+input untied): the report read 278
 of 279 cells with two faults, and the run stopped. The sign-off checks of
 structure, LVS, electrical limits and equivalence passed at both levels on
-the layout of commit 65afc3b, with no entry for the spare cells.
+the layout of commit a53c19c, with no entry for the spare cells.
 
