@@ -119,6 +119,9 @@ proc place_spare_cells {share group_masters tie_master_name report_file} {
     set groups [expr {max(1, round($share * $cells / [llength $group_masters]))}]
 
     set tie_master [$db findMaster $tie_master_name]
+    if {$tie_master eq "NULL"} {
+        flow_fail "tie cell $tie_master_name is not in the libraries"
+    }
     set masters {}
     set width [$tie_master getWidth]
     foreach name $group_masters {
@@ -198,15 +201,13 @@ proc release_spare_cells {} {
 # Counts the spare cells of the final database by master against the groups made at placement, and
 # checks that each is placed, has every input on its group's tie and no output on a net. Writes the
 # report and fails on any difference.
-proc check_spare_cells {group_masters tie_master_name report_file {expected_groups ""}} {
+proc check_spare_cells {group_masters tie_master_name report_file} {
     set block [current_block]
-    if {$expected_groups eq ""} {
-        set property [odb::dbIntProperty_find $block spare_groups]
-        if {$property eq "NULL" || $property eq ""} {
-            flow_fail "the database does not record how many spare groups were made"
-        }
-        set expected_groups [$property getValue]
+    set property [odb::dbIntProperty_find $block spare_groups]
+    if {$property eq "NULL" || $property eq ""} {
+        flow_fail "the database does not record how many spare groups were made"
     }
+    set expected_groups [$property getValue]
 
     set expected [dict create $tie_master_name $expected_groups]
     foreach name $group_masters {
