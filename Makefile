@@ -47,7 +47,7 @@ KIT_LYT        = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # Partition views used at the top
 PARTITION_VIEW = build/$(PARTITION)/9_final
 PARTITION_LEF  = $(PARTITION_VIEW).lef
-PARTITION_CLOCK = $(PARTITION_VIEW)_clock.txt
+PARTITION_CLOCK = $(PARTITION_VIEW)_slow_clock.txt
 PARTITION_GDS  = $(PARTITION_VIEW).gds
 partition_lib  = $(PARTITION_VIEW)_$(1).lib
 
@@ -269,7 +269,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # The top's layout needs the partition's views.
-$(PARTITION_LEF) $(PARTITION_CLOCK): build/$(PARTITION)/9_final.odb ; @test -s $@
+$(PARTITION_LEF): build/$(PARTITION)/9_final.odb ; @test -s $@
+$(PARTITION_CLOCK): $(call partition_lib,slow) ; @test -s $@
 
 .PHONY: all layout
 all: layout

@@ -29,15 +29,3 @@ report_stage_summary final $reports_dir/final.txt
 write_stage
 write_sdc -no_timestamp [file rootname [env_value OUT_DB]].sdc
 write_abstract_lef -bloat_occupied_layers [file rootname [env_value OUT_DB]].lef
-
-# Tree latency of each clock inside the level, for the level above to balance against
-# The clock's source latency is a budget for the level above, so it is taken out here, after the
-# constraints have been written.
-set out [open [file rootname [env_value OUT_DB]]_clock.txt w]
-foreach clock [all_clocks] {
-    set_clock_latency -source 0 $clock
-    foreach corner {slow fast} {
-        puts $out [format "%s %s %.1f" [get_name $clock] $corner [mean_clock_arrival [get_name $clock] $corner]]
-    }
-}
-close $out

@@ -16,3 +16,12 @@ read_spef [file rootname [env_value OUT_LIB]].spef
 set ::flow_view_ideal_drivers 1
 read_constraints 1
 write_timing_model -library_name ${design}_$corner [env_value OUT_LIB]
+
+# Tree latency of each clock inside the level, as the view's clock pins see it, for the level above to
+# balance against. The clock's source latency is a budget for the level above, so it is taken out.
+set out [open [file rootname [env_value OUT_LIB]]_clock.txt w]
+foreach clock [all_clocks] {
+    set_clock_latency -source 0 $clock
+    puts $out [format "%s %s %.1f" [get_name $clock] $corner [mean_clock_arrival [get_name $clock] $corner]]
+}
+close $out

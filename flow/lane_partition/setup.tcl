@@ -136,7 +136,7 @@ set watched_paths {
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     24
-set clock_max_skew         25
+set clock_max_skew         12
 set clock_latency_budget   {clk 400}
 set sram_clock_pin_names   {rclk wclk}
 set sram_clock_buffer      BUFx8_ASAP7_75t_L
