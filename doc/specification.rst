@@ -401,6 +401,43 @@ reset lengths are given in the interface document, section 4, and follow from
 the two synchronizer stages, the registered copy, one clock-gate latch cycle
 and, for ``ring_rst_n``, one handshake (about 6 ``ring_clk`` cycles).
 
+The release of ``rst_n`` takes a fixed number of ``clk`` edges, counted in the
+table below from edge 1, the first rising edge of ``clk`` that samples
+``rst_n`` high.
+
+.. list-table:: Main reset release.
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 1, 2
+     - the first and second synchronizer stages rise
+   * - 3
+     - the registered copies rise, and the block leaves reset
+   * - 4
+     - the first ``rx_data`` word after the reset is taken
+
+A marker that begins in a word sampled before edge 4 is not found. The slots
+therefore find the first marker instance that begins in the word of edge 4
+or later and lock on the next one, and the block aligns on the instance
+after that and sends from the superframe that begins five pairs later. This
+needs the shadows loaded at edge 4, which they are when ``rst_n`` was low for
+at least 32 ``clk`` cycles with ``ring_clk`` running and ``ring_rst_n`` high,
+because every node's handshake request is then waiting when the reset ends.
+After a shorter main reset the search can start up to one handshake later.
+
+The five register crossings leave reset in the same cycles and then run their
+handshakes in step, so writes that two nodes perform in the same ``ring_clk``
+cycle reach the ``clk`` domain in the same ``clk`` cycle. While the ring does
+not stall, a node passes each word on two ``ring_clk`` cycles after it takes
+it, and performs a write two cycles after it takes the message's data word.
+The spine therefore performs a write two cycles after the data word is taken
+on ``ring_in``, and partition p 2p + 4 cycles after. A clear of
+``LOCK_LOSS_COUNT`` that a partition performs in the same cycle as the spine
+performs a change of ``AM_INTERVAL`` is applied before the losses of lock that
+the change causes, and these are counted.
+
 Clock gates are ``ICGx*_ASAP7_75t_R`` behind ``clock_gate``, with their test
 enable on ``scan_en``. They gate the marker search registers while locked, the
 ring register banks and the counters. Each gate's enable includes its domain's

@@ -41,6 +41,13 @@ BITS_PER_NS        = Fraction(425, 16)
 DESKEW_WORD_BITS   = 50
 DESKEW_WORDS       = 64
 
+# Main reset release in rising edges of clk, edge 1 being the first that
+# samples rst_n high; ring write timing in ring_clk cycles
+RESET_END_EDGE     = 3
+FIRST_WORD_EDGE    = 4
+RELEASE_RESET_MIN  = 32
+RING_NODE_CYCLES   = 2
+
 # ============================================================================
 # GF(2^10)
 # ============================================================================
@@ -444,16 +451,19 @@ def marker_positions(stream, stream_bits):
     return found
 
 
-def recover_lanes(words, pair_count):
+def recover_lanes(words, pair_count, first_word=0):
     # Marker search, lane order and deskew of a received word sequence. The
     # first marker seen opens a window of one superframe; an attempt with a
     # slot missing, or with a skew above the limit, is refused and the next
-    # marker opens a new window. Returns the lane of each slot, the measured
-    # skew in bits, the marker positions and the logical lane streams from
-    # the chosen marker instance on.
+    # marker opens a new window. A marker that begins before first_word (the
+    # first word taken after a reset) is not seen. Returns the lane of each
+    # slot, the measured skew in bits, the marker positions and the logical
+    # lane streams from the chosen marker instance on.
     stream_bits = len(words) * LANE_WORD_BITS
     slot_streams = slot_streams_from_words(words)
-    found = [marker_positions(stream, stream_bits) for stream in slot_streams]
+    found = [[m for m in marker_positions(stream, stream_bits)
+              if m[0] // LANE_WORD_BITS >= first_word]
+             for stream in slot_streams]
     events = sorted(position for markers in found for position, _ in markers)
     refused = None
     opening = events[0] if events else None
@@ -543,6 +553,32 @@ def deskew_margin(skew_bits):
                      "overwrite_margin": timing["overwrite_margin"],
                      "collision": timing["collision"], "fits": fits})
     return rows
+
+# ============================================================================
+# Reset release and ring write timing
+# ============================================================================
+
+
+def first_word_after_reset(release_word):
+    # release_word is the rx_data word sampled at edge 1
+    return release_word + FIRST_WORD_EDGE - 1
+
+
+def alignment_pair_after_reset(marker_words, release_word, interval):
+    # marker_words maps each marker pair to the word in which its first bit
+    # arrives on every slot. The slots find the first instance that begins in
+    # a word taken after the reset, lock on the next, and the block aligns on
+    # the one after and sends from the superframe that follows it.
+    first = first_word_after_reset(release_word)
+    found = min(pair for pair, word in marker_words.items() if word >= first)
+    return found + 2 * interval + SUPERFRAME_PAIRS
+
+
+def write_cycle(data_cycle, node_position):
+    # Cycle in which a node performs a write whose data word was taken on
+    # ring_in in data_cycle, with the ring not stalled. The spine is at
+    # position 0 and partition p at p + 1.
+    return data_cycle + RING_NODE_CYCLES * (node_position + 1)
 
 # ============================================================================
 # Superframe grid

@@ -603,5 +603,34 @@ class VectorTest(unittest.TestCase):
                          [model.cyclic_bits(stream, stream_bits, start, 40 * 680) for stream in streams])
 
 
+        # Words of a reset that ends inside that instance
+        earliest = min(model.recover_lanes(self.rx_words, 40)["positions"]) // 25
+        for lead, start in ((0, 0), (1, 12 * 680)):
+            first = earliest + lead
+            release = first - model.FIRST_WORD_EDGE + 1
+            self.assertEqual(model.first_word_after_reset(release), first)
+            found = model.recover_lanes(self.rx_words, 40, first)
+            self.assertEqual(found["streams"],
+                             [model.cyclic_bits(stream, stream_bits, start, 40 * 680) for stream in streams])
+
+
+class TimingTest(unittest.TestCase):
+
+    def test_reset_release(self):
+        self.assertEqual(model.FIRST_WORD_EDGE, model.RESET_END_EDGE + 1)
+        markers = {0: 100, 11: 399, 22: 698, 33: 997}
+        for release, expected in ((97, 27), (98, 38), (396, 38), (397, 49)):
+            self.assertEqual(model.alignment_pair_after_reset(markers, release, 11), expected)
+
+    def test_ring_writes(self):
+        # A write to partition p, p two-word messages, then a write to the
+        # spine, sent back to back from cycle 0 on
+        for partition in range(4):
+            first = model.write_cycle(1, partition + 1)
+            second = model.write_cycle(2 * (partition + 1) + 1, 0)
+            self.assertEqual(first, second)
+            self.assertEqual(model.write_cycle(1, partition), first - 2)
+
+
 if __name__ == "__main__":
     unittest.main()
