@@ -74,6 +74,7 @@
       "+test=relock",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_release",
       "+test=ring",
       "+test=interval_change",
       "+test=vectors"
