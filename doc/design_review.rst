@@ -165,3 +165,61 @@ The findings are listed in the order in which they were raised.
      - No change in the block. Each instance gets its own ring segment
        (Belluno-FEC integration notes, section 4).
      - None in the block's bench. It is a rule for chip integration.
+   * - 19
+     - A mutant of the main reset synchronizer whose first stage has no
+       reset releases the block one cycle early. The specification left the
+       release cycle open, so no bench run could see it.
+     - minor
+     - The release is settled: the block leaves reset at the third rising
+       edge of ``clk`` that samples ``rst_n`` high and takes its first word
+       at the fourth (specification, section 10).
+     - Bench run ``test=reset_release``: main resets of 32 to 71 cycles,
+       released so that a marker instance begins in the first word taken or
+       in the word before, at five bit offsets. The block must send from
+       that instance or from the next.
+   * - 20
+     - A mutant of a partition's register crossing that captures the
+       request's level instead of its rising edge repeats a counter clear
+       for a whole request and wipes losses of lock counted just after it.
+       The specification did not order a clear against an interval change
+       written close to it.
+     - minor
+     - The crossings run in step, and the cycle in which each node performs
+       a write is settled, so a clear and an interval change performed in
+       the same ``ring_clk`` cycle apply the clear first (specification,
+       section 10).
+     - Bench run ``test=ring``: each partition's ``LOCK_LOSS_COUNT`` is
+       cleared in the cycle in which the spine changes ``AM_INTERVAL``, and
+       must read the four losses that the change causes.
+   * - 21
+     - A mutant of the deskew buffer's read state without its reset term
+       (``reading`` and its read source) leaves that state for one cycle at
+       the start of a main reset.
+     - none
+     - No change. The slot's lock falls at the first edge of a main reset,
+       and the lock term clears the same flip-flops at the second. The
+       reset lasts at least 16 cycles, and what the extra cycle reaches (the
+       slot word, the crossbar and the delay line) is refilled well before
+       it ends while the outputs stay idle, so no input within the
+       specification shows the term.
+     - Bench runs ``test=resets`` and ``test=reset_min``: main resets in
+       mid-traffic at and above the minimum length. The mutant survives
+       them, as the argument says it must.
+   * - 22
+     - A mutant of a partition's register crossing that reloads the snapshot
+       on every ``ring_clk`` cycle of the synchronized acknowledge, not once
+       for each request.
+     - none
+     - No change. The extra loads follow the snapshot of the same request
+       and take the same held status, because the ``clk`` side loads it
+       again only after a new request, which waits until the acknowledge
+       has fallen. They differ only when the crossing leaves a ring reset
+       while an earlier acknowledge is still high. The reset synchronizer
+       keeps the crossing in reset for at least three ``ring_clk`` edges,
+       in which the acknowledge falls. In test mode, which bypasses the
+       synchronizer, a ring reset of one ``ring_clk`` cycle shows the
+       mutant (a snapshot read before the first one after the reset), but
+       the minimum is 8 cycles.
+     - Bench run ``test=reset_min``: ring resets at the minimum length in
+       each ``ring_clk`` cycle of a transfer, with ``STATUS`` read after
+       each. The mutant survives them, as the argument says it must.

@@ -401,9 +401,9 @@ reset lengths are given in the interface document, section 4, and follow from
 the two synchronizer stages, the registered copy, one clock-gate latch cycle
 and, for ``ring_rst_n``, one handshake (about 6 ``ring_clk`` cycles).
 
-The release of ``rst_n`` takes a fixed number of ``clk`` edges, counted in the
-table below from edge 1, the first rising edge of ``clk`` that samples
-``rst_n`` high.
+With ``test_mode`` at 0, the release of ``rst_n`` takes a fixed number of
+``clk`` edges, counted in the table below from edge 1, the first rising edge
+of ``clk`` that samples ``rst_n`` high.
 
 .. list-table:: Main reset release.
    :header-rows: 1
