@@ -10,3 +10,5 @@ pd6,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (electrical drc),,,,0,269,,,pd5
 pd7,2026-12-25,d53b1d3,belluno_fec,final (rejected),-120.2,,,0,0,2951.9,,pd5.rst
 pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,25610,pd5.rst
 pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,pd5.rst
+mutants1,2026-12-25,6dba4b4,belluno_fec,sign-off mutants only (28 of 30 in two runs),,,,,,,,mutants1.rst
+mutants1,2026-12-25,6dba4b4,lane_partition,sign-off mutants only (30 of 30),,,,,,,,mutants1.rst
