@@ -341,6 +341,8 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/5_1_global_place.v: build/$(leve
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF        = signoff
+# make signoff SIGNOFF_OPTIONS=--record writes the figures to runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 EARLY_INPUT_$(PARTITION) = build/$(PARTITION)/5_1_global_place.def
 EARLY_INPUT_$(TOP)       = build/$(TOP)/1_synth.v
 
@@ -353,7 +355,7 @@ early-$(1): $(EARLY_INPUT_$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
 
 signoff-$(1): $(1)-final $(1)-gds
-	$(SIGNOFF) run signoff/$(1).toml
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_OPTIONS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
