@@ -223,3 +223,54 @@ The findings are listed in the order in which they were raised.
      - Bench run ``test=reset_min``: ring resets at the minimum length in
        each ``ring_clk`` cycle of a transfer, with ``STATUS`` read after
        each. The mutant survives them, as the argument says it must.
+   * - 23
+     - The partition's grid joined the SRAMs' 0.096 um M4 supply pins with
+       two-row vias whose M4 pads took the pin's height, four minimum
+       widths, which M4's width table forbids (275 M4.W.3 markers at the
+       top). The partition's own drc sampled windows without an SRAM.
+     - serious
+     - After the grid is built, each such via is replaced by one single-row
+       via for each of its cut rows, so that every pad is one minimum width
+       tall and each SRAM keeps its 72 cuts on each supply.
+     - Run pd9: drc of the partition on further draws of windows until
+       every window with an SRAM was checked, and the top's drc; the
+       partition's ir, 0.64% at an SRAM against 1.0%.
+   * - 24
+     - The spine's flops were clocked 57 ps after the partitions' flops at
+       SS, because the top's tree balances the spine to the latest clock
+       path of the partition's view, which ended at the SRAM clock pins.
+     - serious
+     - Each SRAM clock buffer is moved up the partition's tree while that
+       brings the SRAM pins nearer the registers' mean. The partition's
+       tree is built to 12 ps of skew, and the top compares the spine with
+       the partitions' flops after its tree is built and delays the
+       partition clock pins within their 150 ps budget where the spine is
+       later.
+     - Clock report of run pd9: the spine's mean arrival against the
+       partitions' flops, mid-edge and late-against-early skew.
+   * - 25
+     - The top's M5 straps met its M8 mesh through one row of three V5 and
+       three V6 cuts at each crossing, where the V7 via above had 63, so
+       the current of each partition crowded into a few cuts.
+     - serious
+     - The single-row vias of each stack are repeated at every other cut
+       row of the via above, the pitch that the 72 nm spacing of their M6
+       pads allows.
+     - Run pd9: the top's ir, 0.83% on VDD against 2.0% (9.32% before).
+   * - 26
+     - No spare cells were placed, so a metal-only change after release had
+       no gates to use.
+     - serious
+     - Groups of two inverters, NAND2, NOR2, a buffer, an XOR2 and two scan
+       flip-flops on one tie-low cell, on a grid through each partition and
+       the spine, about 1% of each level's cells (integration notes,
+       section 8).
+     - The final stage's spare cell check, and the sign-off's structure,
+       LVS, electrical and equivalence checks of run pd9.
+   * - 27
+     - Hold repair at FF could take setup from the syndrome and poison
+       paths, which cross the partition boundary four times.
+     - minor
+     - No change. The clock tree stage reports the worst setup slack of
+       both groups before and after hold repair.
+     - Run pd9: ``reports/hold_repair.txt`` at both levels.
