@@ -263,8 +263,8 @@ The findings are listed in the order in which they were raised.
      - serious
      - Groups of two inverters, NAND2, NOR2, a buffer, an XOR2 and two scan
        flip-flops on one tie-low cell, on a grid through each partition and
-       the spine, about 1% of each level's cells (integration notes,
-       section 8).
+       the spine, about 1% of each level's cells (Belluno-FEC integration
+       notes, section 9).
      - The final stage's spare cell check, and the sign-off's structure,
        LVS, electrical and equivalence checks of run pd9.
    * - 27

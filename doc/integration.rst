@@ -241,7 +241,7 @@ their views carry no power. The static IR-drop budget is 2.0% at the top and
 1.0% in each partition, against the bump pattern assumed by the sign-off
 configuration of the top.
 
-8 Spare cells
+9 Spare cells
 -------------
 
 Both levels carry spare cells for a metal-only change after release. They

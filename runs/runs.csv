@@ -12,3 +12,5 @@ pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,256
 pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,pd5.rst
 mutants1,2026-12-25,6dba4b4,belluno_fec,sign-off mutants only (28 of 30 in two runs),,,,,,,,mutants1.rst
 mutants1,2026-12-25,6dba4b4,lane_partition,sign-off mutants only (30 of 30),,,,,,,,mutants1.rst
+pd9,2026-12-25,854d35e,lane_partition,sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,pd9.rst
+pd9,2026-12-25,854d35e,belluno_fec,sign-off FAIL (ir; open with its row),+37.4,0,+17.6,0,0,2625.8,22173,pd9.rst
