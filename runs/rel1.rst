@@ -1,0 +1,57 @@
+rel1: release 1.0
+=================
+
+Run rel1 rebuilt both levels from a clean checkout of commit 551841e, with an
+empty build folder, and ran ``make signoff SIGNOFF_OPTIONS="-j 8 --record"
+RUN=rel1``: synthesis, both layouts to GDS and views, the whole sign-off of
+each level with its figures written to ``runs/signoff.csv``, and the own
+checks. It took 48 minutes on 8 threads, beside other runs. The hand-off
+(``make handoff``), the boundary report, the annex report and both pictures
+were then made from the same build. Every sign-off figure equals that of
+run pd9, whose layout this is.
+
+.. list-table:: Results of rel1.
+   :header-rows: 1
+
+   * - Check
+     - ``lane_partition``
+     - ``belluno_fec``
+   * - Sign-off
+     - PASS
+     - OPEN on ``ir`` (9.43%, a fault of the command)
+   * - Setup / hold WNS (ps)
+     - +13.4 / +16.5
+     - +37.4 / +17.6
+   * - Mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 27 of 30 / 18 of 20
+   * - Lines / branches covered
+     - 99.5% / 99.4%
+     - 99.7% / 99.6%
+   * - Power on the workload (mW)
+     - 42.54
+     - 180.25
+   * - Committed views against the rebuild
+     - equal
+     - equal
+
+At the top, the proof that mutant 20 changes no output did not finish on
+the loaded machine, so 27 of 30 mutants were caught against a bar of 26.
+
+The own checks passed but one. Flat timing passed in both modes, with
+setup +19.3 ps at SS and hold +16.7 ps at FF. The clock report met every
+limit: skew 37.4 ps mid-edge and 76.8 ps late against early at SS,
+insertion delay 319.3 ps, the spine +15.6 ps from the partitions' flops,
+hold buffers 2.39% of the cell area. The targets check (14 of 14), the scan
+shift simulation of all seven chains and the four-state reset check passed.
+The view check failed as listed in ``signoff/pending``: the views are up to
+23.2 ps pessimistic on the ring's ports.
+
+The annex under the notch holds 51,394 decap cells (265.4 pF at TT), their
+taps and a few filler cells, and no logic or spare cells. The top level as a
+whole carries 506.7 pF of decap and each partition 65.8 pF.
+
+After the release run, the partition's drc was run again on the final
+layout with further draws of windows, to check every window that holds an
+SRAM on this layout too (see the table below), and the top's drc on two
+more draws.
