@@ -5,7 +5,7 @@ Belluno-FEC is delivered as one hardened block, ``belluno_fec``, which holds
 its four partitions and the spine. The chip carries 16 instances, one for
 each direction of each port. These notes give what chip integration needs
 beside the ports and registers of the Belluno-FEC interface document. Sizes
-and pin positions are those of the layouts rebuilt at commit 84f08b4, read
+and pin positions are those of release run rel1 (commit 551841e), read
 from the committed abstracts in ``views/``.
 
 1 Hand-off views
@@ -287,8 +287,8 @@ around them, and detailed placement then legalizes them. In a partition the
 groups avoid the SRAMs and their pin channels. At the top, 19 of the 28
 groups lie in the spine, 5 in the row channel and 4 in the margin along the
 north edge, and none lie in the annex, which is blocked for placement. The
-table gives the population of the layout built from commit a53c19c, as the
-final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
+table gives the population of release run rel1, as the final stage's
+report (``build/LEVEL/reports/spares.txt``) counts it.
 
 .. list-table:: Spare cells of each level.
    :header-rows: 1
@@ -317,8 +317,9 @@ final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
      - 35.5 um2
 
 The share is that of the spare cells among the final cells, with taps, fill
-and decap left out, and each partition instance holds its own population. The spare flip-flops have their clock,
-data, scan input and scan enable tied low. They are on no scan chain and no
+and decap left out, and each partition instance holds its own population.
+The spare flip-flops have their clock, data, scan input and scan enable tied
+low. They are on no scan chain and no
 clock tree, and the flow's constraint check leaves their clock pins out of
 its count of unclocked pins. A flip-flop that is put to use takes its clock
 from the nearest leaf net of the ``clk`` tree. The combinational spares, the
@@ -332,8 +333,8 @@ The final stage fails when a spare cell is missing, unplaced or has an input
 that no tie drives, or when an output is on a net. This was seen to fail once
 on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
-input untied): the report read 278
-of 279 cells with two faults, and the run stopped. The sign-off checks of
-structure, LVS, electrical limits and equivalence passed at both levels on
-the layout of commit a53c19c, with no entry for the spare cells.
+input untied): the report read 278 of 279 cells with two faults, and the
+run stopped. The whole sign-off of release run rel1, structure, LVS,
+electrical limits and equivalence among its checks, passed at both levels
+with no entry for the spare cells, but for the top's drop.
 

@@ -184,9 +184,8 @@ functional mode and with the top's constraints, and takes for every port
 group of every copy the worst slack of the paths that cross its pins. It also
 reads the clock arrival at each copy's clock pin and the mean arrival of the
 copy's registers behind it, and fails if a slack is negative or a latency is
-over its budget. The tables below are its output for the layouts rebuilt at
-commit 84f08b4, which the generated text names. They are regenerated from
-the release run.
+over its budget. The tables below are its output for the layouts of release run
+rel1, which the generated text names.
 
 .. include:: generated/boundary_report.rst
 
