@@ -88,9 +88,9 @@ time-out.
    * - Router violations
      - 0
      - 0
-   * - Hold buffers (share of cell area)
-     - 2.9%
-     - 7.5%
+   * - Hold buffers (share of standard-cell area, clock report)
+     - 2.90%
+     - 5.69%
 
 The recorded runs on pd8's layout gave SIGNOFF PASS for ``lane_partition``
 and SIGNOFF OPEN for ``belluno_fec``, open on ``ir`` and ``drc`` alone. In
