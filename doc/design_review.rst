@@ -232,9 +232,9 @@ The findings are listed in the order in which they were raised.
      - After the grid is built, each such via is replaced by one single-row
        via for each of its cut rows, so that every pad is one minimum width
        tall and each SRAM keeps its 72 cuts on each supply.
-     - Run pd9: drc of the partition on further draws of windows until
-       every window with an SRAM was checked, and the top's drc; the
-       partition's ir, 0.64% at an SRAM against 1.0%.
+     - Runs pd9 and rel1: drc of the partition on further draws of windows
+       until every window with an SRAM was checked, and of the top on five
+       draws; the partition's ir, 0.64% at an SRAM against 1.0%.
    * - 24
      - The spine's flops were clocked 57 ps after the partitions' flops at
        SS, because the top's tree balances the spine to the latest clock

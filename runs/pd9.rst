@@ -23,10 +23,9 @@ The top's whole run drew the same 174 windows as pd8's, in which pd8 had
 275 markers, and found none. The partition's drc was run on 33 draws of
 windows (seeds 0 to 32) on the layout before the spare cells were added,
 until every one of the 21 windows that hold an SRAM had been checked. Every
-draw passed. On the final layout the draws that had reached SRAM windows
-were run again; ``runs/rel1.rst`` gives their count. Of the top's 142
-windows over the partitions' SRAM columns and the row channel, its whole
-run checked 29.
+draw passed. Further draws on the final layout are given in ``runs/rel1.rst``. Of the
+top's 142 windows over the partitions' SRAM columns and the row channel,
+its whole run checked 29.
 
 Clock balance
 -------------

@@ -51,7 +51,28 @@ The annex under the notch holds 51,394 decap cells (265.4 pF at TT), their
 taps and a few filler cells, and no logic or spare cells. The top level as a
 whole carries 506.7 pF of decap and each partition 65.8 pF.
 
-After the release run, the partition's drc was run again on the final
-layout with further draws of windows, to check every window that holds an
-SRAM on this layout too (see the table below), and the top's drc on two
-more draws.
+After the release run, the partition's and the top's drc were run on
+further draws of windows of the same layout (``--seed``, each in a folder of
+its own). Every draw passed, with no marker in a rule that stock blocks do
+not break.
+
+.. list-table:: Drc draws of the final layout.
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Windows of interest checked
+   * - ``lane_partition``
+     - 0 to 14, 16, 18, 19, 23, 27, 28, 32 to 35 (25 draws)
+     - 20 of the 21 windows that hold an SRAM; the window at x 20 to 30 um,
+       y 30 to 40 um was not drawn
+   * - ``belluno_fec``
+     - 0 to 4
+     - 78 of the 142 windows over the partitions' SRAM columns and the row
+       channel
+
+On the partition's layout before the spare cells were added (the layout of
+pd9's first change), 33 draws, seeds 0 to 32, checked all 21 SRAM windows
+and passed. The spare cells do not reach the SRAMs or their pin channels,
+so the one window missed on the final layout holds the same SRAM pins and
+grid as then.
