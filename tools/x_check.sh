@@ -5,30 +5,36 @@
 # Usage: tools/x_check.sh [--fault]
 # With --fault the check runs on a copy of the RTL in which the ring node's
 # head_valid flop has no reset, and passes only if the check fails there.
+# X_CHECK_SOURCES names another source tree (rtl/, tb/) in place of the
+# project's own, such as a patched copy.
 
 set -u
 cd "$(dirname "$0")/.."
 
+sources=${X_CHECK_SOURCES:-.}
 out=build/tb/x_check
+if [ "$sources" != "." ]; then
+  out=$sources/x_check
+fi
 mode=${1:-}
 mkdir -p "$out"
 
 # ----------------------------------------------------------------------------
 # File list
 # ----------------------------------------------------------------------------
-rtl_files=$(cat rtl/files.f rtl/sim/files.f | grep -v '^\s*#' | grep -v '^\s*$')
+rtl_files=$(cat "$sources/rtl/files.f" "$sources/rtl/sim/files.f" | grep -v '^\s*#' | grep -v '^\s*$' | sed "s:^:$sources/:")
 if [ "$mode" = "--fault" ]; then
   rm -rf "$out/rtl_fault"
   mkdir -p "$out/rtl_fault"
-  cp rtl/*.sv rtl/sim/*.sv "$out/rtl_fault/"
+  cp "$sources"/rtl/*.sv "$sources"/rtl/sim/*.sv "$out/rtl_fault/"
   sed -i '/head_valid *<= *1.b0;/d' "$out/rtl_fault/ring_node.sv"
-  if cmp -s rtl/ring_node.sv "$out/rtl_fault/ring_node.sv"; then
+  if cmp -s "$sources/rtl/ring_node.sv" "$out/rtl_fault/ring_node.sv"; then
     echo "X CHECK FAIL: the fault could not be placed in ring_node.sv"
     exit 1
   fi
   rtl_files=$(for f in $rtl_files; do echo "$out/rtl_fault/$(basename "$f")"; done)
 fi
-{ echo "$rtl_files"; echo tb/x_check_tb.sv; } > "$out/files.f"
+{ echo "$rtl_files"; echo "$sources/tb/x_check_tb.sv"; } > "$out/files.f"
 
 # ----------------------------------------------------------------------------
 # Simulation
