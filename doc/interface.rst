@@ -151,6 +151,10 @@ are not sent. While ``tx_valid`` is low, ``tx_data`` is all zeros (idle).
 Bits of a codeword that the block found in error leave with the codeword's
 parity symbols inverted. No other bit is changed.
 
+Release 1.1 adds forced poison. While ``CONTROL.poison_all`` is set, every
+codeword leaves with its parity symbols inverted, found in error or not. The
+specification, section 13.2, gives the first codeword affected by a write.
+
 2.3 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -239,7 +243,7 @@ registers read a snapshot of ``clk``-domain state.
      - ``CONTROL``
      - RW
      - 0x0001
-     - Bit 0 ``poison_enable``: parity is inverted for codewords in error. Other bits read 0.
+     - Bit 0 ``poison_enable``: parity is inverted for codewords in error. Bit 1 ``poison_all`` (release 1.1, reset 0): parity is inverted for every codeword. Other bits read 0.
    * - 0x02
      - ``AM_INTERVAL``
      - RW
@@ -270,6 +274,9 @@ registers read a snapshot of ``clk``-domain state.
      - RW1C
      - 0x0000
      - Times alignment was lost, saturating. A write of any value clears it.
+
+A write to ``CONTROL`` sets both bits from write data bits 0 and 1. In release
+1.0, bit 1 reads 0 and a write to it has no effect.
 
 The reset value of ``AM_INTERVAL`` is 4096 pairs, the interval of IEEE 802.3
 Clause 119 (one marker group every 8192 codewords). ``STATUS.skew_refused`` is
@@ -323,6 +330,14 @@ Where two requests meet on one register, the outcome is as follows.
 - A change of ``AM_INTERVAL`` reaches the ``clk`` domain within 16
   ``ring_clk`` cycles. Every slot then returns to search at once, and each
   slot that was locked counts one loss of lock.
+- Release 1.1: a change of ``CONTROL`` reaches the ``clk`` domain within 16
+  ``ring_clk`` cycles after the spine performs the write, and both bits of
+  one write arrive together. A ``CONTROL`` write and an ``AM_INTERVAL`` write
+  or counter clear carried by one handshake reach ``clk`` at the same edge.
+- Release 1.1: a change of ``poison_all`` that meets a codeword pair's
+  decision applies to the whole pair or not at all. A pair decided in the
+  cycle that starts at the load edge or later uses the new value
+  (specification, section 13.2).
 
 4 Resets and clock crossings
 ----------------------------
@@ -342,7 +357,10 @@ in the spine, and held by the logic for the minimum length below.
      - Lock and alignment are dropped, ``tx_valid`` falls within 4 cycles and
        idle words are sent. Counters clear. Ring registers keep their values.
        When the reset ends, every node copies its ``ring_clk`` registers to
-       the ``clk`` domain before the marker search starts.
+       the ``clk`` domain before the marker search starts. Release 1.1: the
+       ``clk`` copy of ``poison_all`` is 0 during the reset, and no codeword
+       is decided before the copy, so forced poison resumes with the first
+       codeword after realignment.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - Ring registers return to their reset values, which reach the ``clk``
@@ -351,6 +369,9 @@ in the spine, and held by the logic for the minimum length below.
        the first snapshot after the reset, at most 8 ``ring_clk`` cycles,
        counters and status read 0. When the interval returns to its reset
        value, the slots search again as after any change of interval.
+       Release 1.1: ``poison_all`` returns to 0, and pairs decided before its
+       ``clk`` copy loads, at most 16 ``ring_clk`` cycles after the reset
+       ends, are still force-poisoned.
 
 Configuration crosses from ``ring_clk`` to ``clk`` by a four-phase request and
 acknowledge handshake into shadow registers. Counter and status snapshots

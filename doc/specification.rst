@@ -19,7 +19,9 @@ skew between PCS lanes. The block finds each PCS lane by its alignment marker,
 removes the skew, puts the lanes in logical order and sends them on. On the
 way it computes N syndromes of each codeword (N = ``NUM_SYNDROMES``, 20 to 30).
 A codeword with any nonzero syndrome leaves with all its parity symbols
-inverted, so that the host decoder rejects it.
+inverted, so that the host decoder rejects it. Release 1.1 adds a forced
+poison, which inverts the parity of every codeword while it is set (section
+13).
 
 2 Data format
 -------------
@@ -272,6 +274,10 @@ which is alpha^(j e_n) S_j, and poisons a codeword when any T_j is nonzero and
 ``CONTROL.poison_enable`` is set. Partition p's weight follows from the degree
 of its symbols, 8(67-k) + 2(3-p) + (1-h').
 
+Release 1.1 also poisons every codeword, in error or not, while
+``CONTROL.poison_all`` is set (section 13). The zero test and the counters are
+the same in both releases.
+
 8 Poison and transmit
 ---------------------
 
@@ -281,6 +287,11 @@ enter the transmit flop, by per-bit masks over the last three lane words of
 each pair. Partition 0 uses the three-symbol parity of lanes 0 to 3, the others
 the four-symbol parity. The transmit gearbox interleaves the four logical
 lanes into the host lane word.
+
+The spine registers one decision per pair, with one flag for each codeword.
+The poison mux takes it with the pair's first parity word and holds it until
+the pair's last word has passed, so every parity symbol of a codeword is
+inverted or none is. Release 1.1 uses the same path for the forced poison.
 
 When alignment is lost, the pair that is arriving never gets a decision, and
 its first parity words may already be in the delay line. Every word held in
@@ -325,7 +336,7 @@ on the latest slot at the worst bit phase.
      - transmit flop, after six cycles in the delay line
      - partition
 
-Let L be the edge at which the logical lane flop takes the word that holds a
+Let E be the edge at which the logical lane flop takes the word that holds a
 pair's last bit. The decision for that pair follows the table below.
 
 .. list-table:: Syndrome-to-poison loop.
@@ -335,22 +346,23 @@ pair's last bit. The decision for that pair follows the table below.
    * - Edge
      - Stage
      - Level
-   * - L+1
+   * - E+1
      - partial syndrome flop, ``syndrome_valid``
      - partition
-   * - L+2
+   * - E+2
      - weights, sum of four, zero test, poison flop
      - spine
-   * - L+3
+   * - E+3
      - poison input flop
      - partition
-   * - L+4
+   * - E+4
      - transmit flop of the first parity word
      - partition
 
 A pair's parity begins at most two lane words before its last word, so the
-first parity word reaches the transmit flop at edge L+4, exactly when the
-decision is there.
+first parity word reaches the transmit flop at edge E+4, exactly when the
+decision is there. The spine's ``codeword_error_valid`` is high in the cycle
+from edge E+1 to E+2, which is the pair's decision cycle.
 
 The first symbol of a word leaves with edge 14, a latency of 14 cycles.
 The worst symbol is symbol 2 of a five-symbol word (word bits 20 to 29) at
@@ -510,3 +522,136 @@ Partitions route on M1 to M5 and bring their supplies out as M5 straps. The
 top routes signals on M1 to M7 and carries its mesh on M8 and M9. Static IR
 drop is shared out as 1.0% inside a partition and 2.0% at the top, with 2 mW
 for each SRAM.
+
+13 Forced poison (release 1.1)
+------------------------------
+
+Release 1.1 adds ``CONTROL.poison_all`` (bit 1 of spine register 0x01, reset
+0), which poisons every codeword whatever its syndromes. Release 1.0 has no
+such bit, and with the bit at 0 release 1.1 behaves exactly as release 1.0.
+The register is listed in the Belluno-FEC interface, section 3.3.
+
+13.1 Poison decision
+~~~~~~~~~~~~~~~~~~~~
+
+For every pair decided, ``poison_broadcast`` poisons codeword A or B when
+``poison_enable`` is set and the codeword is in error, or when ``poison_all``
+is set. Both bits are the values of the ``clk`` shadow in the pair's decision
+cycle (section 9). A poisoned codeword leaves with its parity inverted exactly
+as a codeword in error does, and its decision is held as in section 8, so a
+codeword is never half poisoned.
+
+.. list-table:: The two bits of ``CONTROL`` decide as follows.
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - ``poison_enable``
+     - ``poison_all``
+     - Codeword poisoned
+     - Release
+   * - 0
+     - 0
+     - never
+     - 1.0 and 1.1
+   * - 1
+     - 0
+     - when found in error
+     - 1.0 and 1.1, reset state
+   * - 0
+     - 1
+     - always
+     - 1.1
+   * - 1
+     - 1
+     - always
+     - 1.1
+
+The counters see only the zero test. ``POISON_COUNT`` counts the codewords
+found in error, poisoned or not, and a clean codeword that ``poison_all``
+poisons is not counted. ``CODEWORD_COUNT`` counts every codeword checked, as in
+release 1.0.
+
+13.2 Effect of a write
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``CONTROL`` sets ``poison_enable`` and ``poison_all`` from write
+data bits 0 and 1. The ``ring_clk`` bank holds ``poison_all`` beside
+``poison_enable``, and it crosses to ``clk`` as bit 20 of the spine's
+configuration word, above the three counter clears. It therefore reaches the
+shadow in the same handshake and at the same edge as ``poison_enable`` and
+``AM_INTERVAL``.
+
+Let L be the ``clk`` edge at which the configuration shadow takes the
+handshake's data, so that ``config_update`` is high in the cycle after L. The
+rule is the same for a set and for a clear. A pair whose decision cycle starts
+at edge L or later uses the new value, and the pair whose decision cycle ends
+at edge L uses the old one. The decision is taken once per pair, so no pair
+sees both values.
+
+The earliest pair that can use the new value has its decision cycle from L to
+L+1, which is E = L-1 in section 9. Its path is given below, in edges counted
+from L.
+
+.. list-table:: Path of the first decision after a load.
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Section 9
+     - Event
+   * - L
+     - E+1
+     - the shadow takes the new ``poison_enable`` and ``poison_all``
+   * - L+1
+     - E+2
+     - spine poison flop, first decision made with the new value
+   * - L+2
+     - E+3
+     - partition poison input flop
+   * - L+3
+     - E+4
+     - transmit flop of the pair's first parity word, on ``tx_data``
+
+The pair decided in the cycle that ends at L is the last one with the old
+value, and its first parity word leaves at edge L+2. Every word that the
+transmit flop takes at edge L+2 or earlier therefore carries an old decision.
+The first affected pair is the first whose first parity word leaves at edge
+L+3 or later. Pairs are decided every 27 or 28 cycles, so while the block is
+aligned that word leaves between edges L+3 and L+30. Where a pair's parity
+begins one word before its last word (every pair on lanes 0 to 3, and pairs 2
+to 4 of a superframe on lanes 4 to 15), its first parity bits leave one edge
+after the word of the table.
+
+The spine performs a write two ``ring_clk`` cycles after it takes the data
+word (section 10), and L follows at most 10 ``ring_clk`` cycles after the
+write. A write that just misses one handshake waits for the next, which starts
+7 ``ring_clk`` cycles after the previous one, or up to 9 when the
+synchronizers sample late. The shadow loads 2 to 4 ``clk`` cycles after the request rises.
+The bound of 16 ``ring_clk`` cycles that the interface gives for
+configuration therefore holds for ``CONTROL``.
+
+13.3 Resets and loss of alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset returns ``poison_all`` to 0 in the ``ring_clk`` bank. The
+``clk`` shadow keeps its value, and pairs are still decided with it, until the
+first handshake after the reset ends carries the reset value. Its edge L falls
+at most 16 ``ring_clk`` cycles after ``ring_rst_n`` rises (about 5: three for
+the synchronizer and the registered copy, one to raise the request, and the
+load within one more). Pairs decided before L are still force-poisoned, and
+pairs decided from L on are not. A handshake that was in flight when the reset
+began can still complete during the reset, and it loads the values that the
+bank held before the reset.
+
+A main reset returns the ``clk`` shadow of ``poison_all`` to 0 and leaves the
+ring register as it is. Marker search starts only when ``config_valid`` is set,
+after every node has copied its ``ring_clk`` registers to ``clk``, and no
+codeword is decided before the block has realigned. No codeword is therefore
+decided with the reset value, and forced poisoning resumes with the first
+codeword decided after realignment.
+
+A write while alignment is lost is stored and crosses as usual. No codeword is
+decided while alignment is lost (``tx_valid`` low, idle words), so the new
+value applies from the first codeword decided after alignment returns, when
+the shadow has loaded by then. The rule of section 13.2 decides that pair like
+any other.
