@@ -2,8 +2,9 @@ Belluno-FEC design review
 =========================
 
 The table below records the findings of reading the architecture plan against
-the statement of work, by working concrete cases through it, and the findings
-that closure runs and tests raised later. Each keeps the failing case, its
+the statement of work, by working concrete cases through it, the findings
+that closure runs and tests raised later, and from row 28 on those of the
+review of the release 1.1 change (forced poison, specification section 13). Each keeps the failing case, its
 severity, the fix now in the Belluno-FEC specification or the layout flow (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs, as the testbench's run list gives them.
@@ -256,7 +257,10 @@ The findings are listed in the order in which they were raised.
      - The single-row vias of each stack are repeated at every other cut
        row of the via above, the pitch that the 72 nm spacing of their M6
        pads allows.
-     - Run pd9: the top's ir, 0.83% on VDD against 2.0% (9.32% before).
+     - Run pd9: the top's ir in its whole run is unchanged at 9.43%
+       (9.32% before), a fault of the command listed in ``signoff/pending``;
+       a run of the ir check alone read 0.83% but left out the partitions'
+       power, so it is no figure.
    * - 26
      - No spare cells were placed, so a metal-only change after release had
        no gates to use.
@@ -274,3 +278,157 @@ The findings are listed in the order in which they were raised.
      - No change. The clock tree stage reports the worst setup slack of
        both groups before and after hold repair.
      - Run pd9: ``reports/hold_repair.txt`` at both levels.
+   * - 28
+     - Release 1.1: a ``CONTROL`` write that changes ``poison_all`` whose
+       load edge L is the start (E+1), the end (E+2) or the edge before
+       (E) of a pair's decision cycle.
+     - none
+     - No change. The poison flops sample the shadow at the end of the
+       decision cycle, so the pair decided from L to L+1 takes the new value
+       and the pair decided up to L the old one. All eight decision flops
+       and both codewords take one decision, which the poison mux holds over
+       the pair's parity. In the metal change both shadow bits load on the
+       same gated clock at L. A pair decided from L sends its first parity
+       word at L+3 and the last old pair at L+2, each one edge later for pairs
+       whose parity begins one word before their last word (pairs 2 to 4), and
+       the first affected word leaves by L+30 (specification, section 13.2).
+     - Bench run ``test=errors``: six sets and clears of ``poison_all`` in
+       clean traffic at random points of a superframe, each checked for whole
+       pairs and a single switching pair. The bench takes L from a window of
+       16 ``ring_clk`` cycles, so not covered: the exact edge against L, which
+       rests on the sign-off's equivalence check of the release 1.1
+       configuration.
+   * - 29
+     - Release 1.1: the model gives the first parity word of the first pair
+       that uses a new ``CONTROL`` value at the decision edge plus three for
+       every pair. For pairs 2 to 4 of a superframe the parity begins one
+       word before the last word, and that word leaves one edge later.
+     - minor
+     - Fixed in the model: one edge is added for a pair whose parity begins
+       one word before its last word, as the specification, section 13.2,
+       does, for the lane asked for.
+     - The model's test of the load edge: the first parity bits of pairs 0
+       to 4 on lanes 0 and 15 at their exact edge (it fails on the earlier
+       form).
+   * - 30
+     - Release 1.1: the specification states that a handshake starts 7
+       ``ring_clk`` cycles after the previous one. The acknowledge rises at the
+       fifth ``clk`` edge after the request, 3.76 ns after the first one. When
+       the first ``clk`` edge follows the request by less than 0.24 ns, the
+       acknowledge is there before the next ``ring_clk`` edge, and the next
+       handshake starts 6 cycles after the previous one.
+     - minor
+     - Fixed in the specification, section 13.2: 6 to 9 cycles. The bound is
+       not changed. A write waits at most 9 cycles for a handshake, the load
+       follows within 4 ``clk`` cycles (3.8 ns), so L comes at most 10
+       ``ring_clk`` cycles after the write and 12 after the data word, within
+       the 16 that the interface gives.
+     - Bench run ``test=errors``: every ``CONTROL`` write must take effect
+       within 16 ``ring_clk`` cycles after the write is performed. Not
+       covered: the shortest handshake, which no run measures.
+   * - 31
+     - Release 1.1: a ring reset while ``poison_all`` is set, with a
+       handshake in flight when the reset begins.
+     - none
+     - No change. The held data loads only out of ring reset, so a
+       handshake in flight loads the values held before the reset. After
+       the reset the request rises at the fourth ``ring_clk`` edge and L
+       follows within one more cycle, within the 16 of the specification,
+       section 13.3. The metal change's held copy of the bit has no reset
+       term, like the other held bits.
+     - Bench run ``test=resets``: ring reset alone after ``poison_all`` was
+       set, with pairs decided in the load window accepted with either value.
+       That reset also returns the interval to its reset value and ends
+       alignment, so not covered: pairs decided after L with ``poison_all``
+       cleared while alignment holds. Bench run ``test=reset_min`` covers the
+       reset in each cycle of a transfer, with ``poison_all`` clear.
+   * - 32
+     - Release 1.1: ``poison_enable`` 0 and ``poison_all`` 1, with codewords
+       in error and clean.
+     - none
+     - No change. Every codeword leaves with its parity inverted once.
+       ``POISON_COUNT`` counts the codewords in error and ``CODEWORD_COUNT``
+       two per pair, since both count from the zero test.
+     - Bench run ``test=errors``: ``CONTROL`` 2 over 20 pairs with 40% in
+       error, then both counters checked against the pairs that left.
+   * - 33
+     - Release 1.1: a ``CONTROL`` write while alignment is lost, and the
+       realignment after it.
+     - none
+     - No change. No pair is decided while alignment is lost, and the value
+       reaches the shadow at most 10 ``ring_clk`` cycles after the write is
+       performed, far less than the two marker periods or more that
+       alignment takes. A load that meets the first decision after
+       realignment is decided as in row 28.
+     - Bench run ``test=errors``: ``CONTROL`` 3 written after the stop, with
+       forced poison checked from the first pair after alignment. The bench
+       waits for the load before it restarts the lanes.
+   * - 34
+     - Release 1.1: a main reset while ``poison_all`` is set.
+     - none
+     - No change. The shadow is 0 during the reset, the decision flops are
+       held at 0, and at the end of the reset every node copies its bank
+       before the marker search starts, so the first pair decided after
+       realignment is forced.
+     - Bench run ``test=resets``: ``CONTROL`` 3, main reset alone in
+       mid-traffic, read-back of ``CONTROL`` and forced poison checked on
+       the pairs after realignment.
+   * - 35
+     - Release 1.1 metal change: the forced decision enters through the
+       decision flops' scan multiplexers. Shift with ``poison_all`` set in
+       the register and in the shadow, and functional mode.
+     - none
+     - No change. In shift the select is 1 and the scan input is the chain
+       whatever the shadow holds. In functional mode the scan input is 1 and
+       the select is ``poison_all`` with a valid decision out of reset, so
+       each flop loads the released D term or 1. The select meets setup at SS
+       by 117.9 ps and hold at FF by 158.6 ps, and the D paths keep their
+       released slack.
+     - Scan shift simulation of the changed top level (five chains traced
+       through the added inverter and NAND of each decision flop). Timing
+       report of the metal change. The sign-off's equivalence check of the
+       release 1.1 configuration.
+   * - 36
+     - Release 1.1 metal change: a capture cycle (``scan_en`` 0) with a
+       valid decision and the shadow of ``poison_all`` at 1. The decision
+       flops load 1 instead of their D term. The shadow is on no chain, so a
+       pattern generator can only take it as unknown, and the D terms of the
+       eight decision flops (the two decision gates) become unobservable.
+       The added next-state logic of the ring register, the held copy, the
+       shadow's reset gate, the forced term stuck at 0 and the read term of
+       ``CONTROL`` bit 1 stuck at 0 cannot be tested either.
+     - minor
+     - Fixed in the metal change: the three flops are stitched into the
+       chains (select on ``scan_en``, scan input from the chain), the two on
+       ``ring_clk`` into chain 4 ahead of the control register and the
+       shadow into the ``clk`` chain of ``config_out[19]``, so a capture
+       pattern controls and observes them like the other flops.
+     - Scan shift simulation of the changed top level: chain 4 has 599
+       flops and chain 0 3,429, each shifted without a mismatch. Not
+       covered: capture patterns, which the project does not run.
+   * - 37
+     - Release 1.1 metal change: the scan shift simulation leaves every spare
+       flip-flop out of its verdicts, on the ground that its clock is tied.
+       Three of them now run on the bank, held and shadow clocks on no chain.
+       The run lists them in a note and still passes with no flop on no
+       chain, while the interface, section 5, says that chain 4 holds every
+       ``ring_clk`` flip-flop.
+     - minor
+     - Fixed in the scan shift simulation: a spare flip-flop on a live clock
+       is judged as any other flop. With the flops stitched (row 36), the
+       interface, section 5, stays true.
+     - Scan shift simulation: the trace fails on the changed netlist before
+       the stitching (three flops on no chain) and passes after it.
+   * - 38
+     - Release 1.1: read-back of ``CONTROL`` bit 1 in a ring read,
+       including a read that follows a ``CONTROL`` write in the next message.
+     - none
+     - No change. Bit 1 reads the ``ring_clk`` register, not the shadow. The
+       write is performed at the edge that takes the next header at the
+       earliest, so the read's data word, taken at least one edge later,
+       carries the new value. The metal change adds the term (address 0x01,
+       data word of a read, ring reset high, register set) to the other
+       terms of read data bit 1 ahead of the output register.
+     - Bench run ``test=ring``: writes of 0xFFFF, 0xFFFE, 0xFFFD, 0xFFFC, 2,
+       3 and 1, each read back. The sign-off's equivalence check of the
+       release 1.1 configuration for the changed netlist.

@@ -625,8 +625,8 @@ after the word of the table.
 The spine performs a write two ``ring_clk`` cycles after it takes the data
 word (section 10), and L follows at most 10 ``ring_clk`` cycles after the
 write. A write that just misses one handshake waits for the next, which starts
-7 ``ring_clk`` cycles after the previous one, or up to 9 when the
-synchronizers sample late. The shadow loads 2 to 4 ``clk`` cycles after the request rises.
+6 to 9 ``ring_clk`` cycles after the previous one, depending on where the
+synchronizers sample. The shadow loads 2 to 4 ``clk`` cycles after the request rises.
 The bound of 16 ``ring_clk`` cycles that the interface gives for
 configuration therefore holds for ``CONTROL``.
 

@@ -32,7 +32,7 @@
     * - ``write_cycle``
       - ``ring_clk`` cycle in which a node performs a write, from the cycle in which its data word was taken
 +   * - ``control_applies``, ``first_forced_parity_edge``
-+     - Whether a pair's decision uses a ``CONTROL`` value loaded at a given ``clk`` edge, and the transmit edge of the first parity word that does
++     - Whether a pair's decision uses a ``CONTROL`` value loaded at a given ``clk`` edge, and the transmit edge of the first parity bits on a lane of the first pair that does
     * - ``deskew_margin``, ``buffer_timing``
       - Read offset, read source and overwrite margin for each of the 25 bit phases of a skew
     * - ``superframe_table``, ``superframe_parity_masks``
@@ -133,7 +133,7 @@
  # ============================================================================
  
  
-@@ -574,6 +605,19 @@
+@@ -574,6 +605,24 @@
      return found + 2 * interval + SUPERFRAME_PAIRS
  
  
@@ -143,11 +143,16 @@
 +    return decision_edge >= load_edge
 +
 +
-+def first_forced_parity_edge(load_edge, decision_edges):
-+    # Transmit edge of the first parity word of the first pair that uses
-+    # the value loaded at load_edge
-+    first = min(edge for edge in decision_edges if control_applies(edge, load_edge))
-+    return first + DECISION_TO_TRANSMIT
++def first_forced_parity_edge(load_edge, decisions, lane):
++    # Transmit edge of the first parity bits on a lane of the first pair that
++    # uses the value loaded at load_edge. decisions holds (decision edge,
++    # pair number in the superframe) in order. The word two before a pair's
++    # last leaves DECISION_TO_TRANSMIT edges after the decision; where the
++    # parity starts in the next word, its first bits leave one edge later.
++    edge, pair = min(entry for entry in decisions if control_applies(entry[0], load_edge))
++    end_cycle = superframe_position(PAIR_BITS * pair + PAIR_BITS - 1)[0]
++    parity_cycle = superframe_position(PAIR_BITS * pair + parity_bit_range(lane)[0])[0]
++    return edge + DECISION_TO_TRANSMIT + 2 - (end_cycle - parity_cycle)
 +
 +
  def write_cycle(data_cycle, node_position):
@@ -199,7 +204,7 @@
  # ============================================================================
  # Physical lanes
  # ============================================================================
-@@ -622,6 +659,27 @@
+@@ -622,6 +659,30 @@
          for release, expected in ((97, 27), (98, 38), (396, 38), (397, 49)):
              self.assertEqual(model.alignment_pair_after_reset(markers, release, 11), expected)
  
@@ -211,18 +216,21 @@
 +                         model.LANE_DELAY_CYCLES - words_before_end - 1)
 +
 +        # Decision cycles start one edge after each pair's last word
-+        ends = [row["end_cycle"] for row in rows]
-+        decisions = [136 * frame + end + 1 for frame in range(3) for end in ends]
-+        for load in range(decisions[0] + 1, decisions[-2] + 1):
-+            old = [edge for edge in decisions if not model.control_applies(edge, load)]
++        decisions = [(136 * frame + row["end_cycle"] + 1, row["pair"]) for frame in range(3) for row in rows]
++        for load in range(decisions[0][0] + 1, decisions[-2][0] + 1):
++            old = [edge for edge, _ in decisions if not model.control_applies(edge, load)]
 +            self.assertLessEqual(old[-1] + 1, load)
 +            self.assertLessEqual(old[-1] + model.DECISION_TO_TRANSMIT, load + 2)
-+            first = model.first_forced_parity_edge(load, decisions)
-+            self.assertGreaterEqual(first, load + 3)
-+            self.assertLessEqual(first, load + 30)
++            for lane in (0, model.LANES - 1):
++                first = model.first_forced_parity_edge(load, decisions, lane)
++                self.assertGreaterEqual(first, load + 3)
++                self.assertLessEqual(first, load + 31)
 +        self.assertTrue(model.control_applies(100, 100))
 +        self.assertFalse(model.control_applies(99, 100))
-+        self.assertEqual(model.first_forced_parity_edge(100, [99, 126]), 129)
++        # Lanes 4 to 15 of pairs 0 and 1 carry parity in the word two before
++        # the last; every other pair and lane starts it one word later.
++        for pair, lane, offset in ((0, 15, 3), (1, 15, 3), (2, 15, 4), (4, 15, 4), (0, 0, 4), (3, 0, 4)):
++            self.assertEqual(model.first_forced_parity_edge(100, [(99, 0), (126, pair)], lane), 126 + offset)
 +
      def test_ring_writes(self):
          # A write to partition p, p two-word messages, then a write to the
