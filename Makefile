@@ -479,3 +479,4 @@ $(foreach level,$(LEVELS),$(eval $(call clean_rules,$(level))))
 clean: $(addprefix clean-,$(LEVELS))
 	rm -rf build/ci
 include mk/annex.mk
+include mk/poison_all.mk
