@@ -8,6 +8,7 @@ lassign $argv level netlist partition_netlist plan_file
 set partition_module  lane_partition
 set output_pins       {Y QN Q GCLK H L CON SN rdata_out}
 set synchronizer_name {*reset_sync.*}
+set scan_enable_port  scan_en
 set failures          0
 
 proc verdict {name ok detail} {
@@ -197,6 +198,36 @@ proc is_synchronizer_stage {module name} {
                   || [regexp {^DFFASR} $::cell($module,$name)]}]
 }
 
+# The input of a two-input gate that passes the chain in shift mode: the one
+# beside an input that scan_en drives through buffers, which is 1 then.
+proc shift_open_input {module name} {
+    foreach {pin other} {A B B A} {
+        if {![info exists ::pin($module,$name,$pin)]} {
+            continue
+        }
+        set net $::pin($module,$name,$pin)
+        while {[info exists ::driver($module,$net)]} {
+            set driver $::driver($module,$net)
+            if {[lindex $driver 0] eq "port"} {
+                if {$net eq $::scan_enable_port} {
+                    return $other
+                }
+                break
+            }
+            if {[lindex $driver 0] eq "assign"} {
+                set net [lindex $driver 1]
+                continue
+            }
+            lassign $driver kind driver_name driver_pin
+            if {![regexp {^(BUF|HB)\w*_ASAP7} $::cell($module,$driver_name)] || $driver_pin ne "Y"} {
+                break
+            }
+            set net $::pin($module,$driver_name,A)
+        }
+    }
+    return ""
+}
+
 # Follows a chain from an output port back to its scan input. Returns the
 # head port bit, the elements from the head on (a flop name, or a partition
 # instance and its chain) and the number of inversions.
@@ -234,6 +265,9 @@ proc trace_chain {module net} {
         } elseif {[regexp {^(INV|CKINV)\w*_ASAP7} $cell] && $pin eq "Y"} {
             incr inversions
             set next_pin A
+        } elseif {[regexp {^NAND2\w*_ASAP7} $cell] && $pin eq "Y" && [shift_open_input $module $name] ne ""} {
+            incr inversions
+            set next_pin [shift_open_input $module $name]
         } elseif {$cell eq $::partition_module && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
             if {![info exists ::partition_chain($index)]} {
                 return [list "" $elements $inversions "$name.$pin leads to no partition chain"]
@@ -347,10 +381,18 @@ proc check_coverage {module on_chain clocks} {
     set twice {}
     set off_chain {}
     set by_clock [dict create]
+    set spares_in_use {}
     foreach name $::instances($module) {
         set cell $::cell($module,$name)
-        if {![is_register $cell] || [string match spare_* $name]} {
+        if {![is_register $cell]} {
             continue
+        }
+        # A spare flip-flop that a change has clocked is judged as any other
+        if {[string match spare_* $name]} {
+            if {![is_scan_flop $cell] || [lsearch -exact $clocks [flop_clock $module $name]] < 0} {
+                continue
+            }
+            lappend spares_in_use $name
         }
         set count [expr {[dict exists $on_chain $name] ? [dict get $on_chain $name] : 0}]
         if {[is_scan_flop $cell]} {
@@ -363,6 +405,9 @@ proc check_coverage {module on_chain clocks} {
         } elseif {![is_synchronizer_stage $module $name]} {
             lappend off_chain "$name ($cell)"
         }
+    }
+    if {[llength $spares_in_use]} {
+        puts "NOTE $module spare flops in use, judged with the others: [join $spares_in_use {, }]"
     }
     verdict "$module scan flops" [expr {![llength $missing] && ![llength $twice]}] \
         "by clock $by_clock; on no chain [llength $missing] [lrange $missing 0 4]; on two [llength $twice]"

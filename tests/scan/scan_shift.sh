@@ -74,7 +74,7 @@ echo "netlist    $netlist"
 tclsh tests/scan/scan_chains.tcl "$level" "$netlist" "$partition_netlist" "$work/run/plan.txt" \
     > "$work/run/trace.log" 2>&1
 trace_status=$?
-grep -E '^(PASS|FAIL) ' "$work/run/trace.log"
+grep -E '^(PASS|FAIL|NOTE) ' "$work/run/trace.log"
 if [[ ! -s $work/run/plan.txt ]] || (( $(grep -c '^chain ' "$work/run/plan.txt") != chains )); then
     tail -n 5 "$work/run/trace.log"
     fail "the netlist trace gave no chain plan"
