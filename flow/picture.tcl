@@ -19,11 +19,24 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Spare cells
+# Spare cells, and those that a change has taken (an input off the group's tie)
 set groups 0
+set used 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_g*_low [[$iterm getNet] getName]])} {
+            set tied 0
+        }
+    }
+    if {$tied || [string match spare_*_tie [$inst getName]]} {
         gui::highlight_inst [$inst getName] 0
+    } else {
+        gui::highlight_inst [$inst getName] 1
+        incr used
     }
     if {[string match spare_*_tie [$inst getName]]} {
         incr groups
@@ -67,8 +80,17 @@ if {![$polygon isRect]} {
 add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
                          [microns_of [expr {[$die yMin] + [$die dy] / 50}]]] \
     -anchor center -color green -size $label_size "spare cell groups ($groups)"
+if {$used} {
+    add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
+                             [microns_of [expr {[$die yMin] + [$die dy] / 50 + [$die dy] / 25}]]] \
+        -anchor center -color yellow -size $label_size "spare cells in use ($used)"
+}
 
-# Without an explicit area the offscreen view has no size and nothing is written.
+# Without an explicit area the offscreen view has no size and nothing is written. PICTURE_AREA
+# (x1 y1 x2 y2 in um) gives a part of the die.
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns_of $value }]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area $::env(PICTURE_AREA)
+}
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
 save_image -area $area -width $width $::env(OUT_IMAGE)
