@@ -49,7 +49,7 @@ view-check``) holds each level's Liberty views against flat timing of its
 layout at SS and FF. Its findings on the current views are given in the
 scripts' README. In short, the views agree with the layout within 3 ps
 everywhere except at a few ring inputs and ``ring_in_ready``, where they are
-up to 18 ps pessimistic on hold and early clock to output.
+up to 23.2 ps pessimistic on hold and early clock to output.
 
 2 Outline and pins
 ------------------
@@ -337,4 +337,37 @@ input untied): the report read 278 of 279 cells with two faults, and the
 run stopped. The whole sign-off of release run rel1, structure, LVS,
 electrical limits and equivalence among its checks, passed at both levels
 with no entry for the spare cells, but for the top's drop.
+
+10 Release 1.1
+--------------
+
+Release 1.1 adds forced poison (``CONTROL.poison_all``, Belluno-FEC
+specification, section 13) to the top level as a metal-only change of
+release 1.0's layout. The partitions, the top's cells and their places,
+fill, pins, outline and supply grid are those of release 1.0, and only
+wires and vias of the signal layers differ. The pin positions, the
+abstract's outline and obstructions, the port budgets and the clock inputs
+of sections 2 to 7 hold for both releases.
+
+``make handoff RUN=NAME`` writes the release 1.1 top into
+``build/handoff/release_1.1/`` with the same files as section 1 and a
+manifest of its own. The partition's files in ``build/handoff/`` serve both
+releases. The LEF and Liberty views of the release 1.1 top are committed
+under ``views/belluno_fec_poison_all/``, and its sign-off configuration
+(``signoff/belluno_fec_poison_all.toml``) holds them equal to a rebuild.
+
+The change takes 34 of the top's 224 spare cells: 3 scan flip-flops, 12
+NAND2, 6 NOR2 and 13 inverters, each the free spare nearest to the released
+logic it joins (5 to 52 um away). The stage's mapping report
+(``build/belluno_fec_poison_all/reports/poison_all_mapping.txt``) gives the
+RTL term of each. The three flip-flops hold the new register bit and its
+two copies in the register crossing, and take the clock nets of the
+registers beside them, so they lie on the register bank's and the
+crossing's gated clocks. They are stitched into the scan chains: chain 4
+has 599 flip-flops and chain 0 3,429 in release 1.1, against 597 and 3,428.
+The forced decision enters the eight poison decision flip-flops through
+their scan multiplexers. In shift the chains pass them as before, and
+outside shift a set ``poison_all`` with a valid decision makes them load 1. ``doc/layout_release_1.1.png`` and
+``doc/layout_release_1.1_spine.png`` show the spare cells in use in yellow
+and the free ones in green. 190 spare cells stay free for later changes.
 
