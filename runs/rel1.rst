@@ -76,3 +76,8 @@ pd9's first change), 33 draws, seeds 0 to 32, checked all 21 SRAM windows
 and passed. The spare cells do not reach the SRAMs or their pin channels,
 so the one window missed on the final layout holds the same SRAM pins and
 grid as then.
+
+Run drc1 (``runs/drc1.rst``) later drew further seeds on the same layout
+until every window over the SRAMs and the row channel had been checked at
+both levels, 136 of 136 at the top and 21 of 21 in the partition, all
+passing.

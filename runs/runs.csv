@@ -16,3 +16,5 @@ pd9,2026-12-25,854d35e,lane_partition,sign-off PASS,+13.4,0,+16.5,0,0,3187.1,258
 pd9,2026-12-25,854d35e,belluno_fec,sign-off FAIL (ir; open with its row),+37.4,0,+17.6,0,0,2625.8,22173,pd9.rst
 rel1,2026-12-25,551841e,lane_partition,release sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,rel1.rst
 rel1,2026-12-25,551841e,belluno_fec,release sign-off OPEN (ir),+37.4,0,+17.6,0,0,2625.8,22173,rel1.rst
+drc1,2026-12-25,551841e,lane_partition,sign-off drc draws (21 of 21 SRAM windows; all PASS),,,,,0,,,drc1.rst
+drc1,2026-12-25,551841e,belluno_fec,sign-off drc draws (136 of 136 SRAM and channel windows; all PASS),,,,,0,,,drc1.rst
