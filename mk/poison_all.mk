@@ -198,7 +198,7 @@ eco-checks: eco-layout-all layout
 	@mkdir -p $(ECO_CHECK_DIR)
 	@failed=0; \
 	$(ECO_CHECK_ENV) nice sta -no_splash -exit scripts/flat_timing.tcl || { echo "own check failed: flat timing"; failed=1; }; \
-	$(ECO_CHECK_ENV) CLOCK_REPORT=$(ECO_CHECK_DIR)/clock_report.rst RUN_NAME=$(RUN) \
+	$(ECO_CHECK_ENV) CLOCK_REPORT=$(ECO_CHECK_DIR)/clock_report.rst RUN_NAME=$(RUN) CLOCK_REPORT_TARGET="make eco-checks" \
 	    nice sta -no_splash -exit scripts/clock_report.tcl || { echo "own check failed: clock report"; failed=1; }; \
 	$(ECO_CHECK_ENV) nice openroad -no_splash -threads 4 -exit scripts/targets.tcl || { echo "own check failed: targets"; failed=1; }; \
 	SCAN_SIM_DIR=$(ECO_DIR)/scan_sim tests/scan/scan_shift.sh $(TOP) $(ECO_DB).v || { echo "own check failed: scan shift"; failed=1; }; \
