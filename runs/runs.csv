@@ -18,3 +18,8 @@ rel1,2026-12-25,551841e,lane_partition,release sign-off PASS,+13.4,0,+16.5,0,0,3
 rel1,2026-12-25,551841e,belluno_fec,release sign-off OPEN (ir),+37.4,0,+17.6,0,0,2625.8,22173,rel1.rst
 drc1,2026-12-25,551841e,lane_partition,sign-off drc draws (21 of 21 SRAM windows; all PASS),,,,,0,,,drc1.rst
 drc1,2026-12-25,551841e,belluno_fec,sign-off drc draws (136 of 136 SRAM and channel windows; all PASS),,,,,0,,,drc1.rst
+eco1a,2026-12-25,work tree,belluno_fec_poison_all,change on the routed top (rejected: setup),-90.8,0.552,+77.3,0,0,2625.8,22173,eco1.rst
+eco1c,2026-12-25,134d5fd,belluno_fec_poison_all,sign-off of the change without bench and drc: all passed,+37.4,0,+17.5,0,0,2625.8,22173,eco1.rst
+rel11,2026-12-25,397ac58,lane_partition,release sign-off PASS (release 1.0 rebuilt),+13.4,0,+16.5,0,0,3187.1,25818,rel11.rst
+rel11,2026-12-25,397ac58,belluno_fec,release sign-off OPEN (ir) (release 1.0 rebuilt),+37.4,0,+17.6,0,0,2625.8,22173,rel11.rst
+rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+37.4,0,+17.5,0,0,2625.8,22173,rel11.rst

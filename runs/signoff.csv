@@ -14,6 +14,21 @@ belluno_fec,setup_slack_ns,0.037356
 belluno_fec,synth_cells,11952
 belluno_fec,timed_endpoints,9828
 belluno_fec,wire_length_um,463622
+belluno_fec_poison_all,bench_bits_per_cycle,400
+belluno_fec_poison_all,bench_latency_cycles,15
+belluno_fec_poison_all,cell_area_um2,2625.83
+belluno_fec_poison_all,core_area_um2,82051.7
+belluno_fec_poison_all,die_area_um2,82051.7
+belluno_fec_poison_all,excepted_endpoints,386
+belluno_fec_poison_all,exceptions,16
+belluno_fec_poison_all,hold_slack_ns,0.017529
+belluno_fec_poison_all,max_delays_ns,14.941
+belluno_fec_poison_all,period_ns,0.941
+belluno_fec_poison_all,power_mw,180.253
+belluno_fec_poison_all,setup_slack_ns,0.037365
+belluno_fec_poison_all,synth_cells,11971
+belluno_fec_poison_all,timed_endpoints,9840
+belluno_fec_poison_all,wire_length_um,465206
 lane_partition,bench_bits_per_cycle,400
 lane_partition,bench_latency_cycles,15
 lane_partition,cell_area_um2,3187.14
