@@ -121,3 +121,44 @@ inverter of the new scan input loads that buffer. The syndrome paths lose
 0.2 ps in eco1c from neighbouring wires that the router moved. Both stay far
 above zero, and the stage stops on any negative slack at SS or FF, since
 the change as mapped needs no hold or setup repair.
+
+Drc of the change's wires
+-------------------------
+
+The windows that the change's new wires cross were taken from the routed
+DEFs of release 1.0 and of the change: every 10 um window of the check's
+grid (29 x 30 over the die) that a wire of one of the 418 nets whose
+routing differs passes through, 107 windows. Seeds 0 to 17 of the drc check
+were then drawn on the changed top's GDS, each in a folder of its own, and
+each run's windows were identified from its own cuts (the square that every
+shape of the cut but the added tap touches). Seed 0 is the draw of the
+release run's whole sign-off. Every draw passed with no violation and no
+marker beyond the stock rules (92,221 to 102,221 stock markers a draw).
+
+.. list-table:: Windows crossed by the change's wires that the draws reached.
+   :header-rows: 1
+
+   * - Seeds
+     - Windows added
+     - Covered
+   * - 0
+     - 72
+     - 72 of 107
+   * - 1, 2
+     - 19
+     - 91
+   * - 3 to 8
+     - 9
+     - 100
+   * - 9 to 12
+     - 3
+     - 103
+   * - 13 to 17
+     - 1
+     - 104 of 107
+
+Three windows stay undrawn: x 9.694 to 19.388 um, y 175.122 to 184.851 um
+(over ``u_part2``), x 116.327 to 126.021 um, y 165.393 to 175.122 um and
+x 126.021 to 135.715 um, y 155.664 to 165.393 um (over ``u_part3``). Each
+holds few signal wires of the top, which the draw favours, so further seeds
+reach them rarely; the last five seeds added one window.

@@ -109,11 +109,10 @@ What stays open or unchecked
 - ``ir`` of the changed top, the command's fault listed for release 1.0
   (``signoff/pending``).
 - The view check, as for release 1.0.
-- Drc of the changed top is judged on draws. The windows that the change's
-  new wires cross (107 in the 10 um grid of the check) were drawn by the
-  whole run's seed and by further seeds as ``runs/eco1.rst`` gives; all
-  passed. Windows over the partitions that hold only a few of the new wires
-  are drawn rarely, and the ones not reached are listed there.
+- Drc of the changed top is judged on draws. Of the 107 windows that the
+  change's new wires cross, the whole run's draw and 17 further seeds
+  checked 104, all passing; three windows over the partitions were not
+  drawn (``runs/eco1.rst``).
 - The bench knows the load edge of a ``CONTROL`` write only within the
   specification's window, so the exact first pair against that edge rests
   on the equivalence proof (design review, row 28), and no run tests a
