@@ -23,4 +23,4 @@ eco1c,2026-12-25,134d5fd,belluno_fec_poison_all,sign-off of the change without b
 rel11,2026-12-25,397ac58,lane_partition,release sign-off PASS (release 1.0 rebuilt),+13.4,0,+16.5,0,0,3187.1,25818,rel11.rst
 rel11,2026-12-25,397ac58,belluno_fec,release sign-off OPEN (ir) (release 1.0 rebuilt),+37.4,0,+17.6,0,0,2625.8,22173,rel11.rst
 rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+37.4,0,+17.5,0,0,2625.8,22173,rel11.rst
-eco1d,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,eco1.rst
+drc2,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,eco1.rst
