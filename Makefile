@@ -421,16 +421,13 @@ own-checks:
 	done; \
 	test $$failed -eq 0
 
-# Whole sign-off: release 1.0 (partition first, then the top and the own checks), then the
-# release 1.1 change of the top on release 1.0's database, with its own checks
+# Whole sign-off: the partition first, then the top and the own checks
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-$(PARTITION) || failed=1; \
 	$(MAKE) --no-print-directory signoff-$(TOP) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	test $$failed -eq 0
 
 # Hand-off views, their check against flat timing and the boundary report
@@ -442,7 +439,7 @@ include mk/handoff.mk
 # Steps run in this order; each failure is counted, and the run goes on so
 # that one report shows every step.
 CI_STEPS = tools \
-           bench-$(PARTITION) bench-$(TOP) bench-eco \
+           bench-$(PARTITION) bench-$(TOP) \
            $(PARTITION)-global_place place-checks equivalence-$(PARTITION)-place \
            $(TOP)-synth early-$(PARTITION) early-$(TOP) \
            check-targets x-check
@@ -482,4 +479,3 @@ $(foreach level,$(LEVELS),$(eval $(call clean_rules,$(level))))
 clean: $(addprefix clean-,$(LEVELS))
 	rm -rf build/ci
 include mk/annex.mk
-include mk/poison_all.mk

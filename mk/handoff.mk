@@ -95,7 +95,6 @@ handoff: run-name $(HANDOFF_SOURCES)
 	          $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1) '$(RUN)' "$$commit"; \
 	  done; } > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
-	@$(MAKE) --no-print-directory handoff-eco RUN='$(RUN)'
 
 # ----------------------------------------------------------------------------
 # Committed views

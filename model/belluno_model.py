@@ -48,6 +48,14 @@ FIRST_WORD_EDGE    = 4
 RELEASE_RESET_MIN  = 32
 RING_NODE_CYCLES   = 2
 
+# CONTROL register, bit 1 (poison_all) from release 1.1
+CONTROL_RESET      = 0x0001
+
+# Poison pipeline in clk edges. A pair's decision cycle starts at edge E+1;
+# the transmit flop takes its first parity word at E+4.
+LANE_DELAY_CYCLES    = 6
+DECISION_TO_TRANSMIT = 3
+
 # ============================================================================
 # GF(2^10)
 # ============================================================================
@@ -304,17 +312,40 @@ def pair_errors(lanes, count=NUM_SYNDROMES):
 # ============================================================================
 
 
-def poison(lanes, errors, enable=True):
+def poison_flags(errors, enable=True, poison_all=False):
+    # Forced poison marks both codewords, in error or not
+    return tuple(bool((enable and error) or poison_all) for error in errors)
+
+
+def poison(lanes, errors, enable=True, poison_all=False):
     # errors[0] for codeword A (even lanes), errors[1] for B (odd lanes)
-    if not enable:
-        return list(lanes)
-    return [bits ^ parity_mask(lane) if errors[lane % 2] else bits
+    flags = poison_flags(errors, enable, poison_all)
+    return [bits ^ parity_mask(lane) if flags[lane % 2] else bits
             for lane, bits in enumerate(lanes)]
 
 
-def check_pair(lanes, count=NUM_SYNDROMES, enable=True):
+def check_pair(lanes, count=NUM_SYNDROMES, enable=True, poison_all=False):
     errors = pair_errors(lanes, count)
-    return poison(lanes, errors, enable), errors
+    return poison(lanes, errors, enable, poison_all), errors
+
+
+def counter_steps(errors):
+    # POISON_COUNT and CODEWORD_COUNT steps of one decided pair. Forced
+    # poison adds nothing, since only codewords in error are counted.
+    return sum(1 for error in errors if error), 2
+
+# ============================================================================
+# CONTROL register
+# ============================================================================
+
+
+def control_write(data):
+    # One write sets poison_enable (bit 0) and poison_all (bit 1) together
+    return bool(data & 1), bool(data >> 1 & 1)
+
+
+def control_read(enable, poison_all):
+    return int(enable) | int(poison_all) << 1
 
 # ============================================================================
 # Lane streams, receive interleave and transmit interleave
@@ -555,7 +586,7 @@ def deskew_margin(skew_bits):
     return rows
 
 # ============================================================================
-# Reset release and ring write timing
+# Reset release, ring writes and CONTROL loads
 # ============================================================================
 
 
@@ -572,6 +603,24 @@ def alignment_pair_after_reset(marker_words, release_word, interval):
     first = first_word_after_reset(release_word)
     found = min(pair for pair, word in marker_words.items() if word >= first)
     return found + 2 * interval + SUPERFRAME_PAIRS
+
+
+def control_applies(decision_edge, load_edge):
+    # decision_edge starts the pair's decision cycle, load_edge is the clk
+    # edge at which the configuration shadow takes a new CONTROL value
+    return decision_edge >= load_edge
+
+
+def first_forced_parity_edge(load_edge, decisions, lane):
+    # Transmit edge of the first parity bits on a lane of the first pair that
+    # uses the value loaded at load_edge. decisions holds (decision edge,
+    # pair number in the superframe) in order. The word two before a pair's
+    # last leaves DECISION_TO_TRANSMIT edges after the decision; where the
+    # parity starts in the next word, its first bits leave one edge later.
+    edge, pair = min(entry for entry in decisions if control_applies(entry[0], load_edge))
+    end_cycle = superframe_position(PAIR_BITS * pair + PAIR_BITS - 1)[0]
+    parity_cycle = superframe_position(PAIR_BITS * pair + parity_bit_range(lane)[0])[0]
+    return edge + DECISION_TO_TRANSMIT + 2 - (end_cycle - parity_cycle)
 
 
 def write_cycle(data_cycle, node_position):

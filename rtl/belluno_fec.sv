@@ -69,6 +69,7 @@ module belluno_fec
 
   logic [15:0]                           am_interval;
   logic                                  poison_enable;
+  logic                                  poison_all;
   logic                                  config_valid;
 
   logic                                  spine_ring_ready;
@@ -163,6 +164,7 @@ module belluno_fec
     .codeword_error       (codeword_error),
     .codeword_error_valid (codeword_error_valid),
     .poison_enable        (poison_enable),
+    .poison_all           (poison_all),
     .poison               (poison),
     .poison_valid         (poison_valid)
   );
@@ -211,6 +213,7 @@ module belluno_fec
     .codeword_error_valid (error_valid),
     .am_interval          (am_interval),
     .poison_enable        (poison_enable),
+    .poison_all           (poison_all),
     .config_valid         (config_valid)
   );
 

@@ -9,6 +9,7 @@ module poison_broadcast (
   input  logic [1:0]      codeword_error,
   input  logic            codeword_error_valid,
   input  logic            poison_enable,
+  input  logic            poison_all,
 
   // One copy per partition, placed at its port
   output logic [3:0][1:0] poison,
@@ -17,7 +18,8 @@ module poison_broadcast (
 
   logic [1:0] poison_next;
 
-  assign poison_next = codeword_error & {2{codeword_error_valid & poison_enable}};
+  // Forced poison marks both codewords of every pair, in error or not
+  assign poison_next = {2{codeword_error_valid}} & ((codeword_error & {2{poison_enable}}) | {2{poison_all}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

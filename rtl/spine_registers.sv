@@ -28,6 +28,7 @@ module spine_registers
   input  logic        codeword_error_valid,
   output logic [15:0] am_interval,
   output logic        poison_enable,
+  output logic        poison_all,
   output logic        config_valid
 );
 
@@ -42,9 +43,9 @@ module spine_registers
   localparam logic [7:0]  ADDRESS_ALIGN_LOSS_COUNT = 8'h07;
   localparam logic [15:0] ID_VALUE                 = 16'hFEC4;
 
-  // Configuration word: counter clears, interval, poison enable
-  localparam int          CONFIG_WIDTH = 20;
-  localparam logic [19:0] CONFIG_RESET = {3'b000, AM_INTERVAL_RESET, 1'b1};
+  // Configuration word: forced poison, counter clears, interval, poison enable
+  localparam int          CONFIG_WIDTH = 21;
+  localparam logic [20:0] CONFIG_RESET = {1'b0, 3'b000, AM_INTERVAL_RESET, 1'b1};
 
   // Status word: three counters, skew, five status bits
   localparam int STATUS_WIDTH = 65;
@@ -53,6 +54,7 @@ module spine_registers
   logic                    interval_write;
   logic                    bank_clock;
   logic                    poison_enable_register;
+  logic                    poison_all_register;
   logic [15:0]             am_interval_register;
   logic [2:0]              clear_write;
   logic [2:0]              clear_pending;
@@ -89,10 +91,12 @@ module spine_registers
   always_ff @(posedge bank_clock) begin
     if (!ring_reset_n) begin
       poison_enable_register <= 1'b1;
+      poison_all_register    <= 1'b0;
       am_interval_register   <= AM_INTERVAL_RESET;
     end else begin
       if (control_write) begin
         poison_enable_register <= register_write_data[0];
+        poison_all_register    <= register_write_data[1];
       end
       if (interval_write) begin
         am_interval_register <= register_write_data;
@@ -117,7 +121,7 @@ module spine_registers
   // Crossing
   // ==========================================================================
 
-  assign config_in = {clear_pending, am_interval_register, poison_enable_register};
+  assign config_in = {poison_all_register, clear_pending, am_interval_register, poison_enable_register};
 
   register_crossing #(
     .CONFIG_WIDTH (CONFIG_WIDTH),
@@ -142,6 +146,7 @@ module spine_registers
   // ==========================================================================
 
   assign poison_enable = config_out[0];
+  assign poison_all    = config_out[20];
   assign am_interval   = config_out[16:1];
   assign clear         = config_out[19:17] & {3{config_update}};
 
@@ -215,7 +220,7 @@ module spine_registers
   always_comb begin
     case (register_address)
       ADDRESS_ID:               register_read_data = ID_VALUE;
-      ADDRESS_CONTROL:          register_read_data = {15'h0000, poison_enable_register};
+      ADDRESS_CONTROL:          register_read_data = {14'h0000, poison_all_register, poison_enable_register};
       ADDRESS_AM_INTERVAL:      register_read_data = am_interval_register;
       ADDRESS_STATUS:           register_read_data = {11'h000, status_out[4:0]};
       ADDRESS_SKEW:             register_read_data = {4'h0, status_out[16:5]};

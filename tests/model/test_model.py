@@ -332,6 +332,43 @@ class DetectionTest(unittest.TestCase):
         self.assertEqual(flags, (True, False))
         self.assertEqual(model.pair_errors(model.poison(sent, (True, True))), (True, True))
 
+
+class ForcedPoisonTest(unittest.TestCase):
+
+    def test_every_codeword_is_poisoned(self):
+        rng = random.Random(18)
+        sent = random_pair(rng)
+        for flags in [(False, False), (True, False), (False, True), (True, True)]:
+            for enable in (False, True):
+                released = model.poison(sent, flags, enable)
+                self.assertEqual(model.poison(sent, flags, enable, poison_all=False), released)
+                forced = model.poison(sent, flags, enable, poison_all=True)
+                for lane in range(16):
+                    self.assertEqual(forced[lane] ^ sent[lane], model.parity_mask(lane))
+                    expected = model.parity_mask(lane) if enable and flags[lane % 2] else 0
+                    self.assertEqual(released[lane] ^ sent[lane], expected)
+
+    def test_counters_see_only_codewords_in_error(self):
+        rng = random.Random(19)
+        sent = random_pair(rng)
+        result, errors = model.check_pair(sent, enable=False, poison_all=True)
+        self.assertEqual(errors, (False, False))
+        self.assertEqual(model.counter_steps(errors), (0, 2))
+        self.assertEqual(model.pair_errors(result), (True, True))
+        received = list(sent)
+        received[9] ^= 1 << 200
+        result, errors = model.check_pair(received, poison_all=True)
+        self.assertEqual(errors, (False, True))
+        self.assertEqual(model.counter_steps(errors), (1, 2))
+        self.assertEqual(result, model.poison(received, (True, True)))
+
+    def test_control_register(self):
+        self.assertEqual(model.control_write(model.CONTROL_RESET), (True, False))
+        for data in (0x0000, 0x0001, 0x0002, 0x0003, 0xFFFC, 0xFFFE, 0x8001):
+            fields = model.control_write(data)
+            self.assertEqual(fields, (bool(data & 1), bool(data & 2)))
+            self.assertEqual(model.control_read(*fields), data & 3)
+
 # ============================================================================
 # Physical lanes
 # ============================================================================
@@ -621,6 +658,30 @@ class TimingTest(unittest.TestCase):
         markers = {0: 100, 11: 399, 22: 698, 33: 997}
         for release, expected in ((97, 27), (98, 38), (396, 38), (397, 49)):
             self.assertEqual(model.alignment_pair_after_reset(markers, release, 11), expected)
+
+    def test_control_load_edge(self):
+        # Parity reaches the transmit flop when the decision does
+        rows = model.superframe_table()
+        words_before_end = max(row["parity_words_before_end"] for row in rows)
+        self.assertEqual(model.DECISION_TO_TRANSMIT,
+                         model.LANE_DELAY_CYCLES - words_before_end - 1)
+
+        # Decision cycles start one edge after each pair's last word
+        decisions = [(136 * frame + row["end_cycle"] + 1, row["pair"]) for frame in range(3) for row in rows]
+        for load in range(decisions[0][0] + 1, decisions[-2][0] + 1):
+            old = [edge for edge, _ in decisions if not model.control_applies(edge, load)]
+            self.assertLessEqual(old[-1] + 1, load)
+            self.assertLessEqual(old[-1] + model.DECISION_TO_TRANSMIT, load + 2)
+            for lane in (0, model.LANES - 1):
+                first = model.first_forced_parity_edge(load, decisions, lane)
+                self.assertGreaterEqual(first, load + 3)
+                self.assertLessEqual(first, load + 31)
+        self.assertTrue(model.control_applies(100, 100))
+        self.assertFalse(model.control_applies(99, 100))
+        # Lanes 4 to 15 of pairs 0 and 1 carry parity in the word two before
+        # the last; every other pair and lane starts it one word later.
+        for pair, lane, offset in ((0, 15, 3), (1, 15, 3), (2, 15, 4), (4, 15, 4), (0, 0, 4), (3, 0, 4)):
+            self.assertEqual(model.first_forced_parity_edge(100, [(99, 0), (126, pair)], lane), 126 + offset)
 
     def test_ring_writes(self):
         # A write to partition p, p two-word messages, then a write to the
