@@ -1,26 +1,28 @@
-run,date,commit,level,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),cells,record
-synth1,2026-12-25,1b75cb5,lane_partition,synthesis,-35 (estimate),,,,,3403,20128,synth1.rst
-synth1,2026-12-25,1b75cb5,belluno_fec,synthesis,+3 (estimate),,,,,1585,11939,synth1.rst
-pd1,2026-12-25,f81a3f7,lane_partition,GDS and views,-0.6,0.0006,0.0,0,0,3106.2,,pd1.rst
-pd1,2026-12-25,f81a3f7,belluno_fec,GDS and views,0.0,0,0.0,0,0,2997.2,,pd1.rst
-pd2,2026-12-25,d53b1d3,lane_partition,sign-off FAIL (gatesim electrical record),+21.5,0,+16.6,0,0,3065.4,,pd2.rst
-pd3,2026-12-25,d53b1d3,lane_partition,sign-off OPEN (record),+14.8,0,+17.0,0,0,3152.3,25610,pd3.rst
-pd4,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (equiv rtl lvs drc ir),+35.4,0,+17.5,0,277742,2988.1,,pd3.rst
-pd6,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (electrical drc),,,,0,269,,,pd5.rst
-pd7,2026-12-25,d53b1d3,belluno_fec,final (rejected),-120.2,,,0,0,2951.9,,pd5.rst
-pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,25610,pd5.rst
-pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,pd5.rst
-mutants1,2026-12-25,6dba4b4,belluno_fec,sign-off mutants only (28 of 30 in two runs),,,,,,,,mutants1.rst
-mutants1,2026-12-25,6dba4b4,lane_partition,sign-off mutants only (30 of 30),,,,,,,,mutants1.rst
-pd9,2026-12-25,854d35e,lane_partition,sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,pd9.rst
-pd9,2026-12-25,854d35e,belluno_fec,sign-off FAIL (ir; open with its row),+37.4,0,+17.6,0,0,2625.8,22173,pd9.rst
-rel1,2026-12-25,551841e,lane_partition,release sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,rel1.rst
-rel1,2026-12-25,551841e,belluno_fec,release sign-off OPEN (ir),+37.4,0,+17.6,0,0,2625.8,22173,rel1.rst
-drc1,2026-12-25,551841e,lane_partition,sign-off drc draws (21 of 21 SRAM windows; all PASS),,,,,0,,,drc1.rst
-drc1,2026-12-25,551841e,belluno_fec,sign-off drc draws (136 of 136 SRAM and channel windows; all PASS),,,,,0,,,drc1.rst
-eco1a,2026-12-25,work tree,belluno_fec_poison_all,change on the routed top (rejected: setup),-90.8,0.552,+77.3,0,0,2625.8,22173,eco1.rst
-eco1c,2026-12-25,134d5fd,belluno_fec_poison_all,sign-off of the change without bench and drc: all passed,+37.4,0,+17.5,0,0,2625.8,22173,eco1.rst
-rel11,2026-12-25,397ac58,lane_partition,release sign-off PASS (release 1.0 rebuilt),+13.4,0,+16.5,0,0,3187.1,25818,rel11.rst
-rel11,2026-12-25,397ac58,belluno_fec,release sign-off OPEN (ir) (release 1.0 rebuilt),+37.4,0,+17.6,0,0,2625.8,22173,rel11.rst
-rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+37.4,0,+17.5,0,0,2625.8,22173,rel11.rst
-drc2,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,eco1.rst
+run,date,commit,level,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),cells,power steady / whole (mW),record
+synth1,2026-12-25,1b75cb5,lane_partition,synthesis,-35 (estimate),,,,,3403,20128,,synth1.rst
+synth1,2026-12-25,1b75cb5,belluno_fec,synthesis,+3 (estimate),,,,,1585,11939,,synth1.rst
+pd1,2026-12-25,f81a3f7,lane_partition,GDS and views,-0.6,0.0006,0.0,0,0,3106.2,,,pd1.rst
+pd1,2026-12-25,f81a3f7,belluno_fec,GDS and views,0.0,0,0.0,0,0,2997.2,,,pd1.rst
+pd2,2026-12-25,d53b1d3,lane_partition,sign-off FAIL (gatesim electrical record),+21.5,0,+16.6,0,0,3065.4,,,pd2.rst
+pd3,2026-12-25,d53b1d3,lane_partition,sign-off OPEN (record),+14.8,0,+17.0,0,0,3152.3,25610,,pd3.rst
+pd4,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (equiv rtl lvs drc ir),+35.4,0,+17.5,0,277742,2988.1,,,pd3.rst
+pd6,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (electrical drc),,,,0,269,,,,pd5.rst
+pd7,2026-12-25,d53b1d3,belluno_fec,final (rejected),-120.2,,,0,0,2951.9,,,pd5.rst
+pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,25610,,pd5.rst
+pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,,pd5.rst
+mutants1,2026-12-25,6dba4b4,belluno_fec,sign-off mutants only (28 of 30 in two runs),,,,,,,,,mutants1.rst
+mutants1,2026-12-25,6dba4b4,lane_partition,sign-off mutants only (30 of 30),,,,,,,,,mutants1.rst
+pd9,2026-12-25,854d35e,lane_partition,sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,,pd9.rst
+pd9,2026-12-25,854d35e,belluno_fec,sign-off FAIL (ir; open with its row),+37.4,0,+17.6,0,0,2625.8,22173,,pd9.rst
+rel1,2026-12-25,551841e,lane_partition,release sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,,rel1.rst
+rel1,2026-12-25,551841e,belluno_fec,release sign-off OPEN (ir),+37.4,0,+17.6,0,0,2625.8,22173,,rel1.rst
+drc1,2026-12-25,551841e,lane_partition,sign-off drc draws (21 of 21 SRAM windows; all PASS),,,,,0,,,,drc1.rst
+drc1,2026-12-25,551841e,belluno_fec,sign-off drc draws (136 of 136 SRAM and channel windows; all PASS),,,,,0,,,,drc1.rst
+eco1a,2026-12-25,work tree,belluno_fec_poison_all,change on the routed top (rejected: setup),-90.8,0.552,+77.3,0,0,2625.8,22173,,eco1.rst
+eco1c,2026-12-25,134d5fd,belluno_fec_poison_all,sign-off of the change without bench and drc: all passed,+37.4,0,+17.5,0,0,2625.8,22173,,eco1.rst
+rel11,2026-12-25,397ac58,lane_partition,release sign-off PASS (release 1.0 rebuilt),+13.4,0,+16.5,0,0,3187.1,25818,,rel11.rst
+rel11,2026-12-25,397ac58,belluno_fec,release sign-off OPEN (ir) (release 1.0 rebuilt),+37.4,0,+17.6,0,0,2625.8,22173,,rel11.rst
+rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+37.4,0,+17.5,0,0,2625.8,22173,,rel11.rst
+drc2,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,,eco1.rst
+pw0,2026-12-25,397ac58,lane_partition,power check of release 1.1 (run rel11 layout),+13.4,0,+16.5,0,0,3187.1,25818,49.11 / 42.54,pw0.rst
+pw0,2026-12-25,397ac58,belluno_fec,power check of release 1.1 (run rel11 layout),+37.4,0,+17.5,0,0,2625.8,22173,16.13 / 10.09 own cells; block 212.58 / 180.25,pw0.rst

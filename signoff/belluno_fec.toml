@@ -10,6 +10,17 @@ def   = "build/belluno_fec/9_final.def"
 gds   = "build/belluno_fec/9_final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+# Steady traffic only. The workload prints "[1087] aligned" and then
+# "[5757] alignment lost (main reset)", 1,023 and 5,417 ns at 0.941 ns a
+# cycle; the resets and relocks that follow measure latency, not load. The
+# window starts 188 cycles after alignment, once the first pairs are out.
+[power]
+from_ns = 1200.0
+to_ns   = 5200.0
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
