@@ -3,8 +3,10 @@ Belluno-FEC design review
 
 The table below records the findings of reading the architecture plan against
 the statement of work, by working concrete cases through it, the findings
-that closure runs and tests raised later, and from row 28 on those of the
-review of the release 1.1 change (forced poison, specification section 13). Each keeps the failing case, its
+that closure runs and tests raised later, from row 28 on those of the
+review of the release 1.1 change (forced poison, specification section 13),
+and from row 39 on those of the review of release 1.2's power changes
+(specification section 14), held before their RTL was written. Each keeps the failing case, its
 severity, the fix now in the Belluno-FEC specification or the layout flow (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs, as the testbench's run list gives them.
@@ -432,3 +434,156 @@ The findings are listed in the order in which they were raised.
      - Bench run ``test=ring``: writes of 0xFFFF, 0xFFFE, 0xFFFD, 0xFFFC, 2,
        3 and 1, each read back. The sign-off's equivalence check of the
        release 1.1 configuration for the changed netlist.
+   * - 39
+     - Release 1.2: the SRAM port gate is the wrapper's ``ICGx1``, which
+       drives a 25 fF SRAM clock pin with an edge of about 400 ps at SS. The
+       pins come about 165 ps after the flip-flops, beyond the 100 ps skew
+       window, over the SRAM's 227 ps slew limit, and about 50 ps later at
+       FF, where the write data's 25.8 ps of hold slack turns negative.
+     - serious
+     - The layout gives the SRAM gates the ``ICGx4`` size and feeds them
+       from the register tree like release 1.1's SRAM buffers, each moved
+       up the tree while that brings its SRAM pin nearer the registers' mean
+       arrival (specification, section 14.4).
+     - The partition's sign-off (slew, hold at FF, clock checks). The clock
+       report's table of SRAM clock gates and the flat skew. The layout log
+       gives each SRAM's arrival against the register mean.
+   * - 40
+     - Release 1.2: the gate that forces the syndromes to zero stands
+       between the accumulator and the pin, and each copy of
+       ``syndrome_valid`` drives ten gate inputs. Against release 1.1's
+       140 ps share (+13.4 ps of slack) the ports miss by about 33 ps.
+     - serious
+     - The partition keeps 175 ps and the spine 736 ps (specification,
+       section 14.5; partition constraints, section 4). The spine's weights,
+       sum and zero test meet the shorter share.
+     - The partition's sign-off port budgets, the top's sign-off slack and
+       flat timing at SS across both levels.
+   * - 41
+     - Release 1.2: each change is invisible at the block's ports, so a
+       mutant that undoes one (a gate enable held at 1, the write hold of
+       the register-source slot removed, a copy of ``syndrome_valid`` stuck
+       at 1) cannot be caught by the block's bench.
+     - minor
+     - A bench of the partition alone (``lane_partition_syndrome_tb``)
+       checks that the syndromes are zero outside their valid cycle, the
+       valid cadence and the values. The other mutants change no output and
+       are replaced by the sign-off's proof; no assertion was added to the
+       RTL.
+     - The partition bench, seen to fail with the forcing removed. Mutants
+       of both levels.
+   * - 42
+     - Release 1.2: the half-word gate of the gearbox opens on the phase's
+       next value, which in main reset is not what the phase register takes.
+     - minor
+     - The specification, section 14.3, gives the enable outside reset and
+       says that the gate stays open in reset, which costs clock pulses only.
+     - Not needed: the half-word register is loaded again before any use.
+   * - 43
+     - Release 1.2: an SRAM write or read in the first cycle after its gate
+       opens, and in the cycle in which it closes.
+     - none
+     - No change. The gate latches its enable, a flip-flop output, while
+       ``clk`` is low, so the port gets the edge that ends the enabled
+       cycle, the edge on which release 1.1's SRAM acted on the enable, and
+       no edge in the cycle after.
+     - Bench runs ``test=workload`` and ``test=skew``, which check every
+       word sent. The review's own comparison of the deskew buffer with
+       release 1.1's, not kept in the project, found no difference in
+       385,420 words with random resets.
+   * - 44
+     - Release 1.2: read data held while ``rclk`` is stopped, with each read
+       source (write register, split, memory).
+     - none
+     - No change. A memory slot reads in every other cycle and its data are
+       held between reads, as with the read enable low in release 1.1. The
+       split slot reads one edge after the word was written, on an edge with
+       no write. A register-source slot never reads.
+     - Bench run ``test=skew`` (3188 bits on several bit phases, every
+       source) and ``test=workload``.
+   * - 45
+     - Release 1.2: the register-source slot's write hold across an arm, a
+       loss of lock, a main reset and a realignment that changes the latest
+       slot.
+     - none
+     - No change. Each of them clears ``reading`` before the next start at
+       address 0, so every word read later was written after the hold ended.
+     - Bench runs ``test=relock`` (the latest slot changes),
+       ``test=resets`` and ``test=skew``.
+   * - 46
+     - Release 1.2: main reset, ring reset and loss of alignment with the
+       gates closed.
+     - none
+     - No change. The gated registers (SRAM ports, gearbox word registers,
+       delay line entries) have no reset, and each is loaded again before
+       anything reads it.
+     - Bench runs ``test=resets`` and ``test=reset_min``; the four-state
+       reset check; the partition bench's run ``test=reset``.
+   * - 47
+     - Release 1.2: scan shift and capture with the SRAM gates, and the
+       effect of ``test_mode``.
+     - none
+     - No change. The gates take ``scan_en`` as their test enable, so the
+       SRAM clocks run in shift and follow the functional enables in
+       capture. ``test_mode`` acts on the reset synchronizers alone.
+     - Scan shift simulation at both levels; sign-off timing in mode
+       ``shift``.
+   * - 48
+     - Release 1.2: the enable's setup at an SRAM gate, whose clock pin sees
+       the edge before the SRAM pin, and hold at FF on the enable.
+     - none
+     - No change. The enables are flip-flop outputs of the deskew buffer
+       with most of a cycle to spare at SS, and the gate's clock is no
+       earlier than its neighbours' flip-flops at FF.
+     - The partition's sign-off clock-gating checks at SS and FF.
+   * - 49
+     - Release 1.2: the first codeword pair after alignment and after each
+       reset, with the syndromes forced to zero outside their valid cycle.
+     - none
+     - No change. The spine uses the syndromes only when all four
+       ``syndrome_valid`` are high, so its decisions and counters are those
+       of release 1.1.
+     - Bench runs ``test=workload`` (25 relocks), ``test=errors`` and
+       ``test=resets``; the partition bench's runs ``test=rise``,
+       ``test=loss`` and ``test=reset``.
+   * - 50
+     - Release 1.2: a grid load in either phase of the gearbox, at offset 0
+       and at a nonzero offset, with the word registers gated.
+     - none
+     - No change. Every load of the word register takes the half-word from
+       the edge before, which its gate opened.
+     - Bench runs ``test=skew`` and ``test=workload`` (all 25 bit phases). The
+       review's own comparison with release 1.1's gearbox, not kept in the
+       project, found no difference in 398,869 words with random grid loads
+       and resets.
+   * - 51
+     - Release 1.2 delay line: a select that is not one-hot, which only scan
+       can leave, is kept by a plain rotation, so the entries' OR or zeros
+       are sent with ``tx_valid`` high until the next main reset.
+     - minor
+     - The rotation sets entry 0's bit whenever the other bits are clear,
+       so the select is one-hot again within four edges (specification,
+       section 14.6).
+     - The review's own comparison with release 1.1's delay line after a
+       scan-like load of the select, not kept in the project: mismatches with
+       the plain rotation, none with the fix.
+   * - 52
+     - Release 1.2 delay line: the words sent after main reset, after
+       ``lane_valid`` falls and rises again, and after a reset in
+       mid-traffic.
+     - none
+     - No change. After edge t the output is the word taken at edge t-4,
+       read from the entry written three edges before, as the shift register
+       gave it. Unwritten entries are read only while ``valid_out`` is low.
+     - Bench runs ``test=workload``, ``test=errors`` and ``test=resets``. The
+       review's own comparison with release 1.1's delay line, not kept in the
+       project, found no difference in 374,351 valid words over 400,000
+       cycles with random valid falls and resets.
+   * - 53
+     - Release 1.2 delay line: the read multiplexer and the select's fanout
+       on the path to the transmit flop.
+     - none
+     - No change. Release 1.1's worst delay-line path to the transmit flop
+       had 214.7 ps of slack at SS (the review's own timing of run rel11's
+       layout), against about 100 ps that the select and multiplexer add.
+     - The partition's sign-off slack at SS and FF.

@@ -244,7 +244,8 @@ written on the same edge, and a skew of 3188 bits fits on every bit phase.
 ~~~~~~~~~~~~~~~
 
 Each slot has one ``fakeregfile_64x64`` behind ``sram_64x64_2p``, read and
-written on ``clk``. Bits 49:0 of a word hold five symbols, symbol 0 in bits
+written on ``clk``, each port through a clock gate of its own from release 1.2
+on (section 14.1). Bits 49:0 of a word hold five symbols, symbol 0 in bits
 9:0. Bits 63:50 are masked off on write and never read.
 
 6 Reorder
@@ -302,7 +303,9 @@ the delay line is therefore dropped when ``lane_valid`` falls, and
 ----------------------
 
 Every partition port is driven by a flip-flop, and every partition input goes
-to one, so that each crossing of the partition edge takes a full cycle. The
+to one, so that each crossing of the partition edge takes a full cycle. From
+release 1.2 on the partial syndromes pass one gate after their flip-flop
+(section 14.5). The
 data path is given below, with edges counted from the one that samples the
 symbol's first bit at ``rx_data``, for the first symbol of a five-symbol word
 on the latest slot at the worst bit phase.
@@ -452,8 +455,10 @@ the change causes, and these are counted.
 
 Clock gates are ``ICGx*_ASAP7_75t_R`` behind ``clock_gate``, with their test
 enable on ``scan_en``. They gate the marker search registers while locked, the
-ring register banks and the counters. Each gate's enable includes its domain's
-reset, so that every gated flip-flop sees its synchronous reset.
+ring register banks and the counters, and from release 1.2 on each SRAM port
+and the gearbox word registers (section 14). Where the gated flip-flops
+have a reset, the gate's enable includes it, so that each of them sees its
+synchronous reset. The gated registers of section 14 have none.
 
 11 Floorplan
 ------------
@@ -655,3 +660,105 @@ decided while alignment is lost (``tx_valid`` low, idle words), so the new
 value applies from the first codeword decided after alignment returns, when
 the shadow has loaded by then. The rule of section 13.2 decides that pair like
 any other.
+
+14 Power (release 1.2)
+----------------------
+
+Release 1.2 is a new implementation of both levels with release 1.1's
+function, outline and top-level pins. Its changes stop clocks and nets that
+carry nothing in a cycle, and nothing that is seen at the block's ports or
+registers changes. The figures that led to each change are in the runs
+records, measured over the bench's steady traffic.
+
+14.1 SRAM port clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's energy is charged on each edge of each clock pin, whatever its
+enables. ``sram_64x64_2p`` therefore gives each port a clock gate of its own,
+``rclk`` opened by the read enable and ``wclk`` by the write enable, so that a
+port's clock pin pulses only in a cycle in which the port reads or writes.
+Both enables are flip-flop outputs of ``deskew_buffer``. The gate latches its
+enable while ``clk`` is low, so a port that is enabled in a cycle gets the
+edge that ends it, exactly the edge on which release 1.1's SRAM acted on the
+enable. The read data stay at their last value while ``rclk`` is stopped, as
+they did when the read enable was low.
+
+A slot whose read source is its write register (the latest slot, section 5.1)
+never reads its SRAM. Its write enable is therefore held low while it reads,
+and the SRAM is written again from the next alignment on, which starts at
+address 0 as before. A slot with the split source still writes every word.
+
+The gates take ``scan_en`` as their test enable, as every other gate of the
+block does. In shift both SRAM clocks run and the SRAMs take whatever the
+shifted enables, addresses and data say, which nothing reads afterwards. In
+capture the gates follow the functional enables. ``test_mode`` acts only on
+the reset synchronizers and has no effect on the gates.
+
+14.2 Partial syndromes at the partition edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The syndrome engine's accumulators change in every cycle, but the spine
+reads them only in a pair's decision cycle, about once in 27 cycles. Each
+partition therefore forces its ``syndrome`` outputs to zero in every cycle in
+which ``syndrome_valid`` is low, and drives the accumulators in the cycle in
+which it is high. The forcing is an AND of each accumulator bit with a copy of
+``syndrome_valid``, registered on the same edge, one copy for each 10-bit
+symbol, so that no enable has a large fanout on the path to the port. There is
+no extra register on the path and no extra cycle of latency, and the
+syndrome-to-poison loop of section 9 is unchanged. The spine reads the
+syndromes only when all four ``syndrome_valid`` are high, so its decisions and
+counters are those of release 1.1.
+
+14.3 Gearbox word registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot's 50-bit word register loads every other cycle, when its half-word
+phase is 1, and its half-word register needs only the value taken on the edge
+on which that phase becomes 1. Each slot therefore clocks its word register
+through a gate opened by the phase, and its half-word register through a gate
+opened by the value that the phase takes at the next edge outside reset (1
+after a grid load at a nonzero offset, 0 after one at offset 0, else the
+phase inverted). In main reset that gate stays open, which costs a few
+clock pulses and nothing else, because the half-word register is loaded again
+before it is used. Every word that the write register takes is the same as
+in release 1.1.
+
+14.4 Clock tree
+~~~~~~~~~~~~~~~
+
+The SRAM gates stand beside their SRAM's clock pins and take ``clk`` from the
+register tree, as the SRAM clock buffers of release 1.1 did. Each drives one
+SRAM clock pin of 25 fF, which the wrapper's smallest gate would do with an
+edge of about 400 ps at SS, so the layout gives the SRAM gates the four-fold
+size (``ICGx4``), whose edge is about 100 ps. The gate's enable is timed to
+the gate's clock pin, which sees the edge earlier than the SRAM pin, with most
+of a cycle to spare. Every SRAM clock pin stays within the skew window of
+section 11.
+
+14.5 Partition port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forcing gate of section 14.2 stands between the accumulator flip-flop
+and the ``syndrome`` pin, the one exception to section 9's rule that a
+flip-flop drives every partition port. The partition therefore keeps 175 ps
+of the cycle for those ports instead of 140 ps, and the spine 736 ps instead
+of 771 ps, which the spine's weighting, sum and zero test meet (Belluno-FEC
+partition constraints, section 4).
+
+14.6 Delay line
+~~~~~~~~~~~~~~~
+
+Each logical lane word waits six cycles between the logical lane flop and the
+transmit flop (section 8). Release 1.1 shifts it through five stages, so 540
+flip-flops take every edge. Release 1.2 keeps the first stage, which the
+syndrome engine reads as the previous word, and replaces the other four by
+four entries that are written in turn, one in each cycle, through a clock gate
+each. A one-hot select, reset to entry 0 and rotated on every edge, names the
+entry that the next edge writes. The rotation sets entry 0's bit whenever the
+other three are clear, so a select that scan leaves with no bit or several
+bits set is one-hot again within four edges. That entry holds the oldest word, which is
+the one that the poison mux takes, so the select also drives the read
+multiplexer. Each entry then takes one edge in four, and every word reaches
+the poison mux in the same cycle as in release 1.1. The valid bits stay a
+shift register with reset, so a fall of ``lane_valid`` still drops every
+word held (section 8).
