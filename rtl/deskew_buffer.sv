@@ -7,6 +7,7 @@ module deskew_buffer
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Assembled words from the gearbox
   input  logic [49:0] word,
@@ -45,9 +46,11 @@ module deskew_buffer
   // Write side
   // ==========================================================================
 
+  source_t    source_q;
   logic       armed_q;
   logic       writing_q;
   logic       start;
+  logic       register_only;
   logic       write_enable_q;
   logic [5:0] write_address_q;
   logic [3:0] elapsed_q;
@@ -55,6 +58,8 @@ module deskew_buffer
   // A marker word restarts the buffer at address 0 until reading begins, so
   // a refused attempt is retried on the next marker.
   assign start = marker_finish & armed_q & ~reading;
+
+  assign register_only = reading & (source_q == SOURCE_REGISTER);
 
   always_ff @(posedge clk) begin
     if (!reset_n || !locked) begin
@@ -72,13 +77,15 @@ module deskew_buffer
     end
   end
 
+  // A slot that reads its write register never reads its SRAM, so it stops
+  // writing there until reading ends.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_marker    <= 1'b0;
       write_enable_q <= 1'b0;
     end else begin
       slot_marker    <= start;
-      write_enable_q <= word_finish & (writing_q | start);
+      write_enable_q <= word_finish & (writing_q | start) & ~register_only;
     end
   end
 
@@ -105,7 +112,6 @@ module deskew_buffer
   // ahead still has the first half there, but the second half is replaced
   // before it is sent, so it reads that half from the SRAM one edge after
   // the word was written. Other slots read both halves from the SRAM.
-  source_t    source_q;
   source_t    source_start;
   logic       upper_q;
   logic       read_enable_q;
@@ -156,6 +162,7 @@ module deskew_buffer
 
   sram_64x64_2p u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable_q),
     .write_address (write_address_q),
     .write_data    (word),

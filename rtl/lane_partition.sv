@@ -114,6 +114,7 @@ module lane_partition
   transmit_path u_transmit (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .node_id            (node_id),
     .lane_data          (lane_data),
     .lane_valid         (lane_valid),

@@ -95,6 +95,7 @@ module receive_path
   rx_gearbox u_rx_gearbox (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .rx_data       (rx_data),
     .rx_valid      (rx_valid),
     .align_load    (align_load),
@@ -137,6 +138,7 @@ module receive_path
     deskew_buffer u_deskew_buffer (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .word          (word[50*s +: 50]),
       .word_finish   (word_finish[s]),
       .marker_finish (marker_finish[s]),

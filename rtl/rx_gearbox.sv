@@ -7,6 +7,7 @@ module rx_gearbox
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
 
   // Line lane word
   input  logic [99:0]  rx_data,
@@ -70,6 +71,9 @@ module rx_gearbox
     logic [24:0] aligned_q;
     logic [49:0] word_q;
     logic [4:0]  load_offset;
+    logic        phase_next;
+    logic        aligned_clock;
+    logic        word_clock;
 
     assign load_offset = align_offset[5*s +: 5];
 
@@ -95,6 +99,8 @@ module rx_gearbox
     // After a load, the first aligned word at the marker follows at once for
     // offset 0 and one cycle later otherwise. The due bits mark the cycle in
     // which the marker's 50-bit word completes.
+    assign phase_next = align_load[s] ? (load_offset != 5'd0) : ~phase_q;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         offset_q     <= 5'd0;
@@ -102,23 +108,38 @@ module rx_gearbox
         marker_due_q <= 3'b000;
       end else if (align_load[s]) begin
         offset_q     <= load_offset;
-        phase_q      <= (load_offset != 5'd0);
+        phase_q      <= phase_next;
         marker_due_q <= (load_offset != 5'd0) ? 3'b100 : 3'b010;
       end else begin
-        phase_q      <= ~phase_q;
+        phase_q      <= phase_next;
         marker_due_q <= marker_due_q >> 1;
       end
     end
 
     // Word assembly
-    always_ff @(posedge clk) begin
+    // The first half is needed only from the edge on which the phase becomes
+    // 1, and the word only on the edge after, so both registers load every
+    // other cycle through gates of their own.
+    clock_gate u_aligned_gate (
+      .clk         (clk),
+      .enable      (phase_next),
+      .test_enable (scan_en),
+      .gated_clk   (aligned_clock)
+    );
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (phase_q),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge aligned_clock) begin
       aligned_q <= aligned;
     end
 
-    always_ff @(posedge clk) begin
-      if (phase_q) begin
-        word_q <= {aligned, aligned_q};
-      end
+    always_ff @(posedge word_clock) begin
+      word_q <= {aligned, aligned_q};
     end
 
     assign raw_previous[25*s +: 25] = previous_q;

@@ -4,6 +4,7 @@
 
 module sram_64x64_2p (
   input  logic        clk,
+  input  logic        scan_en,
 
   // Write port
   input  logic        write_enable,
@@ -19,11 +20,30 @@ module sram_64x64_2p (
   // Bits 63:50 are masked on write and left unread.
   localparam logic [63:0] WRITE_MASK = {14'd0, {50{1'b1}}};
 
+  logic        write_clock;
+  logic        read_clock;
   logic [63:0] read_word;
 
+  // Port clocks
+  // The macro draws its energy on every clock edge, enabled or not, so each
+  // port's clock runs only in the cycles in which that port is used.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

@@ -130,13 +130,30 @@ module syndrome_engine
   assign schedule_active = lane_word_valid ? schedule : '0;
 
   // A pair counts only if the word holding its first bit was valid
+  logic                        pair_done;
+  logic [2*NUM_SYNDROMES-1:0]  symbol_valid;
+
+  assign pair_done = pair_whole && schedule_active.pair_end;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pair_whole     <= 1'b0;
       syndrome_valid <= 1'b0;
     end else begin
       pair_whole     <= lane_word_valid && (pair_whole || PAIR_START_CYCLES[lane_word_pos]);
-      syndrome_valid <= pair_whole && schedule_active.pair_end;
+      syndrome_valid <= pair_done;
+    end
+  end
+
+  // Copies of syndrome_valid, one for each output symbol
+  // The outputs are zero outside the decision cycle, so that the long nets to
+  // the spine switch once a pair. A copy for each symbol keeps the fanout of
+  // every enable on the path to the port at ten.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      symbol_valid <= '0;
+    end else begin
+      symbol_valid <= {(2*NUM_SYNDROMES){pair_done}};
     end
   end
 
@@ -204,7 +221,7 @@ module syndrome_engine
                                     gf_constant_multiply(STEP_THREE, state_three);
       end
 
-      assign syndrome[codeword * SYNDROME_WIDTH + SYMBOL_BITS * j +: SYMBOL_BITS] = accumulator[codeword][j];
+      assign syndrome[codeword * SYNDROME_WIDTH + SYMBOL_BITS * j +: SYMBOL_BITS] = accumulator[codeword][j] & {SYMBOL_BITS{symbol_valid[codeword * NUM_SYNDROMES + j]}};
     end
   end
 

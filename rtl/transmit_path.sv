@@ -7,6 +7,7 @@ module transmit_path
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic [2:0]  node_id,
 
   // Logical lanes from the spine
@@ -65,6 +66,7 @@ module transmit_path
   delay_line u_delay_line (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .data_in    (lane_word),
     .pos_in     (lane_word_pos),
     .valid_in   (lane_word_valid),
