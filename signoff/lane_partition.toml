@@ -21,6 +21,21 @@ from_ns = 1200.0
 to_ns   = 5200.0
 
 # ============================================================================
+# Benches
+# ============================================================================
+# The partition alone at its ports: syndrome forcing, pulse cadence and values
+[[extra_bench]]
+top       = "lane_partition_syndrome_tb"
+files     = ["tb/lane_partition_syndrome_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=forcing +seed=1",
+             "+test=forcing +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
+             "+test=rise +seed=3",
+             "+test=loss +seed=4",
+             "+test=reset +seed=5",
+             "+test=values +seed=6"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
