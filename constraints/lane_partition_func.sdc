@@ -91,8 +91,9 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 # top balances its spine flops to this block's flops. Receive and transmit add 125 ps to the top's
 # 425 and 380 ps for the wires that cross the other row. Spine inputs come from spine flops (clock to
 # output and 230 ps of wire). Spine outputs leave this block 250 ps for its flop and the path to the
-# pin, and the partial syndromes 140 ps, because the spine weighs, sums and tests them in the same cycle
-# (the scan flop has only an inverted output, so an inverter stands between it and the pin).
+# pin, and the partial syndromes 185 ps, because the spine weighs, sums and tests them in the same cycle
+# (the scan flop has only an inverted output, so an inverter and the gate that forces the syndromes to
+# zero outside their valid cycle stand between it and the pin).
 # Scan ports take 600 ps each way, which the top's scan ports and spine flops fit on either side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -106,7 +107,7 @@ set_input_delay  {*}$outside -max 300 $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
 set_output_delay {*}$outside -max 661 $slot_outputs
 set_output_delay {*}$outside -min 0   $slot_outputs
-set_output_delay {*}$outside -max 771 $syndrome_outputs
+set_output_delay {*}$outside -max 726 $syndrome_outputs
 set_output_delay {*}$outside -min 0   $syndrome_outputs
 
 set_input_delay  {*}$outside -max 600 $test_inputs

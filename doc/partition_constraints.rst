@@ -137,11 +137,13 @@ The groups below are the variables of the functional constraints.
    * - ``syndrome_outputs``
      - ``syndrome``, ``syndrome_valid``
      - ``clk``
-     - 771 out
-     - 140 ps left to the partition (941 - 30 - 140), because the spine
+     - 726 out
+     - 185 ps left to the partition (941 - 30 - 185), because the spine
        weighs, sums and tests the partial syndromes in the same cycle. The
-       scan flip-flop has an inverted output only, so one inverter stands
-       between it and the pin
+       scan flip-flop has an inverted output only, so one inverter and the
+       gate that forces the syndromes to zero outside their valid cycle
+       stand between it and the pin. Release 1.1 gave 771 out, 140 ps,
+       without the gate
    * - ``test_inputs``, ``test_outputs``
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``

@@ -82,7 +82,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "syndrome*"
 modes     = ["func"]
-output_ns = [0.0, 0.771]
+output_ns = [0.0, 0.726]
 load_ff   = 5.0
 
 [[timing.port]]

@@ -3,15 +3,34 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM port gates off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a tree of their own, clocked well before the flops. Their
-# clock pins are taken off and joined to the register tree once it stands.
+# Each SRAM clock pin is driven by a clock gate of its own. The tree builder would put the gates on a
+# tree of their own, clocked well before the flops, so their clock pins are taken off and joined to
+# the register tree once it stands.
+proc sram_gate {sram pin} {
+    set net [[$sram findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        flow_fail "[$sram getName]/$pin is not connected"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    flow_fail "no clock gate drives [$sram getName]/$pin"
+}
+
 set srams [instances_of_master $sram_master]
+set sram_gates [dict create]
+set gate_master [[ord::get_db] findMaster $sram_gate_master]
 foreach sram $srams {
     foreach pin $sram_clock_pin_names {
-        [$sram findITerm $pin] disconnect
+        set gate [sram_gate $sram $pin]
+        dict set sram_gates [$sram getName] $pin $gate
+        [$gate findITerm CLK] disconnect
+        $gate swapMaster $gate_master
     }
 }
 
@@ -69,10 +88,9 @@ if {![llength $leaf_buffers]} {
     flow_fail "no ungated leaf of $sram_clock_port for the SRAM clock pins"
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed by the parent of the nearest leaf
-# buffer, so that it is clocked with that leaf's registers.
+# Each SRAM's gates stand beside its clock pins and are fed by the parent of the nearest leaf buffer,
+# so that the SRAM is clocked with that leaf's registers.
 set block [current_block]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach sram $srams {
     lassign [inst_location $sram] sram_x sram_y
 
@@ -86,26 +104,22 @@ foreach sram $srams {
         }
     }
 
-    set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
-    set sram_buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
-    set sram_net [odb::dbNet_create $block clknet_$name]
-    $sram_net setSigType CLOCK
-    [$sram_buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$sram_buffer findITerm Y] connect $sram_net
-    foreach pin $sram_clock_pin_names {
-        [$sram findITerm $pin] connect $sram_net
-    }
-
-    # Beside the pin edge of the macro, in the channel
     set box [$sram getBBox]
-    if {$sram_orientation eq "MY"} {
-        set x [expr {[$box xMax] + [dbu $macro_halo]}]
-    } else {
-        set x [expr {[$box xMin] - [dbu $macro_halo] - [$buffer_master getWidth]}]
+    foreach pin $sram_clock_pin_names {
+        set gate [dict get $sram_gates [$sram getName] $pin]
+        [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+
+        # In the channel, level with the pin
+        set pin_box [[$sram findITerm $pin] getBBox]
+        if {$sram_orientation eq "MY"} {
+            set x [expr {[$box xMax] + [dbu $macro_halo]}]
+        } else {
+            set x [expr {[$box xMin] - [dbu $macro_halo] - [[$gate getMaster] getWidth]}]
+        }
+        $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        $gate setPlacementStatus PLACED
     }
-    $sram_buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
-    $sram_buffer setPlacementStatus PLACED
-    puts [format "%s: clock from %s, %.1f um from the SRAM" [$sram getName] [$nearest getName] \
+    puts [format "%s: gates clocked from %s, %.1f um from the SRAM" [$sram getName] [$nearest getName] \
               [microns $nearest_distance]]
 }
 global_connect
@@ -115,9 +129,9 @@ detailed_placement
 # SRAM clock arrival
 # ----------------------------------------------------------------------------
 
-# A leaf's parent leaves the SRAM clock pins well after the registers, because the macro's pins load
-# its buffer heavily. Each SRAM buffer is moved up the tree, one level at a time, while that brings the
-# pins' arrival at SS nearer the registers' mean arrival.
+# A leaf's parent leaves the SRAM clock pins well after the registers, because the gate and the
+# macro's pins add to its delay. Both gates of an SRAM are moved up the tree together, one level at a
+# time, while that brings the pins' arrival at SS nearer the registers' mean arrival.
 proc sram_pin_arrival {sram} {
     set pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == [lindex $::sram_clock_pin_names 0]"]
     with_output_to_variable text {
@@ -142,29 +156,36 @@ proc driver_input_net {net} {
     return NULL
 }
 
+proc connect_gates {inputs net} {
+    foreach input $inputs {
+        $input disconnect
+        $input connect $net
+    }
+}
+
 read_constraints 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 foreach sram $srams {
-    set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
-    set input [[$block findInst clkbuf_$name] findITerm A]
+    set inputs {}
+    foreach pin $sram_clock_pin_names {
+        lappend inputs [[dict get $sram_gates [$sram getName] $pin] findITerm CLK]
+    }
     set arrival [sram_pin_arrival $sram]
     set levels 0
-    while {[set parent [driver_input_net [$input getNet]]] ne "NULL"} {
-        set net [$input getNet]
-        $input disconnect
-        $input connect $parent
+    while {[set parent [driver_input_net [[lindex $inputs 0] getNet]]] ne "NULL"} {
+        set net [[lindex $inputs 0] getNet]
+        connect_gates $inputs $parent
         estimate_parasitics -placement
         set next [sram_pin_arrival $sram]
         if {abs($next - $register_mean) >= abs($arrival - $register_mean)} {
-            $input disconnect
-            $input connect $net
+            connect_gates $inputs $net
             break
         }
         set arrival $next
         incr levels
     }
     estimate_parasitics -placement
-    puts [format "%s: clock %d levels up, arrival %.1f ps against a register mean of %.1f ps (SS)" \
+    puts [format "%s: gates %d levels up, arrival %.1f ps against a register mean of %.1f ps (SS)" \
               [$sram getName] $levels $arrival $register_mean]
 }

@@ -44,6 +44,12 @@ foreach pass {1 2} {
 set width  [expr {sqrt($core_area / $aspect_ratio)}]
 set sites  [expr {2 * round($width / $site_width / 2.0) + 1}]
 set rows   [expr {2 * round($aspect_ratio * $width / $row_height / 2.0)}]
+
+# A fixed outline overrides the one sized from the netlist.
+if {[llength $fixed_outline]} {
+    set sites [expr {round([lindex $fixed_outline 0] / $site_width)}]
+    set rows  [expr {round([lindex $fixed_outline 1] / $row_height) - 2}]
+}
 set width  [expr {$sites * $site_width}]
 set height [expr {($rows + 2) * $row_height}]
 

@@ -15,6 +15,10 @@ set cell_area_growth       1.15
 set utilization_tolerance  {-0.01 0.01}
 set aspect_ratio           2.0
 
+# Release 1.0's outline, which the top's floorplan and pins are built around. Width in sites must be
+# odd and height in rows even, as below.
+set fixed_outline          {66.906 134.460}
+
 # Width is an odd number of sites, so that a copy mirrored about its y axis keeps every M3 pin on the
 # top's M3 tracks. Height is an even number of rows.
 set site_name              asap7sc7p5t
@@ -139,7 +143,9 @@ set clock_cluster_size     24
 set clock_max_skew         12
 set clock_latency_budget   {clk 400}
 set sram_clock_pin_names   {rclk wclk}
-set sram_clock_buffer      BUFx8_ASAP7_75t_L
+
+# The SRAM port gates drive a 25 fF clock pin each, which the RTL's ICGx1 does slowly.
+set sram_gate_master       ICGx4_ASAP7_75t_R
 set sram_clock_port        clk
 
 # ----------------------------------------------------------------------------
