@@ -454,7 +454,7 @@ The findings are listed in the order in which they were raised.
        ``syndrome_valid`` drives ten gate inputs. Against release 1.1's
        140 ps share (+13.4 ps of slack) the ports miss by about 33 ps.
      - serious
-     - The partition keeps 175 ps and the spine 736 ps (specification,
+     - The partition keeps 185 ps and the spine 726 ps (specification,
        section 14.5; partition constraints, section 4). The spine's weights,
        sum and zero test meet the shorter share.
      - The partition's sign-off port budgets, the top's sign-off slack and
@@ -587,3 +587,47 @@ The findings are listed in the order in which they were raised.
        had 214.7 ps of slack at SS (the review's own timing of run rel11's
        layout), against about 100 ps that the select and multiplexer add.
      - The partition's sign-off slack at SS and FF.
+   * - 54
+     - Release 1.2 layout: one gate for each 108-bit delay line entry. The
+       tree builder balances each gated branch by adding levels to the free
+       ones, and the partition's tree went from six levels to ten, its
+       registers about 70 ps later at SS and over their 250 ps budget.
+     - serious
+     - One gate for each 25-bit lane word and one for the position in every
+       entry, and two for each gearbox word register, so that a gate clocks
+       about one leaf's worth of flip-flops (specification, section 14.4).
+     - The partition's layout log (tree levels and latency) and the clock
+       report of the flat run.
+   * - 55
+     - Release 1.2 layout: with the gates, the partition's tree is still
+       about 40 ps longer than release 1.1's. The top's tree then clocked the
+       spine 29 to 33 ps after the partitions' flip-flops, beyond the clock
+       plan's 20 ps, because the delay buffers in front of the partition
+       clock pins stopped at the pins' 150 ps budget.
+     - serious
+     - The 400 ps from the clock root to the partition's registers is split
+       as 170 ps to the pin and 230 ps inside (specification, section 11;
+       partition constraints, section 1).
+     - The clock report of the flat run (spine against partitions, skew).
+   * - 56
+     - Release 1.2 layout: the forcing gate drives each ``syndrome`` port
+       directly, and sign-off wants a buffer at every port that switches
+       (472 ports failed its electrical check on a trial layout).
+     - serious
+     - The layout puts a buffer in front of every output that a gate drives,
+       as it did for outputs that also feed cells inside. The share of 185 ps
+       for the syndrome ports (row 40) includes it.
+     - The partition's sign-off electrical check.
+   * - 57
+     - Release 1.2 layout: paths from free flip-flops into gated ones (the
+       delay line's first stage into its entries, the gearbox half-words into
+       the word registers) part high in the tree and took about 650 more
+       hold buffers at a hold margin of 15 ps, which with the port buffers
+       took the partition's utilization to 47.4%, over the 47% that its
+       target allows.
+     - minor
+     - A hold margin of 8 ps in the partition's layout, which leaves the
+       partition's hold slack at least 10 ps at FF alone and is checked
+       flat, where a block reads a few ps worse.
+     - The partition's sign-off hold at FF, flat timing at FF and the
+       targets check (utilization).

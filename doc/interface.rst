@@ -155,6 +155,11 @@ Release 1.1 adds forced poison. While ``CONTROL.poison_all`` is set, every
 codeword leaves with its parity symbols inverted, found in error or not. The
 specification, section 13.2, gives the first codeword affected by a write.
 
+Release 1.2 is a new implementation of release 1.1 that draws less power.
+Everything that this document gives for the block's ports and registers is
+the same in both releases. Of the partition's ports, only ``syndrome``
+differs (section 6).
+
 2.3 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -479,7 +484,8 @@ flip-flop and every input goes to a flip-flop, clocks, resets and scan aside.
      - out
      - 20N
      - east
-     - Partial syndromes, codeword A in the low 10N bits
+     - Partial syndromes, codeword A in the low 10N bits. From release 1.2
+       on, all zero in every cycle that ``syndrome_valid`` does not mark
    * - ``syndrome_valid``
      - out
      - 1

@@ -516,9 +516,11 @@ edge, pins facing east, with an 8 um channel on the pin side.
 
 The clock enters on the west edge at the row channel, runs to the centre of
 the spine and branches to the four partition clock pins and to the spine's
-sinks. The budget is 150 ps to a partition clock pin and 250 ps inside a
+sinks. The budget is 170 ps to a partition clock pin and 230 ps inside a
 partition, against 600 ps of insertion delay, and all flip-flops and SRAM clock
-pins lie within 100 ps of each other, measured flat.
+pins lie within 100 ps of each other, measured flat. Releases 1.0 and 1.1 split
+the 400 ps as 150 and 250 ps; the clock gates of release 1.2 add a level to
+the partition's tree (section 14.4).
 
 12 Power and layers
 -------------------
@@ -715,7 +717,8 @@ counters are those of release 1.1.
 A slot's 50-bit word register loads every other cycle, when its half-word
 phase is 1, and its half-word register needs only the value taken on the edge
 on which that phase becomes 1. Each slot therefore clocks its word register
-through a gate opened by the phase, and its half-word register through a gate
+through two gates opened by the phase, one for each half, and its half-word
+register through a gate
 opened by the value that the phase takes at the next edge outside reset (1
 after a grid load at a nonzero offset, 0 after one at offset 0, else the
 phase inverted). In main reset that gate stays open, which costs a few
@@ -735,13 +738,21 @@ the gate's clock pin, which sees the edge earlier than the SRAM pin, with most
 of a cycle to spare. Every SRAM clock pin stays within the skew window of
 section 11.
 
+The tree builder balances each gated branch against the free ones by adding
+levels to the free ones. Gates that each clock about one leaf's worth of
+flip-flops (25 to 27) keep that to one level, where a gate for each 108-bit
+delay line entry took the partition's tree from six levels to ten (about
+70 ps more). Even so the partition's tree is about 40 ps longer than release
+1.1's, so the 400 ps from the clock root to the partition's registers is split
+as 170 ps to the partition's clock pin and 230 ps inside (section 11).
+
 14.5 Partition port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The forcing gate of section 14.2 stands between the accumulator flip-flop
 and the ``syndrome`` pin, the one exception to section 9's rule that a
-flip-flop drives every partition port. The partition therefore keeps 175 ps
-of the cycle for those ports instead of 140 ps, and the spine 736 ps instead
+flip-flop drives every partition port. The partition therefore keeps 185 ps
+of the cycle for those ports instead of 140 ps, and the spine 726 ps instead
 of 771 ps, which the spine's weighting, sum and zero test meet (Belluno-FEC
 partition constraints, section 4).
 
@@ -752,8 +763,8 @@ Each logical lane word waits six cycles between the logical lane flop and the
 transmit flop (section 8). Release 1.1 shifts it through five stages, so 540
 flip-flops take every edge. Release 1.2 keeps the first stage, which the
 syndrome engine reads as the previous word, and replaces the other four by
-four entries that are written in turn, one in each cycle, through a clock gate
-each. A one-hot select, reset to entry 0 and rotated on every edge, names the
+four entries that are written in turn, one in each cycle, each through five
+clock gates (one for each 25-bit lane word and one for the position). A one-hot select, reset to entry 0 and rotated on every edge, names the
 entry that the next edge writes. The rotation sets entry 0's bit whenever the
 other three are clear, so a select that scan leaves with no bit or several
 bits set is one-hot again within four edges. That entry holds the oldest word, which is

@@ -63,8 +63,25 @@ module delay_line
     end
   end
 
+  // One gate for each lane word of an entry and one for its position, so
+  // that each gate clocks about as many flip-flops as one leaf of the tree.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    clock_gate u_entry_gate (
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic lane_clock;
+
+      clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (write_select[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        data_entry[entry][25*lane +: 25] <= data_stage[25*lane +: 25];
+      end
+    end
+
+    clock_gate u_pos_gate (
       .clk         (clk),
       .enable      (write_select[entry]),
       .test_enable (scan_en),
@@ -72,8 +89,7 @@ module delay_line
     );
 
     always_ff @(posedge entry_clock[entry]) begin
-      data_entry[entry] <= data_stage;
-      pos_entry[entry]  <= pos_stage;
+      pos_entry[entry] <= pos_stage;
     end
   end
 

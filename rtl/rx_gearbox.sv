@@ -73,7 +73,7 @@ module rx_gearbox
     logic [4:0]  load_offset;
     logic        phase_next;
     logic        aligned_clock;
-    logic        word_clock;
+    logic [1:0]  word_clock;
 
     assign load_offset = align_offset[5*s +: 5];
 
@@ -127,19 +127,32 @@ module rx_gearbox
       .gated_clk   (aligned_clock)
     );
 
-    clock_gate u_word_gate (
+    // The word register takes two gates, one for each half, so that each
+    // gate clocks about as many flip-flops as one leaf of the tree.
+    clock_gate u_word_low_gate (
       .clk         (clk),
       .enable      (phase_q),
       .test_enable (scan_en),
-      .gated_clk   (word_clock)
+      .gated_clk   (word_clock[0])
+    );
+
+    clock_gate u_word_high_gate (
+      .clk         (clk),
+      .enable      (phase_q),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock[1])
     );
 
     always_ff @(posedge aligned_clock) begin
       aligned_q <= aligned;
     end
 
-    always_ff @(posedge word_clock) begin
-      word_q <= {aligned, aligned_q};
+    always_ff @(posedge word_clock[0]) begin
+      word_q[24:0] <= aligned_q;
+    end
+
+    always_ff @(posedge word_clock[1]) begin
+      word_q[49:25] <= aligned;
     end
 
     assign raw_previous[25*s +: 25] = previous_q;
