@@ -18,11 +18,12 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
 # Clock latency budget
-# The top's tree is budgeted 150 ps from the clock root to this block's clock pin and this block's own
-# tree 250 ps. Port budgets below count from the mean register arrival, so neither value moves a slack;
+# The top's tree is budgeted 170 ps from the clock root to this block's clock pin and this block's own
+# tree 230 ps, since the clock gates in front of the SRAMs, the gearbox words and the delay line add a
+# level to the tree (release 1.1 split the 400 ps as 150 and 250). Port budgets below count from the mean register arrival, so neither value moves a slack;
 # before the tree the ideal latency stands for the whole budget.
-set clock_pin_latency   150
-set clock_tree_latency  250
+set clock_pin_latency   170
+set clock_tree_latency  230
 
 set_clock_latency -source $clock_pin_latency [get_clocks clk]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {

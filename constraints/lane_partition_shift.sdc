@@ -17,9 +17,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
 # Clock latency budget
-# The same budget as in functional mode: 150 ps to this block's clock pin and 250 ps in its own tree.
-set clock_pin_latency   150
-set clock_tree_latency  250
+# The same budget as in functional mode: 170 ps to this block's clock pin and 230 ps in its own tree.
+set clock_pin_latency   170
+set clock_tree_latency  230
 
 set_clock_latency -source $clock_pin_latency [get_clocks clk]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {

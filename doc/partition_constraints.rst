@@ -34,9 +34,12 @@ the spine edge.
      - asynchronous to ``clk``
 
 The clock latency budget follows the clock plan of the Belluno-FEC
-specification, section 11: 150 ps from the clock root to the partition's
-clock pin and 250 ps from the pin to the partition's registers, against the
-specification's 600 ps of insertion delay. The constraints state the first as
+specification, section 11: 170 ps from the clock root to the partition's
+clock pin and 230 ps from the pin to the partition's registers, against the
+specification's 600 ps of insertion delay. Release 1.2's tree, with its clock
+gates, has a mean of about 210 ps from the pin to the registers at SS, where
+release 1.1's had 158 ps, so the budget moved 20 ps from the partition to the
+top (releases 1.0 and 1.1 had 150 and 250 ps). The constraints state the first as
 a source latency of ``clk`` and, before the partition's tree is built, the
 second as its ideal latency. After the tree the partition's own latency is
 propagated.

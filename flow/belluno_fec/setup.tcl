@@ -133,7 +133,7 @@ set clock_max_skew         25
 set clock_latency_budget   {clk 400}
 set clock_port             clk
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
-set partition_pin_latency  150
+set partition_pin_latency  170
 set partition_pin_spread   10
 set partition_pin_buffer   BUFx4_ASAP7_75t_L
 set spine_balance          20

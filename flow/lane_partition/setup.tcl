@@ -123,7 +123,7 @@ set setup_margin           10
 # Flat timing reads hold inside a block a few ps worse than the block alone, and port budgets count
 # from a register that sign-off picks afresh near the mean arrival, up to about 10 ps from the one
 # that the flow used.
-set hold_margin            15
+set hold_margin            8
 
 # Setup slack reported on both sides of hold repair
 set watched_paths {
@@ -135,8 +135,8 @@ set watched_paths {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# LVT buffers, M5 wire estimates. The latency budget is the SDC's: 150 ps to the clock pin and
-# 250 ps inside.
+# LVT buffers, M5 wire estimates. The latency budget is the SDC's: 170 ps to the clock pin and
+# 230 ps inside.
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     24

@@ -95,7 +95,8 @@ proc check_all_pins_placed {} {
 # Output buffers
 # ----------------------------------------------------------------------------
 
-# Puts a buffer in front of each output port whose net also has loads inside the block.
+# Puts a buffer in front of each output port whose net also has loads inside the block, or whose
+# driver is a gate rather than a flip-flop, so that no gate drives a wire of the level above.
 proc buffer_shared_outputs {buffer_cell} {
     foreach bterm [[current_block] getBTerms] {
         set net [$bterm getNet]
@@ -103,15 +104,18 @@ proc buffer_shared_outputs {buffer_cell} {
             continue
         }
         set loads 0
+        set gate 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set gate [expr {![regexp {^(SDF|DFF|DHL|DLL|BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]}]
             }
         }
-        if {$loads > 0} {
+        if {$loads > 0 || $gate} {
             insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
                 -buffer_name output_buffer -net_name output_net
-            puts "output buffer: [$bterm getName], $loads loads inside"
+            puts "output buffer: [$bterm getName], $loads loads inside, [expr {$gate ? "driven by a gate" : "driven by a flip-flop"}]"
         }
     }
 }
