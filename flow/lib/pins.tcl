@@ -109,7 +109,8 @@ proc buffer_shared_outputs {buffer_cell} {
             if {[$iterm isInputSignal]} {
                 incr loads
             } elseif {[$iterm isOutputSignal]} {
-                set gate [expr {![regexp {^(SDF|DFF|DHL|DLL|BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]}]
+                set master [[$iterm getInst] getMaster]
+                set gate [expr {![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL|BUF|INV|HB)} [$master getName]]}]
             }
         }
         if {$loads > 0 || $gate} {
