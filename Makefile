@@ -391,21 +391,46 @@ scan-shift: layout
 x-check:
 	tools/x_check.sh
 
-# Pictures of the routed levels with their spare cells, committed as doc/layout.png (top, in the
-# README) and doc/layout_partition.png
+# The top's outline and pins against release 1.1's, so that the block drops into the chip's floorplan
+# unchanged; a copy with one pin moved by 0.1 um must fail.
+PIN_REFERENCE = tests/cases/belluno_fec_pins_release_1.1.txt
+
+.PHONY: pin-check pin-check-bad
+pin-check: build/$(TOP)/views/$(TOP).lef
+	python3 scripts/pin_check.py --lef $< --reference $(PIN_REFERENCE)
+
+pin-check-bad: build/$(TOP)/views/$(TOP).lef
+	@mkdir -p $(OWN_CHECK_DIR)
+	@awk '/^  PIN rx_data\[0\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 = $$2 + 0.1; moved = 0 } { print }' $< \
+	    > $(OWN_CHECK_DIR)/moved_pin.lef
+	@if python3 scripts/pin_check.py --lef $(OWN_CHECK_DIR)/moved_pin.lef --reference $(PIN_REFERENCE) \
+	        > $(OWN_CHECK_DIR)/pin_check_bad.log 2>&1; then \
+	    cat $(OWN_CHECK_DIR)/pin_check_bad.log; echo "moved pin: passed the check"; exit 1; \
+	fi
+	@grep -F "expected 'pin rx_data[0] " $(OWN_CHECK_DIR)/pin_check_bad.log \
+	    || { cat $(OWN_CHECK_DIR)/pin_check_bad.log; echo "moved pin: failed the check, but not on the pin"; exit 1; }
+	@echo "moved pin: failed the check on the pin, as it must"
+
+# Pictures of the routed levels with their spare cells and SRAM clock gates, committed as
+# doc/layout.png (top, in the README) and doc/layout_partition.png
 PICTURE_$(TOP)       = doc/layout.png
 PICTURE_$(PARTITION) = doc/layout_partition.png
 PICTURE_WIDTH_$(TOP)       = 1600
 PICTURE_WIDTH_$(PARTITION) = 600
 
+# The partition's picture lists its SRAM clock gates, and the top's marks them in every copy.
+SRAM_GATE_PLACES = build/$(PARTITION)/reports/sram_gates.txt
+
 .PHONY: picture
 picture: layout
 	@for level in $(LEVELS); do \
 	    case $$level in \
-	        $(TOP)) image=$(PICTURE_$(TOP)); width=$(PICTURE_WIDTH_$(TOP)); lefs="$(MACRO_LEF_$(TOP))" ;; \
-	        *)      image=$(PICTURE_$(PARTITION)); width=$(PICTURE_WIDTH_$(PARTITION)); lefs="$(MACRO_LEF_$(PARTITION))" ;; \
+	        $(TOP)) image=$(PICTURE_$(TOP)); width=$(PICTURE_WIDTH_$(TOP)); lefs="$(MACRO_LEF_$(TOP))"; \
+	                gates="SRAM_GATE_MARKS=$(SRAM_GATE_PLACES)" ;; \
+	        *)      image=$(PICTURE_$(PARTITION)); width=$(PICTURE_WIDTH_$(PARTITION)); lefs="$(MACRO_LEF_$(PARTITION))"; \
+	                gates="SRAM_GATE_LIST=$(SRAM_GATE_PLACES)" ;; \
 	    esac; \
-	    QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF="$$lefs" \
+	    env $$gates QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF="$$lefs" \
 	        IN_DEF=build/$$level/9_final.def OUT_IMAGE=$$image IMAGE_WIDTH=$$width \
 	        openroad -no_splash -gui -exit flow/picture.tcl > build/$$level/logs/picture.log 2>&1 \
 	        || { tail -n 20 build/$$level/logs/picture.log; exit 1; }; \
@@ -416,7 +441,7 @@ picture: layout
 # Every check runs, and the target fails if one of them failed.
 own-checks:
 	@failed=0; \
-	for check in flat-timing clock-report targets scan-shift x-check view-check; do \
+	for check in flat-timing clock-report targets pin-check pin-check-bad scan-shift x-check view-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
