@@ -43,6 +43,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM port clock gates: the clock gates that drive a macro's clock pin. Their places are written
+# out for the picture of the level above, which sees the partition as an abstract.
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+            gui::highlight_inst [$inst getName] 2
+            lappend sram_gates $inst
+            break
+        }
+    }
+}
+if {[info exists ::env(SRAM_GATE_LIST)] && $::env(SRAM_GATE_LIST) ne "" && [llength $sram_gates]} {
+    set list [open $::env(SRAM_GATE_LIST) w]
+    foreach inst $sram_gates {
+        lassign [$inst getLocation] x y
+        puts $list [format "%s %.3f %.3f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    close $list
+}
+
 # Labels: hardened blocks by instance name, the annex beside an L-shaped die, and the key
 proc microns_of {dbu} {
     return [ord::dbu_to_microns $dbu]
@@ -76,6 +104,35 @@ if {![$polygon isRect]} {
     add_label -position [list [microns_of [expr {($blocks_east + [$die xMax]) / 2}]] \
                              [microns_of [expr {([$die yMin] + $annex_top) / 2}]]] \
         -anchor center -color white -size $label_size "annex: fill and decap"
+}
+# At the top, each partition's SRAM gates are marked from the list that the partition's picture wrote.
+set marked 0
+if {[info exists ::env(SRAM_GATE_MARKS)] && $::env(SRAM_GATE_MARKS) ne ""} {
+    set handle [open $::env(SRAM_GATE_MARKS) r]
+    set places [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fake* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach place $places {
+            lassign $place name x y
+            if {[$inst getOrient] eq "MY"} {
+                set x [expr {[microns_of [$box xMax]] - $x}]
+            } else {
+                set x [expr {[microns_of [$box xMin]] + $x}]
+            }
+            add_label -position [list $x [expr {[microns_of [$box yMin]] + $y}]] -anchor center -color cyan -size 10 "+"
+            incr marked
+        }
+    }
+}
+if {[llength $sram_gates] || $marked} {
+    add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
+                             [microns_of [expr {[$die yMin] + [$die dy] / 50 + 2 * [$die dy] / 25}]]] \
+        -anchor center -color cyan -size $label_size "SRAM clock gates ([expr {[llength $sram_gates] + $marked}])"
 }
 add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
                          [microns_of [expr {[$die yMin] + [$die dy] / 50}]]] \

@@ -106,6 +106,26 @@ if {[info exists ::env(CHECK_SESSION)]} {
             }
         }
         dict lappend groups [sink_group $name $macro] $middle
+
+        # The clock gate in front of an SRAM clock pin
+        if {$macro} {
+            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                check_fail "no single driver of $name"
+            }
+            set gate [[lindex $drivers 0] instance]
+            set gate_master [get_property $gate ref_name]
+            if {![string match ICG* $gate_master]} {
+                check_fail "$name is driven by $gate_master, not by a clock gate"
+            }
+            set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
+            set gate_arrivals [rising_arrivals $gate_clock $main_clock]
+            if {[dict size $gate_arrivals] != 2} {
+                check_fail "no rising $main_clock arrival at [get_full_name $gate_clock]"
+            }
+            dict set values gates $name [list [get_full_name $gate] $gate_master \
+                [expr {([dict get $gate_arrivals min] + [dict get $gate_arrivals max]) / 2}] $middle]
+        }
     }
     dict for {group times} $groups {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -363,11 +383,34 @@ lappend rows [list Total $cells_total $hold_cells [format %.2f $hold_area] [form
                   [format %.2f $hold_share]]
 lappend text [rst_table {Level Cells "Hold buffers" "Hold area (um2)" "Cell area (um2)" "Share (%)"} $rows] ""
 
+lappend text "4 SRAM clock gates" "------------------" ""
+lappend text [paragraph "Each SRAM clock pin is driven by a clock gate of its own, which its port's enable\
+    opens. The table gives the arrival of the rising edge in ps at the gate's clock pin and at the SRAM pin,\
+    each as the mean of its early and late arrival."]
+set rows {}
+if {[dict exists $results slow gates]} {
+    foreach name [lsort [dict keys [dict get $results slow gates]]] {
+        lassign [dict get $results slow gates $name] gate gate_master
+        set short [lindex [split $gate /] end]
+        set wrapper [string range $short 0 [string last . [string range $short 0 [string last . $short]-1]]]
+        set row [list $name "[string range $short [string length $wrapper] end] ($gate_master)"]
+        foreach corner $corners {
+            lassign [dict get $results $corner gates $name] gate gate_master gate_arrival pin_arrival
+            lappend row [ps $gate_arrival] [ps $pin_arrival]
+        }
+        lappend rows $row
+    }
+}
+if {![llength $rows]} {
+    check_fail "no SRAM clock gate found"
+}
+lappend text [rst_table {"SRAM clock pin" Gate "SS gate" "SS pin" "FF gate" "FF pin"} $rows] ""
+
 set sram_pins 0
 if {[dict exists $results slow group "SRAM clock pins"]} {
     set sram_pins [lindex [dict get $results slow group "SRAM clock pins"] 0]
 }
-lappend text "4 Method" "--------" ""
+lappend text "5 Method" "--------" ""
 lappend text [paragraph "The sinks are the clock pins of [expr {[dict get $results slow sinks] - $sram_pins}]\
     rising-edge registers and $sram_pins SRAM clock pins on ``$main_clock`` at both levels. Skew is the\
     spread of their arrivals, and insertion delay is the latest late arrival from the clock port. Each\

@@ -249,9 +249,13 @@ def main():
         lines.append(f"Sign-off figure power_mw {figures['power_mw']:.2f}, macro_power_mw "
                      f"{figures.get('macro_power_mw', 0.0):.2f}, workload_ns {figures.get('workload_ns', 0.0):.0f}")
         lines.append("")
-        if all(abs(figures["power_mw"] - value) > 0.01 * max(value, 1.0) for value in (own_sum, total)):
-            fail(f"instances sum to {own_sum:.2f} mW ({total:.2f} mW with the partitions), "
-                 f"the report gives {figures['power_mw']:.2f} mW")
+        # At the top the report counts the partitions as macros, at their own runs' figures.
+        if by_class["partition"][0]:
+            expected = figures["power_mw"] - figures.get("macro_power_mw", 0.0)
+        else:
+            expected = figures["power_mw"]
+        if abs(expected - own_sum) > 0.01 * max(own_sum, 1.0):
+            fail(f"instances sum to {own_sum:.2f} mW without partitions, the report gives {expected:.2f} mW")
 
     rows = [[name, by_class[name][0], f"{by_class[name][1]:.2f}"] for name in CLASSES if by_class[name][0]]
     rows.append(["total", sum(count for count, _ in by_class.values()), f"{total:.2f}"])
