@@ -20,6 +20,17 @@ gds   = "build/belluno_fec/9_final.gds"
 from_ns = 1200.0
 to_ns   = 5200.0
 
+# Release 1.2 targets in that window: release 1.1 drew 212.6 mW, 16.13 mW of it in the spine's cells.
+# The block's figure counts each partition at its own run's figure.
+[[goal]]
+figure = "power_mw"
+max    = 151.0
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 11.0
+
 # ============================================================================
 # Modes
 # ============================================================================

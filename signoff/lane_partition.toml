@@ -20,6 +20,16 @@ gds   = "build/lane_partition/9_final.gds"
 from_ns = 1200.0
 to_ns   = 5200.0
 
+# Release 1.2 targets in that window: release 1.1 drew 49.11 mW, 17.62 mW of it in standard cells.
+[[goal]]
+figure = "power_mw"
+max    = 35.0
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 15.9
+
 # ============================================================================
 # Benches
 # ============================================================================
