@@ -236,8 +236,10 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 -------
 
 The block's power on the bench's sustained workload is given with the
-sign-off run in the README. The SRAMs are modelled with 2 mW each, because
-their views carry no power. The static IR-drop budget is 2.0% at the top and
+sign-off run in the README, over the workload's steady traffic. Each SRAM
+counts with its Liberty's typical-only figure, an energy on every edge of
+each clock pin, plus the 2 mW that the specification assumes for it, so the
+figures are estimates. The static IR-drop budget is 2.0% at the top and
 1.0% in each partition, against the bump pattern assumed by the sign-off
 configuration of the top.
 
@@ -338,36 +340,38 @@ run stopped. The whole sign-off of release run rel1, structure, LVS,
 electrical limits and equivalence among its checks, passed at both levels
 with no entry for the spare cells, but for the top's drop.
 
-10 Release 1.1
---------------
+10 Releases
+-----------
 
-Release 1.1 adds forced poison (``CONTROL.poison_all``, Belluno-FEC
-specification, section 13) to the top level as a metal-only change of
-release 1.0's layout. The partitions, the top's cells and their places,
-fill, pins, outline and supply grid are those of release 1.0, and only
-wires and vias of the signal layers differ. The pin positions, the
-abstract's outline and obstructions, the port budgets and the clock inputs
-of sections 2 to 7 hold for both releases.
+Three releases share the pins, outline and abstract of section 2 and the
+register map, so each drops into the chip's floorplan in the same place.
 
-``make handoff RUN=NAME`` writes the release 1.1 top into
-``build/handoff/release_1.1/`` with the same files as section 1 and a
-manifest of its own. The partition's files in ``build/handoff/`` serve both
-releases. The LEF and Liberty views of the release 1.1 top are committed
-under ``views/belluno_fec_poison_all/``, and its sign-off configuration
-(``signoff/belluno_fec_poison_all.toml``) holds them equal to a rebuild.
+.. list-table:: Releases of the block.
+   :header-rows: 1
+   :widths: 12 18 70
 
-The change takes 34 of the top's 224 spare cells: 3 scan flip-flops, 12
-NAND2, 6 NOR2 and 13 inverters, each the free spare nearest to the released
-logic it joins (5 to 52 um away). The stage's mapping report
-(``build/belluno_fec_poison_all/reports/poison_all_mapping.txt``) gives the
-RTL term of each. The three flip-flops hold the new register bit and its
-two copies in the register crossing, and take the clock nets of the
-registers beside them, so they lie on the register bank's and the
-crossing's gated clocks. They are stitched into the scan chains: chain 4
-has 599 flip-flops and chain 0 3,429 in release 1.1, against 597 and 3,428.
-The forced decision enters the eight poison decision flip-flops through
-their scan multiplexers. In shift the chains pass them as before, and
-outside shift a set ``poison_all`` with a valid decision makes them load 1. ``doc/layout_release_1.1.png`` and
-``doc/layout_release_1.1_spine.png`` show the spare cells in use in yellow
-and the free ones in green. 190 spare cells stay free for later changes.
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - 551841e
+     - First release. Built by ``make signoff`` from that commit.
+   * - 1.1
+     - 424be26
+     - Forced poison (``CONTROL.poison_all``), as a metal-only change of
+       release 1.0's top level with 34 of its spare cells. Built by
+       ``make signoff`` from that commit, which builds release 1.0 first and
+       then the change, and ``make handoff RUN=NAME`` writes the release 1.1
+       top into ``build/handoff/release_1.1``.
+   * - 1.2
+     - this checkout
+     - Release 1.1's function in a new layout of both levels that draws less
+       power (Belluno-FEC specification, section 14). The top's LEF equals
+       release 1.1's in outline, pins and their shapes and order, which
+       ``make pin-check`` verifies. Its spare cells are all free.
 
+Release 1.2 changes two things that the chip team sees. The clock budget
+gives the top 170 ps to each partition's clock pin and the partition 230 ps
+inside (releases 1.0 and 1.1 had 150 and 250 ps), which moves nothing at the
+block's pins. The partition's ``syndrome`` outputs are zero outside the
+cycle that ``syndrome_valid`` marks, which only the spine reads.
