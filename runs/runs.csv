@@ -26,3 +26,9 @@ rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+
 drc2,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,,eco1.rst
 pw0,2026-12-25,397ac58,lane_partition,power check of release 1.1 (run rel11 layout),+13.4,0,+16.5,0,0,3187.1,25818,49.11 / 42.54,pw0.rst
 pw0,2026-12-25,397ac58,belluno_fec,power check of release 1.1 (run rel11 layout),+37.4,0,+17.5,0,0,2625.8,22173,16.13 / 10.09 own cells; block 212.58 / 180.25,pw0.rst
+pw1,2026-12-25,7cb772f+,lane_partition,"final stage and power check (SRAM gates ICGx4, syndromes forced, gearbox gates)",met (flow),0,met (flow),0,0,3197.7,26767,33.27 / 22.68,pw1.rst
+pw1,2026-12-25,7cb772f+,belluno_fec,final stage and power check,met (flow),0,met (flow),0,0,3042.7,32303,10.33 own cells,pw1.rst
+pw2,2026-12-25,02fd844+,lane_partition,final stage and power check (delay line in turn),met (flow),0,met (flow),0,0,3261.5,27556,32.85,pw1.rst
+pw3,2026-12-25,b14c9a7+,lane_partition,"final stage (gates by the leaf, clock budget 170/230)",met (flow),0,met (flow),0,0,3236.0,26945,,pw1.rst
+pw4,2026-12-25,4bd967e,lane_partition,sign-off: all passed but record,+30.9,0,+9.6,0,0,3216.9,25714,32.66,pw1.rst
+pw4,2026-12-25,4bd967e,belluno_fec,"sign-off: ir open (tool row), levels and record failed",+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,pw1.rst
