@@ -13,8 +13,8 @@ set report     [setting BOUNDARY_REPORT doc/generated/boundary_report.rst]
 set partition_sdc [input_file PARTITION_SDC_FUNC constraints/${partition_module}_func.sdc]
 
 # The partition's clock latency budget: to its clock pin, and from the pin to its registers
-set pin_budget_ps    [upper_limit PIN_LATENCY_LIMIT_PS    150]
-set inside_budget_ps [upper_limit INSIDE_LATENCY_LIMIT_PS 250]
+set pin_budget_ps    [upper_limit PIN_LATENCY_LIMIT_PS    170]
+set inside_budget_ps [upper_limit INSIDE_LATENCY_LIMIT_PS 230]
 
 # ----------------------------------------------------------------------------
 # Port groups and budgets of the partition constraints
