@@ -6,7 +6,8 @@ its four partitions and the spine. The chip carries 16 instances, one for
 each direction of each port. These notes give what chip integration needs
 beside the ports and registers of the Belluno-FEC interface document. Sizes
 and pin positions are those of release run rel1 (commit 551841e), read
-from the committed abstracts in ``views/``.
+from the committed abstracts in ``views/``, and release 1.2 (run rel12) keeps
+them.
 
 1 Hand-off views
 ----------------
@@ -289,8 +290,9 @@ around them, and detailed placement then legalizes them. In a partition the
 groups avoid the SRAMs and their pin channels. At the top, 19 of the 28
 groups lie in the spine, 5 in the row channel and 4 in the margin along the
 north edge, and none lie in the annex, which is blocked for placement. The
-table gives the population of release run rel1, as the final stage's
-report (``build/LEVEL/reports/spares.txt``) counts it.
+table gives the population of release run rel12, as the final stage's
+report (``build/LEVEL/reports/spares.txt``) counts it (release 1.0 had 31
+groups in the partition).
 
 .. list-table:: Spare cells of each level.
    :header-rows: 1
@@ -304,17 +306,17 @@ report (``build/LEVEL/reports/spares.txt``) counts it.
      - Grid pitch
      - Area
    * - ``lane_partition``
-     - 31
-     - 248
-     - 31
-     - 0.96%
-     - 14.2 um
-     - 39.3 um2
+     - 30
+     - 240
+     - 30
+     - 0.93%
+     - 14.0 um
+     - 38.1 um2
    * - ``belluno_fec``
      - 28
      - 224
      - 28
-     - 0.95%
+     - 0.96%
      - 23.1 um
      - 35.5 um2
 
@@ -336,9 +338,9 @@ that no tie drives, or when an output is on a net. This was seen to fail once
 on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
 input untied): the report read 278 of 279 cells with two faults, and the
-run stopped. The whole sign-off of release run rel1, structure, LVS,
-electrical limits and equivalence among its checks, passed at both levels
-with no entry for the spare cells, but for the top's drop.
+run stopped. The whole sign-off of release runs rel1 and rel12, structure,
+LVS, electrical limits and equivalence among its checks, passed at both
+levels with no entry for the spare cells, but for the top's drop.
 
 10 Releases
 -----------

@@ -190,14 +190,14 @@ group of every copy the worst slack of the paths that cross its pins. It also
 reads the clock arrival at each copy's clock pin and the mean arrival of the
 copy's registers behind it, and fails if a slack is negative or a latency is
 over its budget. The tables below are its output for the layouts of release run
-rel1, which the generated text names.
+rel12, which the generated text names.
 
 .. include:: generated/boundary_report.rst
 
 Every group of every copy has positive slack at both corners, and every
 clock pin is reached within its budget. The mirrored copies differ little.
 The least setup margin is on the partial syndromes, which the partition must
-launch within 140 ps, and on the north row's receive inputs, whose lanes
+launch within 185 ps, and on the north row's receive inputs, whose lanes
 cross the south row. The least hold margin is on the south row's receive
 inputs at FF. ``u_part3``'s ring groups show less setup margin than the
 others, because its ``ring_out_*`` and ``ring_out_ready`` are the block's own

@@ -32,3 +32,8 @@ pw2,2026-12-25,02fd844+,lane_partition,final stage and power check (delay line i
 pw3,2026-12-25,b14c9a7+,lane_partition,"final stage (gates by the leaf, clock budget 170/230)",met (flow),0,met (flow),0,0,3236.0,26945,,pw1.rst
 pw4,2026-12-25,4bd967e,lane_partition,sign-off: all passed but record,+30.9,0,+9.6,0,0,3216.9,25714,32.66,pw1.rst
 pw4,2026-12-25,4bd967e,belluno_fec,"sign-off: ir open (tool row), levels and record failed",+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,pw1.rst
+rel12a,2026-12-25,d9a0e78,lane_partition,release sign-off FAIL (rebuilt: views of release 1.1 committed); stopped,+30.9,0,+9.6,0,0,3216.9,25714,32.66,rel12.rst
+rel12b,2026-12-25,44fb73f,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66,rel12.rst
+rel12b,2026-12-25,44fb73f,belluno_fec,release sign-off OPEN (ir); own scan shift failed (no ICGx4 model),+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,rel12.rst
+rel12,2026-12-25,70d2c47,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66 / 22.16,rel12.rst
+rel12,2026-12-25,70d2c47,belluno_fec,release sign-off OPEN (ir); own checks pass but view check,+46.9,0,+17.6,0,0,2751.1,23363,10.45 / 8.71 own cells; block 141.11 / 97.35,rel12.rst
