@@ -223,7 +223,109 @@ all, against 3% per rail.
 5 DRC windows
 -------------
 
-DRCTEXT
+The drc check of sign-off runs the kit's deck on a draw of the die's
+windows (174 of the top's 870, 36 of the partition's 98), favouring windows
+with more signal wires, and ``--seed`` draws others. As for release 1.0
+(``runs/drc1.rst``), further draws ran on release 1.2's final layouts, each
+in a folder of its own, with plain seeds 1 upwards, on ``build/`` of the
+working tree, whose GDS are byte-identical to rel12's. The windows of
+interest are the same as release 1.0's, since the floorplan is: the 21
+partition windows (9.558 x 9.604 um, 7 x 14) that overlap an SRAM, and the
+136 top windows (9.694 x 9.730 um, 29 x 30) over the SRAMs of the four
+placed partitions and over the row channel. Each draw's windows were read
+from its own cuts (``drc/windowN.gds``): a cut's window is the square that
+most of its shapes touch. Seed 0 is rel12's own draw.
+
+Every draw passed, with no violation and no marker in a rule beyond those
+that stock blocks break.
+
+.. list-table:: Partition draws (stock markers are not judged).
+   :header-rows: 1
+
+   * - Seeds
+     - Stock markers a draw
+     - Windows of interest added
+     - Covered
+   * - 0 (rel12)
+     - 12,603
+     - 3
+     - 3 of 21
+   * - 1 to 28
+     - 11,751 to 13,621
+     - 2 each by seeds 2 and 3; 1 each by seeds 4, 8, 9, 13, 16, 18, 22,
+       23, 27 and 28; none by the others
+     - 17 of 21
+
+.. list-table:: Top-level draws (stock markers are not judged).
+   :header-rows: 1
+
+   * - Seed
+     - Stock markers
+     - Windows of interest added
+     - Covered
+   * - 0 (rel12)
+     - 101,418
+     - 25
+     - 25 of 136
+   * - 1
+     - 95,980
+     - 14
+     - 39
+   * - 2
+     - 91,722
+     - 16
+     - 55
+   * - 3
+     - 94,286
+     - 11
+     - 66
+   * - 4
+     - 93,698
+     - 6
+     - 72
+   * - 5
+     - 93,922
+     - 9
+     - 81
+   * - 6
+     - 96,903
+     - 5
+     - 86
+   * - 7
+     - 93,642
+     - 5
+     - 91
+   * - 8
+     - 97,805
+     - 2
+     - 93
+   * - 9
+     - 96,474
+     - 6
+     - 99
+   * - 10
+     - 101,720
+     - 4
+     - 103
+   * - 11
+     - 97,819
+     - 2
+     - 105
+   * - 12
+     - 93,162
+     - 2
+     - 107 of 136
+
+The coverage is not complete, and it is open. The draw favours windows with
+wires, so windows over the SRAMs came more and more rarely: the partition's
+seeds 13 to 28 added seven windows, and the top's seeds 9 to 12 two to six
+each.
+Not drawn are partition windows (column, row) 0,1, 0,6, 1,4 and 2,3, and top
+windows 0,14, 1,2, 1,3, 1,7, 1,16, 1,18, 2,1, 2,3, 2,4, 2,7, 2,15, 2,18,
+3,5, 3,6, 3,7, 3,19, 3,22, 16,5, 16,15, 17,6, 17,7, 17,16, 17,19, 17,21,
+17,22, 18,2, 18,5, 18,15 and 18,17, all over SRAMs. Release 1.0 reached all
+of them with seeds that a scratch estimate of the draw had picked; this run
+did not repeat that, and draws with further plain seeds are the way on.
 
 6 What failed or went unchecked
 -------------------------------

@@ -37,3 +37,5 @@ rel12b,2026-12-25,44fb73f,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,
 rel12b,2026-12-25,44fb73f,belluno_fec,release sign-off OPEN (ir); own scan shift failed (no ICGx4 model),+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,rel12.rst
 rel12,2026-12-25,70d2c47,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66 / 22.16,rel12.rst
 rel12,2026-12-25,70d2c47,belluno_fec,release sign-off OPEN (ir); own checks pass but view check,+46.9,0,+17.6,0,0,2751.1,23363,10.45 / 8.71 own cells; block 141.11 / 97.35,rel12.rst
+drc3,2026-12-25,70d2c47,lane_partition,sign-off drc draws seeds 1 to 28 (17 of 21 SRAM windows with seed 0; all PASS),,,,,0,,,,rel12.rst
+drc3,2026-12-25,70d2c47,belluno_fec,sign-off drc draws seeds 1 to 12 (107 of 136 SRAM and channel windows with seed 0; all PASS),,,,,0,,,,rel12.rst
