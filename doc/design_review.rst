@@ -5,8 +5,10 @@ The table below records the findings of reading the architecture plan against
 the statement of work, by working concrete cases through it, the findings
 that closure runs and tests raised later, from row 28 on those of the
 review of the release 1.1 change (forced poison, specification section 13),
-and from row 39 on those of the review of release 1.2's power changes
-(specification section 14), held before their RTL was written. Each keeps the failing case, its
+from row 39 on those of the review of release 1.2's power changes
+(specification section 14), and from row 58 on those of the release 1.3
+speed grade (specification section 15), each review held before its RTL was
+written. Each keeps the failing case, its
 severity, the fix now in the Belluno-FEC specification or the layout flow (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs, as the testbench's run list gives them.
@@ -631,3 +633,84 @@ The findings are listed in the order in which they were raised.
        flat, where a block reads a few ps worse.
      - The partition's sign-off hold at FF, flat timing at FF and the
        targets check (utilization).
+   * - 58
+     - Release 1.3 baseline at 855.6 ps: the north row's receive lanes missed
+       by up to 46.7 ps flat at SS. Of the 357 ps from the die pin to the
+       receive flop, 176 ps were hold delay cells that the partition put on
+       every receive bit, because its receive inputs had a minimum delay of 0.
+     - serious
+     - The partition's receive inputs take a minimum input delay of 60 ps,
+       which the top provides at FF for every copy, padding the south row's
+       short lanes through the partition's fast view (specification,
+       section 15.2; partition constraints, section 4).
+     - The boundary report (receive inputs, FF hold of each copy) and flat
+       timing at FF.
+   * - 59
+     - Release 1.3 baseline: 416 accumulator bits of the syndrome engine
+       missed by up to 47.3 ps on release 1.2's layouts, from the logical lane
+       flop's valid through the gate that cleared the schedule, the window
+       select and the multipliers (-10.9 ps after a new layout at 855.6 ps).
+     - serious
+     - The schedule register takes ``lane_valid`` at the logical lane flop's
+       input and holds the cleared schedule itself (specification,
+       section 15.2). A reset, a first word after ``lane_valid`` rises, a fall
+       mid-pair and a random start were worked cycle by cycle, and the register
+       equals the old register and gate from the first edge on.
+     - Partition bench runs ``test=rise``, ``test=loss`` and ``test=reset``,
+       bench runs ``test=workload`` and ``test=relock``, equivalence with the
+       RTL, flat timing.
+   * - 60
+     - Release 1.3 baseline: the marker lock's countdown missed by up to
+       62.2 ps on release 1.2's layouts, through a 26-bit compare that selects
+       its next value in the same cycle.
+     - minor
+     - The compare is a register set a cycle early (specification, section
+       15.2). It equals the compare in every cycle in which a slot tracks,
+       because a find sets both on the same edge. A new layout at 855.6 ps
+       met the countdown without it, with the partition over its utilization
+       limit.
+     - Bench runs ``test=interval_change``, ``test=relock`` and
+       ``test=workload``, flat timing.
+   * - 61
+     - Review of row 60: the argument that a reload leaves the counter above
+       25 because it adds the marker period fails at an interval of 0, where
+       the sum wraps (it still stays above 25).
+     - minor
+     - The RTL comment cites the interval's minimum of 10 pairs
+       (specification, section 2.3).
+     - Bench run ``test=interval_change``.
+   * - 62
+     - Review of the constraints: the partition keeps 275.6, 320.6 and
+       525.6 ps on its receive, transmit and spine inputs at 855.6 ps, 85.4 ps
+       less than at 941 ps, since the top's shares there are absolute. Only the
+       slot and syndrome shares stay at 250 and 185 ps.
+     - minor
+     - The partition constraints note derives each budget at 855.6 ps.
+     - The boundary report of the release layout.
+   * - 63
+     - Review of the constraints: the 60 ps minimum on the receive inputs is
+       sound only if the top is told to deliver it. The top's own minimum at
+       the die pins stays 0, and the south row's partition pins lie about
+       6.5 um from the die pins.
+     - minor
+     - The obligation stands in the partition constraints note and the
+       integration notes: at FF every receive pin of every copy changes no
+       earlier than 60 ps after the copy's mean register clock arrival.
+     - The boundary report (receive inputs, FF hold of each copy) and flat
+       timing at FF.
+   * - 64
+     - Review of the constraints: the partition laid out again at 855.6 ps
+       reached 47.5% utilization, over the 47% that its target allows, and
+       the receive hold cells (290 cells, 19.5 um2) are only 0.22 points.
+     - minor
+     - The first layout with the changes is judged on utilization beside
+       slack, before any other change.
+     - The targets check (utilization).
+   * - 65
+     - Review of the specification: sections 9 and 14.5 give the syndrome
+       gate as the one exception to the rule that a flip-flop takes every
+       partition input and drives every output. ``lane_valid`` now also
+       reaches the schedule register through a gate.
+     - minor
+     - Section 15.2 names the second exception, and section 14.5 points to it.
+     - The boundary report (spine inputs).

@@ -4,7 +4,8 @@ Belluno-FEC specification
 Belluno-FEC checks the RS(544,514) syndromes of a 400GBASE-R stream on its way
 from the line-side SerDes to the host-side SerDes of a low-latency retimer, and
 poisons every codeword that is not clean. It corrects nothing. Every cycle of a
-941 ps clock it takes four 100-bit lane words and sends four, and a symbol
+941 ps clock (855.6 ps in the speed grade of section 15) it takes four 100-bit
+lane words and sends four, and a symbol
 leaves at most 17 cycles after it arrived on the latest lane. The block is
 built in ASAP7 as four identical hardened partitions (``lane_partition``)
 around the spine of the top level (``belluno_fec``). The ports and registers
@@ -15,7 +16,7 @@ are given in the Belluno-FEC interface document.
 
 The stream carries codeword pairs spread over 16 PCS lanes, which arrive bit
 interleaved four to a physical lane, in unknown order and with up to 120 ns of
-skew between PCS lanes. The block finds each PCS lane by its alignment marker,
+skew between PCS lanes (109 ns at the speed grade's rate, section 15.1). The block finds each PCS lane by its alignment marker,
 removes the skew, puts the lanes in logical order and sends them on. On the
 way it computes N syndromes of each codeword (N = ``NUM_SYNDROMES``, 20 to 30).
 A codeword with any nonzero syndrome leaves with all its parity symbols
@@ -387,7 +388,7 @@ earlier. The testbench measures 15 cycles over all 25 bit phases.
      - Period
      - Relation
    * - ``clk``
-     - 941 ps
+     - 941 ps, or 855.6 ps in the speed grade (section 15)
      - main, the PCS lane rate over 25
    * - ``ring_clk``
      - 4.0 ns
@@ -751,7 +752,8 @@ as 170 ps to the partition's clock pin and 230 ps inside (section 11).
 
 The forcing gate of section 14.2 stands between the accumulator flip-flop
 and the ``syndrome`` pin, the one exception to section 9's rule that a
-flip-flop drives every partition port. The partition therefore keeps 185 ps
+flip-flop drives every partition port. (Release 1.3 adds one on the input
+side, section 15.2.) The partition therefore keeps 185 ps
 of the cycle for those ports instead of 140 ps, and the spine 726 ps instead
 of 771 ps, which the spine's weighting, sum and zero test meet (Belluno-FEC
 partition constraints, section 4).
@@ -773,3 +775,45 @@ multiplexer. Each entry then takes one edge in four, and every word reaches
 the poison mux in the same cycle as in release 1.1. The valid bits stay a
 shift register with reset, so a fall of ``lane_valid`` still drops every
 word held (section 8).
+
+15 Speed grade (release 1.3)
+----------------------------
+
+Release 1.3 is a faster grade of the same block, for links that run the
+same 400GBASE-R coding up to 10% above its rate. ``clk`` runs at up to
+1.16875 GHz, a period of 855.6 ps. Function, outline and top-level pins are
+those of release 1.2, and one layout serves both rates. Latency stays 15
+cycles (12.8 ns at the grade's clock) and throughput 400 bits a cycle.
+
+15.1 Skew coverage
+~~~~~~~~~~~~~~~~~~
+
+The deskew buffer covers 3188 bits a PCS lane (section 5.2), which is
+120.0 ns at 941 ps and 109.1 ns at 855.6 ps. The grade is therefore for links
+with at most 109 ns of skew between PCS lanes. A larger skew is refused, as
+at the nominal rate, and sets ``STATUS.skew_refused``. Covering 120 ns at the
+grade would need a deeper memory, which the partition's outline does not hold.
+
+15.2 Changes for the shorter cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two registers of the partition decide a cycle earlier what they used to
+decode from other registers. Nothing seen at a port or register changes.
+
+- The syndrome engine's schedule register (section 7) takes the next lane
+  word's valid from the logical lane flop's input, ``lane_valid``, instead of
+  being cleared by the flop's output after the register. The gate that
+  clears it thus stands between the ``lane_valid`` pin and a register, a
+  second exception to section 9's rule besides section 14.5's.
+- Each marker lock decides ``countdown < 25`` a cycle early, as a register
+  that is set after a count from below 50 and cleared by a find or a reload,
+  both of which leave the counter far above 25 because ``AM_INTERVAL`` is
+  at least 10.
+
+The line input and host output budgets are absolute figures of the SerDes,
+425 ps and 380 ps, at both rates. The partition's receive inputs take a
+minimum input delay of 60 ps, which the top provides at FF: the north row's
+lanes cross the south row, and the top pads the south row's short lanes for
+hold. The partition thus no longer pads every receive bit for hold, which cost
+the north row's lanes about 180 ps at SS (Belluno-FEC partition constraints,
+section 4).
