@@ -160,25 +160,31 @@ module am_lock
   // expected marker. A find at offset o of the word four cycles back starts
   // it at 680 x interval + o - 150 = marker_period + o - 125.
   logic [25:0] countdown_q;
+  logic        marker_next_q;
   logic        tracking;
-  logic        marker_next;
   logic        find;
 
-  assign tracking    = (state_q == CANDIDATE) | (state_q == LOCKED);
-  assign marker_next = (countdown_q < 26'd25);
-  assign find        = searching & (search_age_q == 2'd2) & found_q;
+  assign tracking = (state_q == CANDIDATE) | (state_q == LOCKED);
+  assign find     = searching & (search_age_q == 2'd2) & found_q;
 
   always_ff @(posedge clk) begin
     if (find) begin
       countdown_q <= marker_period + 26'(found_offset_q) - 26'd125;
-    end else if (marker_next) begin
+    end else if (marker_next_q) begin
       countdown_q <= countdown_q + marker_period;
     end else begin
       countdown_q <= countdown_q - 26'd25;
     end
   end
 
-  assign realign        = tracking & marker_next;
+  // marker_next_q is countdown_q < 25, decided a cycle early. With an
+  // interval of at least 10, a find or a reload leaves the counter far above
+  // 25, and a count of 25 brings it below 25 only from below 50.
+  always_ff @(posedge clk) begin
+    marker_next_q <= !find && !marker_next_q && (countdown_q < 26'd50);
+  end
+
+  assign realign        = tracking & marker_next_q;
   assign realign_offset = countdown_q[4:0];
 
   // ==========================================================================

@@ -136,6 +136,7 @@ module lane_partition
     .lane_word_previous (lane_word_previous),
     .lane_word_valid    (lane_word_valid),
     .lane_word_pos      (lane_word_pos),
+    .lane_valid         (lane_valid),
     .syndrome           (syndrome),
     .syndrome_valid     (syndrome_valid)
   );

@@ -14,6 +14,9 @@ module syndrome_engine
   input  logic                          lane_word_valid,
   input  logic [7:0]                    lane_word_pos,
 
+  // Valid of the next lane word, at the logical lane flop's input
+  input  logic                          lane_valid,
+
   // U_j(p) of codeword A in the low half, B in the high half
   output logic [2*SYNDROME_WIDTH-1:0]   syndrome,
   output logic                          syndrome_valid
@@ -108,7 +111,6 @@ module syndrome_engine
 
   // A word after an invalid one is the first word of a superframe
   logic [7:0] next_pos;
-  schedule_t  schedule;
   schedule_t  schedule_active;
   logic       pair_whole;
 
@@ -119,15 +121,15 @@ module syndrome_engine
     end
   end
 
+  // The register takes the next word's valid from the logical lane flop's
+  // input, so that no gate stands between it and the window selects.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      schedule <= '0;
+      schedule_active <= '0;
     end else begin
-      schedule <= SCHEDULE.entries[next_pos];
+      schedule_active <= lane_valid ? SCHEDULE.entries[next_pos] : '0;
     end
   end
-
-  assign schedule_active = lane_word_valid ? schedule : '0;
 
   // A pair counts only if the word holding its first bit was valid
   logic                        pair_done;
