@@ -29,9 +29,12 @@ PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR        = $(PLATFORM_DIR)/lef
 
-# Liberty by corner: LVT and RVT cells, then the SRAM (typical view only)
-VT_FLAVOURS    = LVT RVT
-cell_libs      = $(foreach vt,$(VT_FLAVOURS),\
+# Liberty by corner: cells of the given threshold flavours, then the SRAM (typical view only).
+# Synthesis maps to LVT and RVT; the layout's timing repair may also swap a cell to its SLVT twin,
+# which has the same footprint, within the specification's 25% of cells.
+SYNTH_VT_FLAVOURS  = LVT RVT
+LAYOUT_VT_FLAVOURS = LVT RVT SLVT
+cell_libs      = $(foreach vt,$(2),\
                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -39,9 +42,9 @@ cell_libs      = $(foreach vt,$(VT_FLAVOURS),\
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SRAM_LIB       = $(LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF       = $(LEF_DIR)/asap7_tech_1x_201209.lef
-SC_LEF         = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+SC_LEF         = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF       = $(LEF_DIR)/fakeregfile_64x64.lef
-SC_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+SC_GDS         = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LYT        = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Partition views used at the top
@@ -51,9 +54,9 @@ PARTITION_CLOCK = $(PARTITION_VIEW)_slow_clock.txt
 PARTITION_GDS  = $(PARTITION_VIEW).gds
 partition_lib  = $(PARTITION_VIEW)_$(1).lib
 
-LIB_SLOW_$(PARTITION)     = $(call cell_libs,SS) $(SRAM_LIB)
-LIB_TYPICAL_$(PARTITION)  = $(call cell_libs,TT) $(SRAM_LIB)
-LIB_FAST_$(PARTITION)     = $(call cell_libs,FF) $(SRAM_LIB)
+LIB_SLOW_$(PARTITION)     = $(call cell_libs,SS,$(LAYOUT_VT_FLAVOURS)) $(SRAM_LIB)
+LIB_TYPICAL_$(PARTITION)  = $(call cell_libs,TT,$(LAYOUT_VT_FLAVOURS)) $(SRAM_LIB)
+LIB_FAST_$(PARTITION)     = $(call cell_libs,FF,$(LAYOUT_VT_FLAVOURS)) $(SRAM_LIB)
 MACRO_LEF_$(PARTITION)    = $(SRAM_LEF)
 MACRO_GDS_$(PARTITION)    =
 VIEWS_$(PARTITION)        =
@@ -166,7 +169,7 @@ synth_env = DESIGN=$(1) \
             RTL_FILE_LIST=$(RTL_FILE_LIST) \
             SDC_FUNC=constraints/$(1)_func.sdc \
             SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-            SYNTH_LIBS="$(strip $(call cell_libs,SS) $(SYNTH_VIEWS_$(1)) $(SRAM_LIB))" \
+            SYNTH_LIBS="$(strip $(call cell_libs,SS,$(SYNTH_VT_FLAVOURS)) $(SYNTH_VIEWS_$(1)) $(SRAM_LIB))" \
             SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
             DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
             SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))"
@@ -325,7 +328,7 @@ build/ci/equivalence_$(1)_$(2).sha256: $(3) build/$(1)/1_synth.v $(RTL_FILE_LIST
 build/ci/equivalence_$(1)_$(2).pass: build/ci/equivalence_$(1)_$(2).sha256
 	@echo "equivalence of $(3) with the RTL"
 	@rm -f $$@
-	@$$(call equivalence_check,$(1),$(3),build/ci/equivalence_$(1)_$(2),$(call cell_libs,SS) $(SRAM_LIB),$(SYNTH_BLACKBOXES_$(1)),build/$(1)/1_synth_stages,$(EQUIV_REMOVED),$(EQUIV_CLOCKS),$(EQUIV_HOLD))
+	@$$(call equivalence_check,$(1),$(3),build/ci/equivalence_$(1)_$(2),$(call cell_libs,SS,$(LAYOUT_VT_FLAVOURS)) $(SRAM_LIB),$(SYNTH_BLACKBOXES_$(1)),build/$(1)/1_synth_stages,$(EQUIV_REMOVED),$(EQUIV_CLOCKS),$(EQUIV_HOLD))
 	@touch $$@
 
 .PHONY: equivalence-$(1)-$(2)

@@ -8,7 +8,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clock_period        941
+# Release 1.3 speed grade, 1.16875 GHz; the layout also serves the nominal 941 ps.
+set clock_period        855.6
 set ring_clock_period   4000
 
 create_clock -name clk      -period $clock_period      [get_ports clk]

@@ -8,7 +8,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clock_period        941
+# Release 1.3 speed grade, 1.16875 GHz; the layout also serves the nominal 941 ps.
+set clock_period        855.6
 set ring_clock_period   4000
 
 create_clock -name clk      -period $clock_period      [get_ports clk]
@@ -94,21 +95,25 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 # output and 230 ps of wire). Spine outputs leave this block 250 ps for its flop and the path to the
 # pin, and the partial syndromes 185 ps, because the spine weighs, sums and tests them in the same cycle
 # (the scan flop has only an inverted output, so an inverter and the gate that forces the syndromes to
-# zero outside their valid cycle stand between it and the pin).
+# zero outside their valid cycle stand between it and the pin). At 855.6 ps the top's shares of the
+# spine outputs shrink by the 85.4 ps that the period lost, and the others are absolute.
 # Scan ports take 600 ps each way, which the top's scan ports and spine flops fit on either side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The top delivers at least 60 ps to the receive inputs at FF: the north row's lanes cross the south
+# row, and the top pads the south row's short lanes for hold. Without it this block padded every
+# receive bit, which cost the north row about 180 ps of setup at SS.
 set_input_delay  {*}$outside -max 550 $receive_inputs
-set_input_delay  {*}$outside -min 0   $receive_inputs
+set_input_delay  {*}$outside -min 60  $receive_inputs
 set_output_delay {*}$outside -max 505 $transmit_outputs
 set_output_delay {*}$outside -min 0   $transmit_outputs
 
 set_input_delay  {*}$outside -max 300 $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
-set_output_delay {*}$outside -max 661 $slot_outputs
+set_output_delay {*}$outside -max 575 $slot_outputs
 set_output_delay {*}$outside -min 0   $slot_outputs
-set_output_delay {*}$outside -max 726 $syndrome_outputs
+set_output_delay {*}$outside -max 640 $syndrome_outputs
 set_output_delay {*}$outside -min 0   $syndrome_outputs
 
 set_input_delay  {*}$outside -max 600 $test_inputs

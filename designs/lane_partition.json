@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8556,
+      "target_ns": 0.8556
     },
     {
       "port": "ring_clk",

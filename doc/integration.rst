@@ -6,8 +6,8 @@ its four partitions and the spine. The chip carries 16 instances, one for
 each direction of each port. These notes give what chip integration needs
 beside the ports and registers of the Belluno-FEC interface document. Sizes
 and pin positions are those of release run rel1 (commit 551841e), read
-from the committed abstracts in ``views/``, and release 1.2 (run rel12) keeps
-them.
+from the committed abstracts in ``views/``, and releases 1.2 and 1.3 keep
+them. Release 1.3 is a speed grade of the same block (section 7).
 
 1 Hand-off views
 ----------------
@@ -225,7 +225,15 @@ of its input.
 7 Clocks and timing
 -------------------
 
-``clk`` must be a 941 ps clock from the same source as the SerDes lane words.
+``clk`` must come from the same source as the SerDes lane words. Release 1.3
+is signed off at 855.6 ps (1.16875 GHz), its speed grade, and its layout also
+serves the nominal 941 ps (1.0625 GHz), at which every target of the
+specification holds. At the grade's rate the deskew buffer's 3188 bits cover
+109 ns of skew between PCS lanes, against 120 ns at the nominal rate, so the
+grade is for links with at most 109 ns of skew (Belluno-FEC specification,
+section 15.1). Latency is 15 cycles at either rate, 14.1 ns at 941 ps and
+12.8 ns at 855.6 ps. The line input and host output budgets, 425 ps and
+380 ps, are the same at both rates.
 The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, as the constraints state with the sign-off helper's
 ``at_mean_arrival``, so the chip's tree must deliver ``clk`` to the pin with

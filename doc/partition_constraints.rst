@@ -25,13 +25,18 @@ the spine edge.
      - ``shift``
      - Relation
    * - ``clk``
-     - 941 ps
+     - 855.6 ps
      - 10 ns
-     - main clock
+     - main clock, the speed grade of release 1.3
    * - ``ring_clk``
      - 4.0 ns
      - 10 ns
      - asynchronous to ``clk``
+
+The functional period is the speed grade's (Belluno-FEC specification,
+section 15). A layout that meets it also meets the nominal 941 ps, since
+every port budget below is either absolute or the top's share of a longer
+cycle.
 
 The clock latency budget follows the clock plan of the Belluno-FEC
 specification, section 11: 170 ps from the clock root to the partition's
@@ -97,9 +102,21 @@ one shift period.
 
 A budget is the part of the cycle that lies outside the partition, given as
 the input delay of an input or the output delay of an output and counted from
-the mean register arrival. The partition keeps the rest, less the uncertainty. Every
-minimum delay is 0, so that hold is met with no delay outside the partition.
-The groups below are the variables of the functional constraints.
+the mean register arrival. The partition keeps the rest, less the uncertainty.
+The line and host budgets are absolute, so at 855.6 ps the partition keeps
+85.4 ps less than at 941 ps on its receive, transmit and spine inputs (275.6,
+320.6 and 525.6 ps), and the top gives up those 85.4 ps on the slot and
+syndrome outputs, whose partition shares stay 250 and 185 ps. Every minimum
+delay is 0 but the receive inputs', so that hold is met with no delay
+outside the partition. The receive inputs take 60 ps: the top must deliver
+every receive pin of every copy no earlier than 60 ps after the copy's mean
+register clock arrival at FF. The north row's lanes cross the south row and
+carry that delay in their wire, and the top pads the south row's short lanes
+for hold through the partition's fast view. With a minimum of 0 the
+partition padded every receive bit itself, about 290 cells that cost the
+north row's lanes about 180 ps of setup at SS, more than the 85.4 ps by
+which the cycle shrank. The groups below are the variables of the
+functional constraints.
 
 .. list-table:: Port budgets in the functional mode.
    :header-rows: 1
@@ -113,10 +130,10 @@ The groups below are the variables of the functional constraints.
    * - ``receive_inputs``
      - ``rx_data[99:0]``, ``rx_valid``
      - ``clk``
-     - 550 in
+     - 550 in, 60 min
      - The block's input delay of 425 ps, and 125 ps for the north row's
        receive lanes, which cross the south row on M7 and are buffered in
-       the row channel
+       the row channel. The minimum is the top's, as above
    * - ``transmit_outputs``
      - ``tx_data[99:0]``, ``tx_valid``
      - ``clk``
@@ -134,19 +151,19 @@ The groups below are the variables of the functional constraints.
      - ``slot_data``, ``slot_locked``, ``slot_lane``, ``slot_marker``,
        ``slot_offset``
      - ``clk``
-     - 661 out
+     - 575 out
      - 250 ps left to the partition for its flip-flop and the path to the
-       pin (941 - 30 - 250)
+       pin (855.6 - 30 - 250, rounded down)
    * - ``syndrome_outputs``
      - ``syndrome``, ``syndrome_valid``
      - ``clk``
-     - 726 out
-     - 185 ps left to the partition (941 - 30 - 185), because the spine
-       weighs, sums and tests the partial syndromes in the same cycle. The
-       scan flip-flop has an inverted output only, so one inverter and the
-       gate that forces the syndromes to zero outside their valid cycle
-       stand between it and the pin. Release 1.1 gave 771 out, 140 ps,
-       without the gate
+     - 640 out
+     - 185 ps left to the partition (855.6 - 30 - 185, rounded down),
+       because the spine weighs, sums and tests the partial syndromes in the
+       same cycle. The scan flip-flop has an inverted output only, so one
+       inverter and the gate that forces the syndromes to zero outside their
+       valid cycle stand between it and the pin. Release 1.2 gave 726 out at
+       941 ps, and release 1.1 771 out, 140 ps, without the gate
    * - ``test_inputs``, ``test_outputs``
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``

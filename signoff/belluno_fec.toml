@@ -13,23 +13,25 @@ gds   = "build/belluno_fec/9_final.gds"
 # Power
 # ============================================================================
 # Steady traffic only. The workload prints "[1087] aligned" and then
-# "[5757] alignment lost (main reset)", 1,023 and 5,417 ns at 0.941 ns a
+# "[5757] alignment lost (main reset)", 930.0 and 4,925.7 ns at 0.8556 ns a
 # cycle; the resets and relocks that follow measure latency, not load. The
-# window starts 188 cycles after alignment, once the first pairs are out.
+# window runs from cycle 1275, 188 cycles after alignment, once the first
+# pairs are out, to cycle 5526, the same cycles as release 1.2's window at
+# 0.941 ns.
 [power]
-from_ns = 1200.0
-to_ns   = 5200.0
+from_ns = 1091.0
+to_ns   = 4728.0
 
-# Release 1.2 targets in that window: release 1.1 drew 212.6 mW, 16.13 mW of it in the spine's cells.
+# Release 1.3 targets in that window, release 1.2's scaled by the clock (151.0 and 11.0 mW at 941 ps).
 # The block's figure counts each partition at its own run's figure.
 [[goal]]
 figure = "power_mw"
-max    = 151.0
+max    = 166.0
 
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 11.0
+max    = 12.1
 
 # ============================================================================
 # Modes

@@ -13,22 +13,24 @@ gds   = "build/lane_partition/9_final.gds"
 # Power
 # ============================================================================
 # Steady traffic only. The workload prints "[1087] aligned" and then
-# "[5757] alignment lost (main reset)", 1,023 and 5,417 ns at 0.941 ns a
+# "[5757] alignment lost (main reset)", 930.0 and 4,925.7 ns at 0.8556 ns a
 # cycle; the resets and relocks that follow measure latency, not load. The
-# window starts 188 cycles after alignment, once the first pairs are out.
+# window runs from cycle 1275, 188 cycles after alignment, once the first
+# pairs are out, to cycle 5526, the same cycles as release 1.2's window at
+# 0.941 ns.
 [power]
-from_ns = 1200.0
-to_ns   = 5200.0
+from_ns = 1091.0
+to_ns   = 4728.0
 
-# Release 1.2 targets in that window: release 1.1 drew 49.11 mW, 17.62 mW of it in standard cells.
+# Release 1.3 targets in that window, release 1.2's scaled by the clock (35.0 and 15.9 mW at 941 ps).
 [[goal]]
 figure = "power_mw"
-max    = 35.0
+max    = 38.5
 
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 15.9
+max    = 17.5
 
 # ============================================================================
 # Benches
@@ -73,7 +75,7 @@ load_ff   = 5.0
 [[timing.port]]
 name     = "rx_*"
 modes    = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.06, 0.55]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -86,13 +88,13 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "slot_*"
 modes     = ["func"]
-output_ns = [0.0, 0.661]
+output_ns = [0.0, 0.575]
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "syndrome*"
 modes     = ["func"]
-output_ns = [0.0, 0.726]
+output_ns = [0.0, 0.64]
 load_ff   = 5.0
 
 [[timing.port]]
