@@ -76,6 +76,10 @@ set ring_outside [at_mean_arrival ring_clk]
 
 set_input_delay  {*}$outside      -max 5500 $clock_inputs
 set_input_delay  {*}$outside      -min 0    $clock_inputs
+
+# The receive inputs keep the 60 ps that the top delivers in every mode (functional constraints).
+set_input_delay  {*}$outside      -min 60   [get_ports {rx_data[*] rx_valid}]
+
 set_output_delay {*}$outside      -max 5500 $clock_outputs
 set_output_delay {*}$outside      -min 0    $clock_outputs
 

@@ -190,7 +190,9 @@ functional constraints.
      - 2250 out
      - As for the ring inputs
 
-In the shift mode every port has 5500 ps in and out. The ring's chain runs
+In the shift mode every port has 5500 ps in and out, and the receive inputs
+keep their minimum of 60 ps, which the top's wires and hold cells deliver in
+every mode. The ring's chain runs
 from partition to partition, so an input and an output budget together cover
 the 10 ns shift period and 1 ns of wire, leaving each partition 4470 ps. The
 scan enable reaches flip-flops of both clocks and takes the budget against

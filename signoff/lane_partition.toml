@@ -71,6 +71,13 @@ output_ns = [0.0, 5.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+# The top delivers the receive inputs 60 ps after the mean arrival in every mode.
+[[timing.port]]
+name     = "rx_*"
+modes    = ["shift"]
+input_ns = [0.06, 5.5]
+driver   = "BUFx4_ASAP7_75t_R"
+
 # Line and host lanes
 [[timing.port]]
 name     = "rx_*"
