@@ -1,41 +1,50 @@
-run,date,commit,level,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),cells,power steady / whole (mW),record
-synth1,2026-12-25,1b75cb5,lane_partition,synthesis,-35 (estimate),,,,,3403,20128,,synth1.rst
-synth1,2026-12-25,1b75cb5,belluno_fec,synthesis,+3 (estimate),,,,,1585,11939,,synth1.rst
-pd1,2026-12-25,f81a3f7,lane_partition,GDS and views,-0.6,0.0006,0.0,0,0,3106.2,,,pd1.rst
-pd1,2026-12-25,f81a3f7,belluno_fec,GDS and views,0.0,0,0.0,0,0,2997.2,,,pd1.rst
-pd2,2026-12-25,d53b1d3,lane_partition,sign-off FAIL (gatesim electrical record),+21.5,0,+16.6,0,0,3065.4,,,pd2.rst
-pd3,2026-12-25,d53b1d3,lane_partition,sign-off OPEN (record),+14.8,0,+17.0,0,0,3152.3,25610,,pd3.rst
-pd4,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (equiv rtl lvs drc ir),+35.4,0,+17.5,0,277742,2988.1,,,pd3.rst
-pd6,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (electrical drc),,,,0,269,,,,pd5.rst
-pd7,2026-12-25,d53b1d3,belluno_fec,final (rejected),-120.2,,,0,0,2951.9,,,pd5.rst
-pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,25610,,pd5.rst
-pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,,pd5.rst
-mutants1,2026-12-25,6dba4b4,belluno_fec,sign-off mutants only (28 of 30 in two runs),,,,,,,,,mutants1.rst
-mutants1,2026-12-25,6dba4b4,lane_partition,sign-off mutants only (30 of 30),,,,,,,,,mutants1.rst
-pd9,2026-12-25,854d35e,lane_partition,sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,,pd9.rst
-pd9,2026-12-25,854d35e,belluno_fec,sign-off FAIL (ir; open with its row),+37.4,0,+17.6,0,0,2625.8,22173,,pd9.rst
-rel1,2026-12-25,551841e,lane_partition,release sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,,rel1.rst
-rel1,2026-12-25,551841e,belluno_fec,release sign-off OPEN (ir),+37.4,0,+17.6,0,0,2625.8,22173,,rel1.rst
-drc1,2026-12-25,551841e,lane_partition,sign-off drc draws (21 of 21 SRAM windows; all PASS),,,,,0,,,,drc1.rst
-drc1,2026-12-25,551841e,belluno_fec,sign-off drc draws (136 of 136 SRAM and channel windows; all PASS),,,,,0,,,,drc1.rst
-eco1a,2026-12-25,work tree,belluno_fec_poison_all,change on the routed top (rejected: setup),-90.8,0.552,+77.3,0,0,2625.8,22173,,eco1.rst
-eco1c,2026-12-25,134d5fd,belluno_fec_poison_all,sign-off of the change without bench and drc: all passed,+37.4,0,+17.5,0,0,2625.8,22173,,eco1.rst
-rel11,2026-12-25,397ac58,lane_partition,release sign-off PASS (release 1.0 rebuilt),+13.4,0,+16.5,0,0,3187.1,25818,,rel11.rst
-rel11,2026-12-25,397ac58,belluno_fec,release sign-off OPEN (ir) (release 1.0 rebuilt),+37.4,0,+17.6,0,0,2625.8,22173,,rel11.rst
-rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+37.4,0,+17.5,0,0,2625.8,22173,,rel11.rst
-drc2,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,,eco1.rst
-pw0,2026-12-25,397ac58,lane_partition,power check of release 1.1 (run rel11 layout),+13.4,0,+16.5,0,0,3187.1,25818,49.11 / 42.54,pw0.rst
-pw0,2026-12-25,397ac58,belluno_fec,power check of release 1.1 (run rel11 layout),+37.4,0,+17.5,0,0,2625.8,22173,16.13 / 10.09 own cells; block 212.58 / 180.25,pw0.rst
-pw1,2026-12-25,7cb772f+,lane_partition,"final stage and power check (SRAM gates ICGx4, syndromes forced, gearbox gates)",met (flow),0,met (flow),0,0,3197.7,26767,33.27 / 22.68,pw1.rst
-pw1,2026-12-25,7cb772f+,belluno_fec,final stage and power check,met (flow),0,met (flow),0,0,3042.7,32303,10.33 own cells,pw1.rst
-pw2,2026-12-25,02fd844+,lane_partition,final stage and power check (delay line in turn),met (flow),0,met (flow),0,0,3261.5,27556,32.85,pw1.rst
-pw3,2026-12-25,b14c9a7+,lane_partition,"final stage (gates by the leaf, clock budget 170/230)",met (flow),0,met (flow),0,0,3236.0,26945,,pw1.rst
-pw4,2026-12-25,4bd967e,lane_partition,sign-off: all passed but record,+30.9,0,+9.6,0,0,3216.9,25714,32.66,pw1.rst
-pw4,2026-12-25,4bd967e,belluno_fec,"sign-off: ir open (tool row), levels and record failed",+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,pw1.rst
-rel12a,2026-12-25,d9a0e78,lane_partition,release sign-off FAIL (rebuilt: views of release 1.1 committed); stopped,+30.9,0,+9.6,0,0,3216.9,25714,32.66,rel12.rst
-rel12b,2026-12-25,44fb73f,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66,rel12.rst
-rel12b,2026-12-25,44fb73f,belluno_fec,release sign-off OPEN (ir); own scan shift failed (no ICGx4 model),+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,rel12.rst
-rel12,2026-12-25,70d2c47,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66 / 22.16,rel12.rst
-rel12,2026-12-25,70d2c47,belluno_fec,release sign-off OPEN (ir); own checks pass but view check,+46.9,0,+17.6,0,0,2751.1,23363,10.45 / 8.71 own cells; block 141.11 / 97.35,rel12.rst
-drc3,2026-12-25,70d2c47,lane_partition,sign-off drc draws seeds 1 to 28 (17 of 21 SRAM windows with seed 0; all PASS),,,,,0,,,,rel12.rst
-drc3,2026-12-25,70d2c47,belluno_fec,sign-off drc draws seeds 1 to 12 (107 of 136 SRAM and channel windows with seed 0; all PASS),,,,,0,,,,rel12.rst
+run,date,commit,level,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),cells,power steady / whole (mW),SLVT (%),record
+synth1,2026-12-25,1b75cb5,lane_partition,synthesis,-35 (estimate),,,,,3403,20128,,,synth1.rst
+synth1,2026-12-25,1b75cb5,belluno_fec,synthesis,+3 (estimate),,,,,1585,11939,,,synth1.rst
+pd1,2026-12-25,f81a3f7,lane_partition,GDS and views,-0.6,0.0006,0.0,0,0,3106.2,,,,pd1.rst
+pd1,2026-12-25,f81a3f7,belluno_fec,GDS and views,0.0,0,0.0,0,0,2997.2,,,,pd1.rst
+pd2,2026-12-25,d53b1d3,lane_partition,sign-off FAIL (gatesim electrical record),+21.5,0,+16.6,0,0,3065.4,,,,pd2.rst
+pd3,2026-12-25,d53b1d3,lane_partition,sign-off OPEN (record),+14.8,0,+17.0,0,0,3152.3,25610,,,pd3.rst
+pd4,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (equiv rtl lvs drc ir),+35.4,0,+17.5,0,277742,2988.1,,,,pd3.rst
+pd6,2026-12-25,d53b1d3,belluno_fec,sign-off FAIL (electrical drc),,,,0,269,,,,,pd5.rst
+pd7,2026-12-25,d53b1d3,belluno_fec,final (rejected),-120.2,,,0,0,2951.9,,,,pd5.rst
+pd8,2026-12-25,c4e0334,lane_partition,sign-off PASS,+14.8,0,+17.0,0,0,3152.3,25610,,,pd5.rst
+pd8,2026-12-25,c4e0334,belluno_fec,sign-off OPEN (ir drc),+31.7,0,+17.6,0,275,2676.4,22758,,,pd5.rst
+mutants1,2026-12-25,6dba4b4,belluno_fec,sign-off mutants only (28 of 30 in two runs),,,,,,,,,,mutants1.rst
+mutants1,2026-12-25,6dba4b4,lane_partition,sign-off mutants only (30 of 30),,,,,,,,,,mutants1.rst
+pd9,2026-12-25,854d35e,lane_partition,sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,,,pd9.rst
+pd9,2026-12-25,854d35e,belluno_fec,sign-off FAIL (ir; open with its row),+37.4,0,+17.6,0,0,2625.8,22173,,,pd9.rst
+rel1,2026-12-25,551841e,lane_partition,release sign-off PASS,+13.4,0,+16.5,0,0,3187.1,25818,,,rel1.rst
+rel1,2026-12-25,551841e,belluno_fec,release sign-off OPEN (ir),+37.4,0,+17.6,0,0,2625.8,22173,,,rel1.rst
+drc1,2026-12-25,551841e,lane_partition,sign-off drc draws (21 of 21 SRAM windows; all PASS),,,,,0,,,,,drc1.rst
+drc1,2026-12-25,551841e,belluno_fec,sign-off drc draws (136 of 136 SRAM and channel windows; all PASS),,,,,0,,,,,drc1.rst
+eco1a,2026-12-25,work tree,belluno_fec_poison_all,change on the routed top (rejected: setup),-90.8,0.552,+77.3,0,0,2625.8,22173,,,eco1.rst
+eco1c,2026-12-25,134d5fd,belluno_fec_poison_all,sign-off of the change without bench and drc: all passed,+37.4,0,+17.5,0,0,2625.8,22173,,,eco1.rst
+rel11,2026-12-25,397ac58,lane_partition,release sign-off PASS (release 1.0 rebuilt),+13.4,0,+16.5,0,0,3187.1,25818,,,rel11.rst
+rel11,2026-12-25,397ac58,belluno_fec,release sign-off OPEN (ir) (release 1.0 rebuilt),+37.4,0,+17.6,0,0,2625.8,22173,,,rel11.rst
+rel11,2026-12-25,397ac58,belluno_fec_poison_all,release 1.1 sign-off OPEN (ir),+37.4,0,+17.5,0,0,2625.8,22173,,,rel11.rst
+drc2,2026-12-25,397ac58,belluno_fec_poison_all,sign-off drc draws seeds 0 to 17 (104 of 107 changed-wire windows; all PASS),,,,,0,,,,,eco1.rst
+pw0,2026-12-25,397ac58,lane_partition,power check of release 1.1 (run rel11 layout),+13.4,0,+16.5,0,0,3187.1,25818,49.11 / 42.54,0,pw0.rst
+pw0,2026-12-25,397ac58,belluno_fec,power check of release 1.1 (run rel11 layout),+37.4,0,+17.5,0,0,2625.8,22173,16.13 / 10.09 own cells; block 212.58 / 180.25,0,pw0.rst
+pw1,2026-12-25,7cb772f+,lane_partition,"final stage and power check (SRAM gates ICGx4, syndromes forced, gearbox gates)",met (flow),0,met (flow),0,0,3197.7,26767,33.27 / 22.68,0,pw1.rst
+pw1,2026-12-25,7cb772f+,belluno_fec,final stage and power check,met (flow),0,met (flow),0,0,3042.7,32303,10.33 own cells,0,pw1.rst
+pw2,2026-12-25,02fd844+,lane_partition,final stage and power check (delay line in turn),met (flow),0,met (flow),0,0,3261.5,27556,32.85,0,pw1.rst
+pw3,2026-12-25,b14c9a7+,lane_partition,"final stage (gates by the leaf, clock budget 170/230)",met (flow),0,met (flow),0,0,3236.0,26945,,0,pw1.rst
+pw4,2026-12-25,4bd967e,lane_partition,sign-off: all passed but record,+30.9,0,+9.6,0,0,3216.9,25714,32.66,0,pw1.rst
+pw4,2026-12-25,4bd967e,belluno_fec,"sign-off: ir open (tool row), levels and record failed",+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,0,pw1.rst
+rel12a,2026-12-25,d9a0e78,lane_partition,release sign-off FAIL (rebuilt: views of release 1.1 committed); stopped,+30.9,0,+9.6,0,0,3216.9,25714,32.66,0,rel12.rst
+rel12b,2026-12-25,44fb73f,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66,0,rel12.rst
+rel12b,2026-12-25,44fb73f,belluno_fec,release sign-off OPEN (ir); own scan shift failed (no ICGx4 model),+46.9,0,+17.6,0,0,2751.1,23363,10.45 own cells; block 141.11,0,rel12.rst
+rel12,2026-12-25,70d2c47,lane_partition,release sign-off PASS,+30.9,0,+9.6,0,0,3216.9,25714,32.66 / 22.16,0,rel12.rst
+rel12,2026-12-25,70d2c47,belluno_fec,release sign-off OPEN (ir); own checks pass but view check,+46.9,0,+17.6,0,0,2751.1,23363,10.45 / 8.71 own cells; block 141.11 / 97.35,0,rel12.rst
+drc3,2026-12-25,70d2c47,lane_partition,sign-off drc draws seeds 1 to 28 (17 of 21 SRAM windows with seed 0; all PASS),,,,,0,,,,,rel12.rst
+drc3,2026-12-25,70d2c47,belluno_fec,sign-off drc draws seeds 1 to 12 (107 of 136 SRAM and channel windows with seed 0; all PASS),,,,,0,,,,,rel12.rst
+gr0,2026-12-26,70d2c47,belluno_fec,flat timing of rel12 at 855.6 ps,-62.2,-7.14,+10.4,,,,,,0,gr0.rst
+gr1,2026-12-26,95e8bca + period,lane_partition,final (855.6 ps),-77.9 (ports),,,0,0,3320.1,27757,,0,gr0.rst
+gr1,2026-12-26,95e8bca + period,belluno_fec,final; flat -46.7 (14 failing),-53.2,,,0,0,2950.0,30604,,0,gr0.rst
+gr2,2026-12-26,95e8bca + constraints,lane_partition,final (855.6 ps),+1.2,0,,0,0,3254.7,27246,,0,gr0.rst
+gr2,2026-12-26,95e8bca + constraints,belluno_fec,final; flat +13.1 / +10.1,+28.8,0,+10.1 (flat),0,0,,,,0,gr0.rst
+gr3,2026-12-26,"95e8bca + constraints, RTL",lane_partition,final (855.6 ps),+11.4,0,,0,0,3243.1,27163,34.98,0,gr0.rst
+gr3,2026-12-26,"95e8bca + constraints, RTL",belluno_fec,final; flat +10.7 / +11.4,+10.2,0,+11.4 (flat),0,0,2884.5,30512,,0,gr0.rst
+gr4,2026-12-26,"95e8bca + constraints, RTL, SLVT",lane_partition,final (855.6 ps),+19.0,0,,0,0,3223.6,27072,35.01,11.2,gr0.rst
+gr4,2026-12-26,"95e8bca + constraints, RTL, SLVT",belluno_fec,final; flat +39.3 / +9.9,+38.8,0,+9.9 (flat),0,0,2960.9,31061,,2.7,gr0.rst
