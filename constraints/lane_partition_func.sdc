@@ -8,8 +8,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Release 1.3 speed grade, 1.16875 GHz; the layout also serves the nominal 941 ps.
-set clock_period        855.6
+# Release 1.3 speed grade, 1.16875 GHz. The layout also serves the nominal rate, and a run that times
+# or simulates it there sets nominal_rate.
+if {[info exists ::nominal_rate] && $::nominal_rate} {
+    set clock_period    941
+} else {
+    set clock_period    855.6
+}
 set ring_clock_period   4000
 
 create_clock -name clk      -period $clock_period      [get_ports clk]
