@@ -63,6 +63,13 @@ sdc  = ["constraints/lane_partition_shift.sdc"]
 # ============================================================================
 # The top's share of each cycle, as the partition constraints give it; every
 # copy of the partition meets the same budgets.
+# The top delivers the receive inputs 60 ps after the mean arrival in every mode.
+[[timing.port]]
+name     = "rx_*"
+modes    = ["shift"]
+input_ns = [0.06, 5.5]
+driver   = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -70,13 +77,6 @@ input_ns  = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
-
-# The top delivers the receive inputs 60 ps after the mean arrival in every mode.
-[[timing.port]]
-name     = "rx_*"
-modes    = ["shift"]
-input_ns = [0.06, 5.5]
-driver   = "BUFx4_ASAP7_75t_R"
 
 # Line and host lanes
 [[timing.port]]
