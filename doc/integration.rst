@@ -295,12 +295,13 @@ the core. A grid point is dropped where its group would touch a macro or its
 halo, a placement blockage or the notch, and surplus points are thinned
 evenly. The groups stay fixed through an incremental placement of the logic
 around them, and detailed placement then legalizes them. In a partition the
-groups avoid the SRAMs and their pin channels. At the top, 19 of the 28
-groups lie in the spine, 5 in the row channel and 4 in the margin along the
-north edge, and none lie in the annex, which is blocked for placement. The
-table gives the population of release run rel12, as the final stage's
-report (``build/LEVEL/reports/spares.txt``) counts it (release 1.0 had 31
-groups in the partition).
+groups avoid the SRAMs and their pin channels. At the top, the groups lie in the
+spine, the row channel and the margins, and none lie in the annex, which is
+blocked for placement. The table gives the population of release run rel13,
+as the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
+The count follows the placement's blockages, so it moves a little from
+layout to layout (release 1.2 had 30 groups in the partition and 28 at the
+top).
 
 .. list-table:: Spare cells of each level.
    :header-rows: 1
@@ -314,19 +315,19 @@ groups in the partition).
      - Grid pitch
      - Area
    * - ``lane_partition``
-     - 30
-     - 240
-     - 30
-     - 0.93%
-     - 14.0 um
-     - 38.1 um2
+     - 31
+     - 248
+     - 31
+     - 0.98%
+     - 14.2 um
+     - 39.4 um2
    * - ``belluno_fec``
-     - 28
-     - 224
-     - 28
-     - 0.96%
-     - 23.1 um
-     - 35.5 um2
+     - 29
+     - 232
+     - 29
+     - 1.01%
+     - 22.7 um
+     - 36.8 um2
 
 The share is that of the spare cells among the final cells, with taps, fill
 and decap left out, and each partition instance holds its own population.
@@ -346,14 +347,14 @@ that no tie drives, or when an output is on a net. This was seen to fail once
 on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
 input untied): the report read 278 of 279 cells with two faults, and the
-run stopped. The whole sign-off of release runs rel1 and rel12, structure,
+run stopped. The whole sign-off of release runs rel1, rel12 and rel13, structure,
 LVS, electrical limits and equivalence among its checks, passed at both
 levels with no entry for the spare cells, but for the top's drop.
 
 10 Releases
 -----------
 
-Three releases share the pins, outline and abstract of section 2 and the
+Four releases share the pins, outline and abstract of section 2 and the
 register map, so each drops into the chip's floorplan in the same place.
 
 .. list-table:: Releases of the block.
@@ -374,14 +375,26 @@ register map, so each drops into the chip's floorplan in the same place.
        then the change, and ``make handoff RUN=NAME`` writes the release 1.1
        top into ``build/handoff/release_1.1``.
    * - 1.2
-     - this checkout
+     - 70d2c47
      - Release 1.1's function in a new layout of both levels that draws less
        power (Belluno-FEC specification, section 14). The top's LEF equals
        release 1.1's in outline, pins and their shapes and order, which
-       ``make pin-check`` verifies. Its spare cells are all free.
+       ``make pin-check`` verifies. Its spare cells are all free. Built by
+       ``make signoff`` from that commit.
+   * - 1.3
+     - this checkout
+     - A speed grade of release 1.2, signed off at 855.6 ps and serving 941 ps
+       too (Belluno-FEC specification, section 15). The top's LEF is byte for
+       byte release 1.2's. Its spare cells are all free.
 
 Release 1.2 changes two things that the chip team sees. The clock budget
 gives the top 170 ps to each partition's clock pin and the partition 230 ps
 inside (releases 1.0 and 1.1 had 150 and 250 ps), which moves nothing at the
 block's pins. The partition's ``syndrome`` outputs are zero outside the
 cycle that ``syndrome_valid`` marks, which only the spine reads.
+
+Release 1.3 changes what the chip team sees in three figures: ``clk`` may run
+at up to 1.16875 GHz, the skew between PCS lanes that the block covers is
+109 ns at that rate (120 ns at the nominal rate), and the timing views give
+the slacks of the faster clock. Everything else at the pins is release
+1.2's.

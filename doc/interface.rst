@@ -27,7 +27,7 @@ an interface are sampled or launched on the rising edge of its clock.
      - in
      - 1
      -
-     - Main clock, 941 ps
+     - Main clock, 941 ps, or 855.6 ps in the speed grade
    * - ``rst_n``
      - in
      - 1

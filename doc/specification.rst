@@ -756,7 +756,8 @@ flip-flop drives every partition port. (Release 1.3 adds one on the input
 side, section 15.2.) The partition therefore keeps 185 ps
 of the cycle for those ports instead of 140 ps, and the spine 726 ps instead
 of 771 ps, which the spine's weighting, sum and zero test meet (Belluno-FEC
-partition constraints, section 4).
+partition constraints, section 4). At the speed grade's 855.6 ps the spine
+keeps 640 ps (section 15).
 
 14.6 Delay line
 ~~~~~~~~~~~~~~~

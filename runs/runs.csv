@@ -48,3 +48,6 @@ gr3,2026-12-26,"95e8bca + constraints, RTL",lane_partition,final (855.6 ps),+11.
 gr3,2026-12-26,"95e8bca + constraints, RTL",belluno_fec,final; flat +10.7 / +11.4,+10.2,0,+11.4 (flat),0,0,2884.5,30512,,0,gr0.rst
 gr4,2026-12-26,"95e8bca + constraints, RTL, SLVT",lane_partition,final (855.6 ps),+19.0,0,,0,0,3223.6,27072,35.01,11.2,gr0.rst
 gr4,2026-12-26,"95e8bca + constraints, RTL, SLVT",belluno_fec,final; flat +39.3 / +9.9,+38.8,0,+9.9 (flat),0,0,2960.9,31061,,2.7,gr0.rst
+rel13a,2026-12-26,7de1a13,lane_partition,release sign-off FAIL (sdc: shift catch-all bound the receive minimum); stopped,+23.7,0,+9.7,0,0,3170.3,25244,35.01,11.22,rel13.rst
+rel13,2026-12-26,be68026,lane_partition,release sign-off PASS at 855.6 ps,+23.7,0,+9.7,0,0,3170.3,25244,35.01 / 23.45,11.22,rel13.rst
+rel13,2026-12-26,be68026,belluno_fec,release sign-off OPEN (ir); own checks pass but view check,+45.6,0,+17.8,0,0,2728.1,23076,11.47 / 9.47 own cells; block 151.51 / 103.27,2.74,rel13.rst
