@@ -44,7 +44,8 @@ clock pin and 230 ps from the pin to the partition's registers, against the
 specification's 600 ps of insertion delay. Release 1.2's tree, with its clock
 gates, has a mean of about 210 ps from the pin to the registers at SS, where
 release 1.1's had 158 ps, so the budget moved 20 ps from the partition to the
-top (releases 1.0 and 1.1 had 150 and 250 ps). The constraints state the first as
+top (releases 1.0 and 1.1 had 150 and 250 ps). Release 1.3's tree has a mean
+of 195 ps (section 5). The constraints state the first as
 a source latency of ``clk`` and, before the partition's tree is built, the
 second as its ideal latency. After the tree the partition's own latency is
 propagated.
@@ -209,16 +210,19 @@ group of every copy the worst slack of the paths that cross its pins. It also
 reads the clock arrival at each copy's clock pin and the mean arrival of the
 copy's registers behind it, and fails if a slack is negative or a latency is
 over its budget. The tables below are its output for the layouts of release run
-rel12, which the generated text names.
+rel13, which the generated text names.
 
 .. include:: generated/boundary_report.rst
 
 Every group of every copy has positive slack at both corners, and every
 clock pin is reached within its budget. The mirrored copies differ little.
 The least setup margin is on the partial syndromes, which the partition must
-launch within 185 ps, and on the north row's receive inputs, whose lanes
-cross the south row. The least hold margin is on the south row's receive
-inputs at FF. ``u_part3``'s ring groups show less setup margin than the
-others, because its ``ring_out_*`` and ``ring_out_ready`` are the block's own
-ring ports, with the top's budget of 2000 ps. The test controls are constant
-in the functional mode and have no timed path.
+launch within 185 ps and the spine must weigh, sum and test within the rest
+of the 855.6 ps cycle. The receive inputs of the north row now have more
+setup margin than those of the south row, since neither carries the
+partition's hold cells any more, and all four copies meet their hold at FF
+by the same 32.5 ps, the south row's through the top's own hold cells.
+``u_part3``'s ring groups show less setup margin than the others, because
+its ``ring_out_*`` and ``ring_out_ready`` are the block's own ring ports,
+with the top's budget of 2000 ps. The test controls are constant in the
+functional mode and have no timed path.
