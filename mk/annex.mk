@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------------
 # Decap capacitance
 # ----------------------------------------------------------------------------
-# Every decap master that the fill step may place, in both threshold flavours
+# Every decap master that the fill step may place, in each threshold flavour
 DECAP_SIZES    = 1 2 4 6 10
-DECAP_CELLS    = $(foreach vt,R L,$(foreach size,$(DECAP_SIZES),DECAPx$(size)_ASAP7_75t_$(vt)))
+DECAP_CELLS    = $(foreach vt,R L SL,$(foreach size,$(DECAP_SIZES),DECAPx$(size)_ASAP7_75t_$(vt)))
 DECAP_TABLE    = doc/generated/decap_capacitance.csv
 
 .PHONY: decap-capacitance

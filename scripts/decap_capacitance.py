@@ -46,17 +46,26 @@ def measure(cell, corner, kit, models, work):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, ".spiceinit"), "w") as init:
         init.write(f"osdi {osdi}\n")
-    deck_path = os.path.join(folder, f"{cell}.sp")
-    with open(deck_path, "w") as out:
-        out.write(deck(netlist, cell, model_path, voltage, temperature, f"{FREQUENCY:.0f}"))
-
     # ngspice
+    # The operating point of some tie pairs does not converge (DECAPx2 in SLVT
+    # at TT, in RVT at SS once shunted), so a deck that does not finish is run
+    # again with a 1 Tohm shunt at every node, which moves no capacitance.
+    deck_path = os.path.join(folder, f"{cell}.sp")
     log_path = os.path.join(folder, f"{cell}.log")
-    try:
-        result = subprocess.run(["ngspice", "-b", f"{cell}.sp"], cwd=folder, capture_output=True,
-                                text=True, timeout=120)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"{cell} {name}: ngspice did not finish ({error})")
+    result = None
+    for shunt in (False, True):
+        with open(deck_path, "w") as out:
+            out.write(deck(netlist, cell, model_path, voltage, temperature, f"{FREQUENCY:.0f}", shunt))
+        try:
+            result = subprocess.run(["ngspice", "-b", f"{cell}.sp"], cwd=folder, capture_output=True,
+                                    text=True, timeout=60)
+            break
+        except subprocess.TimeoutExpired:
+            continue
+        except OSError as error:
+            fail(f"{cell} {name}: ngspice did not start ({error})")
+    if result is None:
+        fail(f"{cell} {name}: ngspice did not finish, with or without a shunt")
     output = result.stdout + result.stderr
     with open(log_path, "w") as log:
         log.write(output)
@@ -100,7 +109,7 @@ def main():
 
     rows = []
     for cell in arguments.cells:
-        if not re.fullmatch(r"DECAPx\d+_ASAP7_75t_[RL]", cell):
+        if not re.fullmatch(r"DECAPx\d+_ASAP7_75t_(R|L|SL)", cell):
             fail(f"{cell} is not a decap cell of the kit")
         figures = [measure(cell, corner, arguments.kit, models, arguments.work) for corner in CORNERS]
         rows.append((cell, [capacitance for capacitance, _ in figures]))

@@ -33,13 +33,14 @@ def cell_netlist(path, cell):
     return lines
 
 
-def deck(netlist, cell, models, voltage, temperature, frequency):
+def deck(netlist, cell, models, voltage, temperature, frequency, shunt=False):
     return "\n".join([
         f"* {cell}: capacitance from VDD to VSS at {voltage} V, {temperature} C",
         f".include {models}",
         *cell_netlist(netlist, cell),
         "",
         f".temp {temperature}",
+        *([".option rshunt=1e12"] if shunt else []),
         f"vdd vdd 0 dc {voltage} ac 1",
         "vss vss 0 dc 0",
         f"xcell vss vdd {cell}",
