@@ -105,8 +105,8 @@ A budget is the part of the cycle that lies outside the partition, given as
 the input delay of an input or the output delay of an output and counted from
 the mean register arrival. The partition keeps the rest, less the uncertainty.
 The line and host budgets are absolute, so at 855.6 ps the partition keeps
-85.4 ps less than at 941 ps on its receive, transmit and spine inputs (275.6,
-320.6 and 525.6 ps), and the top gives up those 85.4 ps on the slot and
+85.4 ps less than at 941 ps on its receive inputs, transmit outputs and spine
+inputs (275.6, 320.6 and 525.6 ps), and the top gives up those 85.4 ps on the slot and
 syndrome outputs, whose partition shares stay 250 and 185 ps. Every minimum
 delay is 0 but the receive inputs', so that hold is met with no delay
 outside the partition. The receive inputs take 60 ps: the top must deliver
