@@ -218,11 +218,13 @@ The release run's own drc drew 36 of the partition's 98 windows and 174 of the
 top's 870, 3 of the partition's 21 windows of interest and 25 of the top's
 136, with 12,952 and 101,569 stock markers and no violation. Further draws ran
 on rel13's final layouts (``build/`` of the release run's clone), each in a
-folder of its own, with plain seeds: partition seeds 1, 2, 3, 4, 5, 6, 7, 8
-and top seeds 1. The windows of interest are those of release 1.2's record
+folder of its own, with plain seeds: partition seeds 1, 2, 3, 4, 5, 6, 7, 8,
+9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28,
+29, 30, 31, 32, 33, 34, 35, 36 and top seeds 1, 2, 3, 4, 5, 6, 41, 42, 43, 44,
+45, 81, 82, 83, 84. The windows of interest are those of release 1.2's record
 (``runs/rel12.rst``, section 5), since the floorplan is the same. Every draw
-passed, with 13,214 to 13,807 stock markers a partition draw and 96,115 to
-96,115 a top draw.
+passed, with 12,384 to 13,941 stock markers a partition draw and 90,884 to
+101,630 a top draw.
 
 .. list-table:: Partition draws on rel13 (column, row).
    :header-rows: 1
@@ -252,10 +254,50 @@ passed, with 13,214 to 13,807 stock markers a partition draw and 96,115 to
      - 13,496
      - (2,5)
      - 9 of 21
-   * - 4 others
-     - 13,267 to 13,807
+   * - 9
+     - 12,691
+     - (0,3)
+     - 10 of 21
+   * - 13
+     - 13,700
+     - (1,5)
+     - 11 of 21
+   * - 16
+     - 13,414
+     - (1,3)
+     - 12 of 21
+   * - 18
+     - 12,396
+     - (0,4)
+     - 13 of 21
+   * - 22
+     - 13,122
+     - (1,6)
+     - 14 of 21
+   * - 23
+     - 13,679
+     - (2,1)
+     - 15 of 21
+   * - 27
+     - 12,887
+     - (0,2)
+     - 16 of 21
+   * - 28
+     - 13,411
+     - (2,2)
+     - 17 of 21
+   * - 32
+     - 12,384
+     - (0,1), (1,4)
+     - 19 of 21
+   * - 33
+     - 13,378
+     - (2,3)
+     - 20 of 21
+   * - 22 others
+     - 12,479 to 13,941
      - none
-     - 9 of 21
+     - 20 of 21
 
 .. list-table:: Top-level draws on rel13 (column, row).
    :header-rows: 1
@@ -273,23 +315,69 @@ passed, with 13,214 to 13,807 stock markers a partition draw and 96,115 to
      - 96,115
      - (0,4), (0,22), (1,4), (1,17), (2,15), (3,20), (3,21), (5,14), (7,14), (12,14), (16,2), (16,16), (17,5)
      - 38 of 136
+   * - 2
+     - 90,884
+     - (0,5), (0,7), (1,14), (3,4), (5,15), (14,14), (15,15), (16,4), (16,7), (16,18), (16,22), (17,4), (18,3), (18,4), (18,6), (18,16), (18,20), (18,21)
+     - 56 of 136
+   * - 3
+     - 93,449
+     - (1,1), (2,17), (3,14), (3,15), (4,14), (14,15), (16,6), (16,15), (16,19), (17,15), (18,14)
+     - 67 of 136
+   * - 4
+     - 93,053
+     - (0,3), (0,18), (1,6), (2,22), (3,2), (3,17), (18,1)
+     - 74 of 136
+   * - 5
+     - 93,675
+     - (0,21), (1,19), (1,20), (1,22), (16,17), (16,21), (17,2), (18,7), (18,15)
+     - 83 of 136
+   * - 6
+     - 97,912
+     - (0,16), (3,1), (3,18), (13,14), (17,1)
+     - 88 of 136
+   * - 41
+     - 94,365
+     - (0,14), (1,21), (2,19), (6,15), (15,14), (18,22)
+     - 94 of 136
+   * - 42
+     - 97,085
+     - (2,14), (12,15)
+     - 96 of 136
+   * - 43
+     - 95,269
+     - (0,1), (0,17), (1,7), (1,16), (2,2), (2,6), (2,7), (3,22), (16,5), (17,19), (18,17)
+     - 107 of 136
+   * - 44
+     - 97,646
+     - (1,2), (3,5), (17,6), (17,7), (18,18)
+     - 112 of 136
+   * - 45
+     - 93,405
+     - (2,3), (3,6), (17,17)
+     - 115 of 136
+   * - 81
+     - 97,186
+     - (1,3), (2,16), (3,3)
+     - 118 of 136
+   * - 82
+     - 93,853
+     - (0,15), (2,1), (17,3)
+     - 121 of 136
+   * - 83
+     - 101,630
+     - (2,4), (17,21)
+     - 123 of 136
+   * - 84
+     - 95,509
+     - (2,18)
+     - 124 of 136
 
-The coverage is not complete, and it is open: the draws reached 9 of the
-partition's 21 windows and 38 of the top's 136. Not drawn are partition
-windows (column, row) (0,1), (0,2), (0,3), (0,4), (0,6), (1,3), (1,4), (1,5),
-(1,6), (2,1), (2,2), (2,3) and top windows (0,1), (0,3), (0,5), (0,7), (0,14),
-(0,15), (0,16), (0,17), (0,18), (0,21), (1,1), (1,2), (1,3), (1,6), (1,7),
-(1,14), (1,16), (1,18), (1,19), (1,20), (1,21), (1,22), (2,1), (2,2), (2,3),
-(2,4), (2,6), (2,7), (2,14), (2,16), (2,17), (2,18), (2,19), (2,20), (2,21),
-(2,22), (3,1), (3,2), (3,3), (3,4), (3,5), (3,6), (3,7), (3,14), (3,15),
-(3,17), (3,18), (3,19), (3,22), (4,14), (5,15), (6,15), (12,15), (13,14),
-(14,14), (14,15), (15,14), (15,15), (16,3), (16,4), (16,5), (16,6), (16,7),
-(16,14), (16,15), (16,17), (16,18), (16,19), (16,21), (16,22), (17,1), (17,2),
-(17,3), (17,4), (17,6), (17,7), (17,15), (17,16), (17,17), (17,19), (17,21),
-(17,22), (18,1), (18,2), (18,3), (18,4), (18,5), (18,6), (18,7), (18,14),
-(18,15), (18,16), (18,17), (18,18), (18,19), (18,20), (18,21), (18,22). The
-draw favours windows with wires, so windows over the SRAMs come rarely, and
-further plain seeds are the way on.
+The coverage is not complete, and it is open: the draws reached 20 of the
+partition's 21 windows and 124 of the top's 136. Not drawn are partition
+windows (column, row) (0,6) and top windows (1,18), (2,20), (2,21), (3,7),
+(3,19), (16,3), (16,14), (17,16), (17,22), (18,2), (18,5), (18,19). The draw
+favours windows with wires, so windows over the SRAMs come rarely, and further
+plain seeds are the way on.
 
 6 What failed or went unchecked
 -------------------------------

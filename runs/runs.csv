@@ -51,3 +51,7 @@ gr4,2026-12-26,"95e8bca + constraints, RTL, SLVT",belluno_fec,final; flat +39.3 
 rel13a,2026-12-26,7de1a13,lane_partition,release sign-off FAIL (sdc: shift catch-all bound the receive minimum); stopped,+23.7,0,+9.7,0,0,3170.3,25244,35.01,11.22,rel13.rst
 rel13,2026-12-26,be68026,lane_partition,release sign-off PASS at 855.6 ps,+23.7,0,+9.7,0,0,3170.3,25244,35.01 / 23.45,11.22,rel13.rst
 rel13,2026-12-26,be68026,belluno_fec,release sign-off OPEN (ir); own checks pass but view check,+45.6,0,+17.8,0,0,2728.1,23076,11.47 / 9.47 own cells; block 151.51 / 103.27,2.74,rel13.rst
+drc4,2026-12-26,70d2c47,lane_partition,sign-off drc draws seeds 29 to 81 (odd) on release 1.2 (20 of 21 SRAM windows with earlier draws; all PASS),,,,,0,,,,0,drc4.rst
+drc4,2026-12-26,70d2c47,belluno_fec,sign-off drc draws seeds 13 to 18 on release 1.2 (120 of 136 SRAM and channel windows with earlier draws; all PASS),,,,,0,,,,0,drc4.rst
+drc5,2026-12-26,be68026,lane_partition,sign-off drc draws seeds 1 to 36 on rel13 (20 of 21 SRAM windows with seed 0; all PASS),,,,,0,,,,11.22,rel13.rst
+drc5,2026-12-26,be68026,belluno_fec,"sign-off drc draws seeds 1-6, 41-45, 81-84 on rel13 (124 of 136 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,2.74,rel13.rst
