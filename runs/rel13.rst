@@ -12,7 +12,8 @@ One earlier release run (commit 7de1a13) was stopped after the partition's
 sign-off failed its ``sdc`` check alone: the shift mode's catch-all port
 entry, whose minimum is 0, bound the receive inputs, whose minimum is now
 60 ps. An entry for them ahead of the catch-all mended it (commit be68026).
-Its layouts were byte-identical to rel13's.
+rel13's final DEFs are byte-identical to those of the working build on
+which the nominal-rate and whole-run runs beside it ran.
 
 1 Verdicts
 ----------
@@ -124,7 +125,7 @@ Power is the sign-off check's, at TT. The steady window holds the same
 cycles at both rates (1,275 to 5,526); the whole-run configurations cover
 the whole workload, and the nominal-rate configurations run the bench at
 941 ps on the same layouts (runs beside rel13, on a build whose layouts are
-byte-identical to rel13's). The block counts the partition's figure four
+byte-identical to rel13's in their final DEFs). The block counts the partition's figure four
 times.
 
 .. list-table:: Power of release 1.2 (run rel12) and release 1.3 (run rel13), mW.
@@ -386,9 +387,11 @@ The view check failed, as listed in ``signoff/pending``. The nominal-rate,
 whole-run and breakdown figures come from runs beside rel13 on the same
 layouts. Capture patterns are not run. At 855.6 ps the locked bench no
 longer reaches one branch of the marker lock, a candidate whose first check
-fails (``rtl/am_lock.sv``), which it reaches at 941 ps: the ring's writes,
-on their own clock, fall in other cycles of ``clk``. Lines stay at 99.1% and
-branches at 98.8%, against 90%. The top's mutants read 27 of 30, one fewer
+fails (``rtl/am_lock.sv``), which a coverage run of the same RTL at 941 ps
+(nominal-rate configuration) reaches. The ring keeps its 4 ns clock, so its
+writes fall in other cycles of ``clk``, which is the likely cause; it was not
+traced further. Lines are 99.1% and branches 98.8% covered, against 90%
+(99.5% and 99.4% in release 1.2). The top's mutants read 27 of 30, one fewer
 than release 1.2's draw: the new survivor holds the write enable of
 ``u_part0``'s slot 0 SRAM at 1, the fault that the partition's listed
 survivor puts in its own logic, which no port shows.
