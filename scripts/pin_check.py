@@ -74,7 +74,7 @@ def read_lef(path, macro):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--macro", default="belluno_fec")
+    parser.add_argument("--macro", default="belluno_fec_deep")
     parser.add_argument("--reference")
     parser.add_argument("--write")
     parser.add_argument("--source", default="")
