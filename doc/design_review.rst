@@ -6,8 +6,10 @@ the statement of work, by working concrete cases through it, the findings
 that closure runs and tests raised later, from row 28 on those of the
 review of the release 1.1 change (forced poison, specification section 13),
 from row 39 on those of the review of release 1.2's power changes
-(specification section 14), and from row 58 on those of the release 1.3
-speed grade (specification section 15), each review held before its RTL was
+(specification section 14), from row 58 on those of the release 1.3
+speed grade (specification section 15), from row 66 on those of the
+release 1.4 deep-deskew plan (specification section 16), and from row 76 on
+those of the review of its RTL changes, each review held before its RTL was
 written. Each keeps the failing case, its
 severity, the fix now in the Belluno-FEC specification or the layout flow (or
 the reason for none), and the test or run that covers it. Bench runs are named
@@ -714,3 +716,127 @@ The findings are listed in the order in which they were raised.
      - minor
      - Section 15.2 names the second exception, and section 14.5 points to it.
      - The boundary report (spine inputs).
+   * - 66
+     - Deep plan: with the window doubled to 272 cycles and a shortest
+       interval of 19 pairs (12,920 bits), a group of lanes 6375 bits late
+       opens a window that also catches the early group's next instance
+       6545 bits later, so every attempt is refused after about one main
+       reset in two.
+     - serious
+     - The bound is P > D + 25W, not P > 2D. Window of two superframes and a
+       shortest interval of 20 pairs (specification, section 16.3).
+     - Bench run ``test=relock`` (two groups 6375 bits apart at 20 pairs,
+       main resets between their markers, which must align) and
+       ``test=ring`` (a write of 19 is refused).
+   * - 67
+     - Deep plan: a partition 142 um tall snaps to the 2.16 um partition grid
+       and gives a top bounding box of 86,606 um2, over the goal of 86,500.
+     - serious
+     - Partition 66.906 x 141.48 um (9,466 um2), bounding box 281.124 x
+       307.53 um (86,454 um2).
+     - The ``die_area_um2`` goals of both deep levels.
+   * - 68
+     - Deep plan: a column of two 128-word SRAMs is 68.16 um on the macro
+       grid, and in the lower half of a 141.48 um partition it reaches the
+       south edge, over about 25 receive pins and the gearbox and marker
+       rows.
+     - serious
+     - The columns reach about 6 um above the middle, with those rows kept
+       below them.
+     - The CI floorplan check (macro positions, pin sides) and pin access at
+       the first placement.
+   * - 69
+     - Deep plan: 19 pairs (12,920 bits) is 20 bits past whole lane words, so
+       each marker instance moves against the word and the phase-controlled
+       runs no longer set the phase they name. One bit beyond the limit and
+       241 ns are different cases (6376 and 6403 bits).
+     - serious
+     - Phase-controlled runs at 20 pairs (544 lane words); both refusal cases
+       kept.
+     - Bench runs ``test=skew`` (the latest slot's marker bit at the aligning
+       instance checked against the chosen phase) and ``test=skew_refused``.
+   * - 70
+     - Deep plan: release 1.3's power window starts from the 10-pair
+       alignment at about cycle 1,087; at 20 pairs the workload aligns near
+       cycle 1,900, so part of the window would be idle, and a 2 mW figure
+       kept under the 64-word macro's name gives the 128-word macros none.
+     - serious
+     - The window is taken from the deep workload's own alignment print, and
+       the deep partition's limits give 2 mW to ``fakeregfile_128x64``.
+     - The power check of both deep levels, with the window checked against
+       the workload's alignment and loss prints.
+   * - 71
+     - Deep plan: holding release 1.3's part and the derivative in one tree
+       would make two designs. The new macro's footprint is 280.9 um2, not its
+       Liberty's 275.2 um2.
+     - minor
+     - The tree moves to the derivative; release 1.3 is built from its release
+       commit. Each partition gains 187.3 um2 of SRAM.
+     - The targets check (utilization).
+   * - 72
+     - Release 1.3 reading: the release configurations set no goal on the
+       clock period, so a functional constraint file back at 941 ps would
+       still pass, since the locked period is the longest allowed.
+     - minor
+     - The deep levels' configurations carry a goal of ``period_ns`` at most
+       0.8556.
+     - The goals check of both deep levels.
+   * - 73
+     - Release 1.3 reading: the worst flat path at SS held two hold-delay
+       cells that the setup repair inserted as rebuffers, and full adders in
+       the sum of four, whose GF(2) sum is an XOR.
+     - minor
+     - Mended at the cause in synthesis and the layout's repair (runs record
+       of the deep partition).
+     - Flat timing and the runs record of the deep layout.
+   * - 74
+     - Release 1.3 reading: at 855.6 ps the bench no longer reached the marker
+       lock's branch for a candidate whose first check fails, which it reached
+       at 941 ps.
+     - minor
+     - A bench case forms a candidate whose first check fails, at the signed
+       period.
+     - The coverage check at 855.6 ps.
+   * - 75
+     - Release 1.3 reading: about 90 drc draws on release 1.2's and 1.3's
+       layouts never reached the partition's window (0,6), because the draws
+       are not spread evenly over the windows.
+     - minor
+     - At most about 40 seeds a level are drawn on the final layouts, and the
+       windows left unreached are listed with the seeds tried.
+     - The release record's drc section.
+   * - 76
+     - RTL review: with the skew 13 bits wide the status snapshot grows by one
+       bit, and the counter registers read from their old bit ranges, so
+       ``POISON_COUNT`` read 0x0023 for 0x0011 at 5332 bits of skew.
+     - serious
+     - Every field of the snapshot and of the read multiplexer is placed by a
+       named offset that follows the skew's width.
+     - Bench runs ``test=ring`` and ``test=errors`` with skew above 4096 bits.
+   * - 77
+     - RTL review: the bench, the model and the vector set still held 10 pairs,
+       3188 bits and a one-superframe window. Writes below 20 are refused, so
+       release 1.3's bench could not align, and a vector compare from cycle
+       200 reads noise at 255 cycles of skew.
+     - serious
+     - The bench and the model take the depth from the design file and derive
+       the limit, window and shortest interval from it. The skew run covers
+       all 25 bit phases.
+     - Every bench run and the model's tests.
+   * - 78
+     - RTL review: ``DESKEW_WORDS`` set only the skew limit, while the window,
+       the shortest interval and the widths were fixed numbers. The memory
+       itself holds 50 x ``DESKEW_WORDS`` bits (6400), and at 6401 bits a read
+       meets a write on one address and edge.
+     - minor
+     - The window, the shortest interval, the address and skew widths are
+       derived from ``DESKEW_WORDS``. The stated limit stays 6375 bits, one
+       cycle inside the memory's bound. Only 128 words is built and verified.
+     - The model's margin test at 6375, 6400 and 6401 bits.
+   * - 79
+     - RTL review: with ID 0xFEC4 kept, software cannot tell the deep part
+       from release 1.3, and a driver that programs 16 pairs is refused
+       silently and never locks.
+     - minor
+     - The deep part's ``ID`` is 0xFEC8 (Belluno-FEC interface, section 3).
+     - Bench runs that read ``ID`` (``test=ring`` and each run's start).
