@@ -7,16 +7,18 @@ poisons every codeword that is not clean. It corrects nothing. Every cycle of a
 941 ps clock (855.6 ps in the speed grade of section 15) it takes four 100-bit
 lane words and sends four, and a symbol
 leaves at most 17 cycles after it arrived on the latest lane. The block is
-built in ASAP7 as four identical hardened partitions (``lane_partition``)
-around the spine of the top level (``belluno_fec``). The ports and registers
+built in ASAP7 as four identical hardened partitions (``lane_partition_deep``)
+around the spine of the top level (``belluno_fec_deep``). This is the
+deep-deskew part of release 1.4 (section 16), which covers 240 ns of skew
+between PCS lanes. The ports and registers
 are given in the Belluno-FEC interface document.
 
 1 Function
 ----------
 
 The stream carries codeword pairs spread over 16 PCS lanes, which arrive bit
-interleaved four to a physical lane, in unknown order and with up to 120 ns of
-skew between PCS lanes (109 ns at the speed grade's rate, section 15.1). The block finds each PCS lane by its alignment marker,
+interleaved four to a physical lane, in unknown order and with up to 240 ns of
+skew between PCS lanes (218 ns at the speed grade's rate, section 16.1). The block finds each PCS lane by its alignment marker,
 removes the skew, puts the lanes in logical order and sends them on. On the
 way it computes N syndromes of each codeword (N = ``NUM_SYNDROMES``, 20 to 30).
 A codeword with any nonzero syndrome leaves with all its parity symbols
@@ -99,9 +101,9 @@ alignment marker groups, whose bit patterns are not used.
    * - 36 to 39
      - complement of the PCS lane number
 
-``AM_INTERVAL`` is at least 10 pairs, because one marker period must exceed
-twice the largest skew (2 x 127.5 cycles) for the marker instance of every lane
-to be known.
+``AM_INTERVAL`` is at least 20 pairs, because one marker period must exceed
+the skew limit plus the alignment window for the marker instance of every lane
+to be known (section 16.3).
 
 2.4 Superframe
 ~~~~~~~~~~~~~~
@@ -127,7 +129,7 @@ lane p, deskewed and aligned to the superframe grid.
 
 The table below lists the units of the partition in data-flow order.
 
-.. list-table:: Units of ``lane_partition``.
+.. list-table:: Units of ``lane_partition_deep``.
    :header-rows: 1
    :widths: 22 12 66
 
@@ -163,7 +165,7 @@ The spine holds ``deskew_control`` (lock collection, the permutation check,
 skew measurement, read start, superframe count), ``reorder_crossbar`` (16 x 16
 of 25-bit words), ``syndrome_combine`` (weights, sum of four, zero test),
 ``poison_broadcast``, its own ``ring_node`` with the global registers, and the
-reset synchronizers. The wrappers ``sram_64x64_2p``, ``clock_gate``,
+reset synchronizers. The wrappers ``sram_128x64_2p``, ``clock_gate``,
 ``sync_2ff`` and ``reset_sync`` hold every macro, clock gate and synchronizer.
 
 4 Receive path
@@ -201,13 +203,13 @@ gated while the slot is locked.
 ``deskew_control`` aligns when all 16 slots are locked and their lane numbers
 form a permutation of 0 to 15. It then arms every slot, and each slot writes
 from the next marker word on, word 0 at SRAM address 0. The first marker word
-seen on any slot opens a window of 136 cycles. A slot's arrival is taken in
+seen on any slot opens a window of 272 cycles. A slot's arrival is taken in
 bits, as 25 times its marker cycle plus its offset. At the window's end the
 attempt is refused when a slot is missing or when the latest and earliest
-arrivals differ by more than 3188 bits, and the next marker word opens a new
+arrivals differ by more than 6375 bits, and the next marker word opens a new
 window. A missing slot in the first window after arming means that the
 attempt started inside a marker instance, and the next instance succeeds. A
-skew above 3188 bits (120.0 ns is 3187.5 bits) is refused at every attempt and
+skew above 6375 bits (240 ns at 1.0625 GHz, section 16.1) is refused at every attempt and
 sets ``STATUS.skew_refused``, as does a missing slot in any later window. Skew
 is never wrapped. Until reading starts, each slot sets its word grid again at
 every expected marker, because later markers are off the 50-bit grid when
@@ -233,18 +235,18 @@ slot.
 ~~~~~~~~~~~~~~~~~
 
 A slot writes one word every two cycles. With skew D bits, a slot's word w is
-complete at most ceil(D/25) cycles before the latest slot's, or 128 cycles at
-3188 bits over all 25 bit phases. It is written to the SRAM on the edge after
-it is complete, and word w+64 overwrites it 128 cycles later, one edge after
-the read of word w at the largest skew. A slot with a read offset of 0 takes
+complete at most ceil(D/25) cycles before the latest slot's, or 255 cycles at
+6375 bits over all 25 bit phases. It is written to the SRAM on the edge after
+it is complete, and word w+128 overwrites it 256 cycles later, two edges after
+the read of word w at the largest skew (section 16.4). A slot with a read offset of 0 takes
 the word from its write register, and a slot with an offset of 1 takes the
 first half from it. The SRAM is therefore never read at an address that is
-written on the same edge, and a skew of 3188 bits fits on every bit phase.
+written on the same edge, and a skew of 6375 bits fits on every bit phase.
 
 5.3 Memory word
 ~~~~~~~~~~~~~~~
 
-Each slot has one ``fakeregfile_64x64`` behind ``sram_64x64_2p``, read and
+Each slot has one ``fakeregfile_128x64`` behind ``sram_128x64_2p``, read and
 written on ``clk``, each port through a clock gate of its own from release 1.2
 on (section 14.1). Bits 49:0 of a word hold five symbols, symbol 0 in bits
 9:0. Bits 63:50 are masked off on write and never read.
@@ -677,7 +679,7 @@ records, measured over the bench's steady traffic.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM's energy is charged on each edge of each clock pin, whatever its
-enables. ``sram_64x64_2p`` therefore gives each port a clock gate of its own,
+enables. ``sram_128x64_2p`` therefore gives each port a clock gate of its own,
 ``rclk`` opened by the read enable and ``wclk`` by the write enable, so that a
 port's clock pin pulses only in a cycle in which the port reads or writes.
 Both enables are flip-flop outputs of ``deskew_buffer``. The gate latches its
@@ -789,11 +791,11 @@ cycles (12.8 ns at the grade's clock) and throughput 400 bits a cycle.
 15.1 Skew coverage
 ~~~~~~~~~~~~~~~~~~
 
-The deskew buffer covers 3188 bits a PCS lane (section 5.2), which is
-120.0 ns at 941 ps and 109.1 ns at 855.6 ps. The grade is therefore for links
-with at most 109 ns of skew between PCS lanes. A larger skew is refused, as
-at the nominal rate, and sets ``STATUS.skew_refused``. Covering 120 ns at the
-grade would need a deeper memory, which the partition's outline does not hold.
+Release 1.3's 64-word buffer covers 3188 bits a PCS lane, which is 120.0 ns
+at 941 ps and 109.1 ns at 855.6 ps, so that grade is for links with at most
+109 ns of skew between PCS lanes. A larger skew is refused, as at the nominal
+rate, and sets ``STATUS.skew_refused``. The deep part of release 1.4 covers
+6375 bits, 240 ns at the nominal rate and 218 ns at the grade's (section 16.1).
 
 15.2 Changes for the shorter cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -809,7 +811,7 @@ decode from other registers. Nothing seen at a port or register changes.
 - Each marker lock decides ``countdown < 25`` a cycle early, as a register
   that is set after a count from below 50 and cleared by a find or a reload,
   both of which leave the counter far above 25 because ``AM_INTERVAL`` is
-  at least 10.
+  at least 10 in release 1.3 and 20 in release 1.4 (section 16.3).
 
 The line input and host output budgets are absolute figures of the SerDes,
 425 ps and 380 ps, at both rates. The partition's receive inputs take a
@@ -818,3 +820,112 @@ lanes cross the south row, and the top pads the south row's short lanes for
 hold. The partition thus no longer pads every receive bit for hold, which cost
 the north row's lanes about 180 ps at SS (Belluno-FEC partition constraints,
 section 4).
+
+16 Deep deskew (release 1.4)
+----------------------------
+
+Release 1.4 is a derivative for links whose PCS lanes arrive up to 240 ns
+apart, such as longer line cards and chains of retimers. Its deskew buffer is
+twice as deep: each slot holds one ``fakeregfile_128x64`` (128 words of 64
+bits) behind ``sram_128x64_2p``. The levels are ``lane_partition_deep`` and
+``belluno_fec_deep``. Function, pipeline, latency, throughput, modes, port
+names and every target are those of release 1.3, signed off at the grade's
+855.6 ps with the nominal 941 ps recorded beside. The depth is the RTL
+constant ``DESKEW_WORDS`` (128), and every bound that follows from it is
+stated again below. Where an earlier section gives a figure of the 64-word
+buffer, this section's figure holds for the block.
+
+16.1 Skew range
+~~~~~~~~~~~~~~~
+
+A PCS lane carries 25 bits a cycle, so 240 ns at 1.0625 GHz is 6375 bits or
+255 cycles. The skew limit is therefore 25 x (2 x ``DESKEW_WORDS`` - 1) =
+6375 bits. At the grade's 855.6 ps the same 6375 bits are 218.2 ns, so the
+block covers 240 ns at the nominal rate and 218 ns at the grade's.
+
+An attempt whose latest and earliest arrivals differ by more than 6375 bits is
+refused and sets ``STATUS.skew_refused``, at every attempt, as in section 5.1.
+One bit more (6376 bits) is refused, and so is 241 ns (6403 bits at 941 ps).
+
+16.2 Alignment window
+~~~~~~~~~~~~~~~~~~~~~
+
+The first marker word seen after arming opens a window of two superframes,
+272 cycles or 6800 bits, which holds every arrival up to the skew limit of
+255 cycles and its bit phase. The rules of section 5.1 for a slot missing from
+the window, the retry and the refusal are unchanged.
+
+16.3 Shortest marker interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a window of W cycles and a skew limit of D bits, the marker period P in
+bits must exceed D + 25W. Otherwise a window that a late group of lanes opens
+can also catch the early group's next instance. A period of twice the skew is
+not enough. With D = 6375 and W = 272 the period must exceed 13,175 bits, so
+``AM_INTERVAL`` is at least 20 pairs (13,600 bits), and a write below 20 is
+refused and leaves the register unchanged.
+
+.. list-table:: The two intervals around the bound behave as follows, for a group of lanes 6375 bits behind the rest.
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Interval
+     - Period
+     - Early group's next instance after the late group's
+     - Outcome
+   * - 19 pairs
+     - 12,920 bits
+     - 6545 bits, inside the 6800-bit window
+     - a window opened by the late group is refused, at every marker instance
+   * - 20 pairs
+     - 13,600 bits
+     - 7225 bits, after the window
+     - aligns
+
+20 pairs are also 544 lane words, so every marker instance of a lane starts at
+the same bit of its lane word. The reset value stays 4096 pairs.
+
+The marker lock reloads its countdown with 680 x ``AM_INTERVAL`` - 25 bits,
+which leaves it at least 13,450 bits above zero after a find or a reload at
+the shortest interval. A count of 25 a cycle therefore brings it below 25 only
+from below 50, which the early compare of section 15.2 needs.
+
+16.4 Addresses and overwrite margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write and read addresses are 7 bits wide and wrap at 128 words. A slot writes
+word 0 at address 0, starting with its marker word, and reading starts with
+word 4, as in section 5.1. A slot's read offset, the number of cycles by which
+its word w is complete before the latest slot's, lies between 0 and 255.
+
+A slot's word w is written to the SRAM on the edge after it is complete, and
+word w+128 overwrites it 256 cycles later. The read of word w comes at most 255
+cycles after the word is complete, two edges before the overwrite, at every
+bit phase. The latest slot reads its write register and a slot with an offset
+of one cycle reads the first half from it, as in section 5.1, because a read
+of the word being written would meet the write on one edge. The worst
+latency therefore stays 15 cycles (section 9).
+
+16.5 Registers
+~~~~~~~~~~~~~~
+
+``SKEW`` gives the measured skew in bits 12:0, because 6375 bits and the
+window's 6800 bits need 13 bits. ``AM_INTERVAL`` refuses writes below 20.
+``ID`` reads 0xFEC8, so that software can tell the deep part from releases 1.0
+to 1.3, whose ``ID`` is 0xFEC4 and whose shortest interval is 10 pairs. Every
+other register is that of release 1.3 (Belluno-FEC interface, section 3).
+
+The window, the shortest interval and the widths of the addresses and of
+``SKEW`` are derived from ``DESKEW_WORDS`` in the RTL. The memory itself holds
+50 x ``DESKEW_WORDS`` bits of skew (6400 bits), and the stated limit of
+6375 bits stays one cycle inside it. Only 128 words is built and verified.
+
+16.6 Alignment time
+~~~~~~~~~~~~~~~~~~~
+
+After a main reset the slots find a marker, lock on the next instance and the
+block aligns on the instance after that (section 10). At the shortest interval
+of 544 cycles the testbench's workload aligns about 1,900 cycles after reset,
+against about 1,090 cycles at release 1.3's 10 pairs. Power is measured in a
+steady window that starts after the workload's own alignment print (section
+14).
