@@ -55,7 +55,7 @@ module belluno_fec_deep
   logic                                  lanes_unique;
   logic                                  aligned;
   logic                                  skew_refused;
-  logic [11:0]                           skew_bits;
+  logic [SKEW_BITS_WIDTH-1:0]            skew_bits;
   logic                                  align_lost;
 
   logic [3:0][2*SYNDROME_WIDTH-1:0]      syndrome;
