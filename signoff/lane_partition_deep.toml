@@ -32,6 +32,11 @@ figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 17.5
 
+# The grade's clock: the locked period is the longest allowed, so the release holds its own.
+[[goal]]
+figure = "period_ns"
+max    = 0.8556
+
 # ============================================================================
 # Benches
 # ============================================================================
