@@ -72,12 +72,18 @@ VIEWS_$(TOP)              = $(PARTITION_LEF) $(PARTITION_CLOCK) $(foreach corner
 # Synthesis settings
 # ============================================================================
 # No scan twin: DFFHQx4, DFFLQx4. Scan flip-flops come from the swap after the
-# floorplan, and clock gates only from the RTL's wrapper. Delay cells are kept
-# for hold repair. DFFASRHQNx1 stays usable because the reset synchronizers,
-# which are on no chain, need its asynchronous clear; the synthesis summary
-# counts it.
-SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG* HB*
-DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* ICG*
+# floorplan, and clock gates only from the RTL's wrapper. DFFASRHQNx1 stays
+# usable because the reset synchronizers, which are on no chain, need its
+# asynchronous clear; the synthesis summary counts it.
+# Delay cells (HB) serve hold repair alone: the layout bars them everywhere
+# else and lifts the bar only around its hold repair, since a delay cell that
+# setup repair takes for a rebuffer stays on the late path.
+# The full and half adder (FAx1, HAxp5) are barred in synthesis: their sum
+# output, an inverted three-input XOR of 50 to 65 ps at SS, was taken for the
+# XOR trees of the syndrome sums. Adders are built from plain gates instead.
+HOLD_CELLS     = HB*
+SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG* FAx1_* HAxp5_* $(HOLD_CELLS)
+DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* ICG* $(HOLD_CELLS)
 
 # The partition is synthesized alone, the top with the partition as a black box.
 # PARTITION_MODEL=view gives the box the partition's slow timing view, once the
@@ -139,6 +145,7 @@ layout_env = DESIGN=$(1) \
              LIB_TYPICAL="$(strip $(LIB_TYPICAL_$(1)))" \
              LIB_FAST="$(strip $(LIB_FAST_$(1)))" \
              DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+             HOLD_CELLS="$(HOLD_CELLS)" \
              NUM_CORES=$(LAYOUT_THREADS) \
              $(foreach name,$(LAYOUT_OVERRIDES),$(if $($(name)),$(name)=$($(name))))
 

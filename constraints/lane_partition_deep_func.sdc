@@ -8,7 +8,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Release 1.3 speed grade, 1.16875 GHz. The layout also serves the nominal rate, and a run that times
+# Speed grade of 1.16875 GHz. The layout also serves the nominal rate, and a run that times
 # or simulates it there sets nominal_rate.
 if {[info exists ::nominal_rate] && $::nominal_rate} {
     set clock_period    941
@@ -26,8 +26,9 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Clock latency budget
 # The top's tree is budgeted 170 ps from the clock root to this block's clock pin and this block's own
 # tree 230 ps, since the clock gates in front of the SRAMs, the gearbox words and the delay line add a
-# level to the tree (release 1.1 split the 400 ps as 150 and 250). Port budgets below count from the mean register arrival, so neither value moves a slack;
-# before the tree the ideal latency stands for the whole budget.
+# level to the tree. The taller outline puts the clock pin 4.3 um farther from the spine centre, about
+# 3 ps of the top's margin, so the split stands. Port budgets below count from the mean register
+# arrival, so neither value moves a slack; before the tree the ideal latency stands for the whole budget.
 set clock_pin_latency   170
 set clock_tree_latency  230
 
@@ -95,13 +96,13 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 # ----------------------------------------------------------------------------
 
 # Each budget is the top's share of a full cycle, counted from the mean register arrival, because the
-# top balances its spine flops to this block's flops. Receive and transmit add 125 ps to the top's
-# 425 and 380 ps for the wires that cross the other row. Spine inputs come from spine flops (clock to
-# output and 230 ps of wire). Spine outputs leave this block 250 ps for its flop and the path to the
-# pin, and the partial syndromes 185 ps, because the spine weighs, sums and tests them in the same cycle
-# (the scan flop has only an inverted output, so an inverter and the gate that forces the syndromes to
-# zero outside their valid cycle stand between it and the pin). At 855.6 ps the top's shares of the
-# spine outputs shrink by the 85.4 ps that the period lost, and the others are absolute.
+# top balances its spine flops to this block's flops. Receive and transmit add 131 ps to the top's
+# 425 and 380 ps for the repeated M7 wires that cross the other row. Spine inputs come from spine flops
+# (clock to output and 230 ps of wire). Spine outputs leave this block 250 ps for its flop and the path
+# to the pin, and the partial syndromes 185 ps, because the spine weighs, sums and tests them in the
+# same cycle (the scan flop has only an inverted output, so an inverter and the gate that forces the
+# syndromes to zero outside their valid cycle stand between it and the pin). The spine's own wires to
+# its centre grow by 4.3 um, about 3 ps, which its shares hold.
 # Scan ports take 600 ps each way, which the top's scan ports and spine flops fit on either side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -109,9 +110,9 @@ set outside [at_mean_arrival clk]
 # The top delivers at least 60 ps to the receive inputs at FF: the north row's lanes cross the south
 # row, and the top pads the south row's short lanes for hold. Without it this block padded every
 # receive bit, which cost the north row about 180 ps of setup at SS.
-set_input_delay  {*}$outside -max 550 $receive_inputs
+set_input_delay  {*}$outside -max 556 $receive_inputs
 set_input_delay  {*}$outside -min 60  $receive_inputs
-set_output_delay {*}$outside -max 505 $transmit_outputs
+set_output_delay {*}$outside -max 511 $transmit_outputs
 set_output_delay {*}$outside -min 0   $transmit_outputs
 
 set_input_delay  {*}$outside -max 300 $spine_inputs

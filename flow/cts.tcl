@@ -3,11 +3,13 @@
 # ============================================================================
 
 source flow/lib/design.tcl
+source flow/lib/pins.tcl
 source flow/lib/checks.tcl
 stage_setup
 
 read_stage_db
 set_wire_model
+set_level_padding
 read_constraints
 
 # Level's clock tree
@@ -23,7 +25,7 @@ report_clock_latency_budget $reports_dir/clock.txt
 # buffers must not take it.
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [watched_setup_slacks]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set after_hold [watched_setup_slacks]
 set out [open $reports_dir/hold_repair.txt w]
 dict for {label slack} $before_hold {
@@ -33,6 +35,9 @@ dict for {label slack} $before_hold {
     puts $line
 }
 close $out
+
+# Repair may rebuild an inverter pair and the gate before it into one gate that drives a port.
+buffer_shared_outputs $port_buffer
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement is not legal: $message"

@@ -9,6 +9,7 @@ stage_setup
 
 read_stage_db
 set_wire_model
+set_level_padding
 read_constraints
 
 # Port buffers
@@ -22,6 +23,9 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair may rebuild an inverter pair and the gate before it into one gate that drives a port.
+buffer_shared_outputs $port_buffer
 
 # Legal placement
 detailed_placement

@@ -8,6 +8,7 @@ stage_setup
 
 read_stage_db
 set_wire_model
+set_level_padding
 read_extracted_parasitics
 read_constraints 1
 

@@ -10,6 +10,7 @@ stage_setup
 
 read_stage_db
 set_wire_model
+set_level_padding
 read_constraints
 
 # First placement, by wire length alone, to stitch the chains by location

@@ -8,6 +8,7 @@ stage_setup
 
 read_stage_db
 set_wire_model
+set_level_padding
 estimate_parasitics -placement
 read_constraints 1
 
@@ -19,7 +20,7 @@ global_route -congestion_report_file $reports_dir/congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 

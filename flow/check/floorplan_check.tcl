@@ -32,9 +32,14 @@ set core [$block getCoreArea]
 # ----------------------------------------------------------------------------
 
 # Standard cells are projected to the routed block by the growth still to come after global placement
-# (repair, clock tree, hold buffers); taps and macros stay. The floorplan's own cell_area_growth counts
-# from the synthesized netlist, of which placement has already taken about a third.
-set placed_cell_growth [expr {1.0 + ($cell_area_growth - 1.0) * 0.6}]
+# (repair, clock tree, hold buffers); taps and macros stay. A level's placed_cell_growth gives that
+# growth as measured on its routed layouts; else it is taken as 60% of the floorplan's
+# cell_area_growth, which counts from the synthesized netlist.
+if {[info exists placed_cell_growth]} {
+    set growth $placed_cell_growth
+} else {
+    set growth [expr {1.0 + ($cell_area_growth - 1.0) * 0.6}]
+}
 set used 0.0
 set projected 0.0
 foreach inst [$block getInsts] {
@@ -47,7 +52,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
         set projected [expr {$projected + $area}]
     } else {
-        set projected [expr {$projected + $placed_cell_growth * $area}]
+        set projected [expr {$projected + $growth * $area}]
     }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - [notch_area]}]

@@ -6,7 +6,7 @@
 # that the routed wires move as little as possible. Repair works on the extracted wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 

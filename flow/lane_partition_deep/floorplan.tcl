@@ -78,14 +78,16 @@ if {[llength $srams] != $sram_columns * $sram_rows} {
 set sram_width  [microns [[$db findMaster $sram_master] getWidth]]
 set sram_height [microns [[$db findMaster $sram_master] getHeight]]
 
-# Each SRAM sits on the grid by itself, so a column has a small gap between its two macros.
+# Each SRAM sits on the grid by itself, so a column has a small gap between its two macros. The
+# columns stand on the rows kept for the receive logic, and their top is reported against half height.
 set row_pitch [expr {ceil($sram_height / $macro_grid) * $macro_grid}]
-set column_top [expr {$height / 2.0 - $sram_top_below_middle}]
-set column_bottom [expr {floor(($column_top - ($sram_rows - 1) * $row_pitch - $sram_height) / $macro_grid) * $macro_grid}]
-if {$column_bottom < 0} {
-    puts "SRAM columns reach above half height in a core of [format %.1f $height] um"
-    set column_bottom 0.0
+set column_bottom [expr {ceil($sram_south_space / $macro_grid) * $macro_grid}]
+set column_top [expr {$column_bottom + ($sram_rows - 1) * $row_pitch + $sram_height}]
+if {$column_top > $height - $row_height} {
+    flow_fail "SRAM columns reach [format %.2f $column_top] um in an outline of [format %.2f $height] um"
 }
+puts [format "SRAM columns: %.2f to %.2f um, top %+.2f um from half height" \
+          $column_bottom $column_top [expr {$column_top - $height / 2.0}]]
 set column_height [expr {($sram_rows - 1) * $row_pitch + $sram_height}]
 set column_pitch [expr {$sram_width + $sram_channel}]
 

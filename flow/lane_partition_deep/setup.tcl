@@ -8,16 +8,20 @@
 
 # Final utilization: standard cells, taps and SRAMs over the core of the routed block. Repair, the
 # clock tree and hold buffers add about 15% to the standard-cell area of the scan netlist (flops
-# counted as their scan twins), so the core is sized for the cells as they will be at the end. The
-# check after global placement projects the final figure by the same growth.
+# counted as their scan twins), so the core is sized for the cells as they will be at the end.
 set target_utilization     0.46
 set cell_area_growth       1.15
+
+# The target check projects the standard cells of the global placement to the routed block by this
+# growth. Measured from global placement to the final layout, taps aside: 2,933.7 to 3,170.3 um2
+# (8.1%) with the 64-word SRAMs, 2,990.3 to 3,213.1 um2 (7.5%) with the 128-word ones.
+set placed_cell_growth     1.08
 set utilization_tolerance  {-0.01 0.01}
 set aspect_ratio           2.0
 
-# Release 1.0's outline, which the top's floorplan and pins are built around. Width in sites must be
-# odd and height in rows even, as below.
-set fixed_outline          {66.906 134.460}
+# Fixed outline on the top's 2.16 um partition grid. Width in sites must be odd and height in rows
+# even, as below.
+set fixed_outline          {66.906 141.480}
 
 # Width is an odd number of sites, so that a copy mirrored about its y axis keeps every M3 pin on the
 # top's M3 tracks. Height is an even number of rows.
@@ -30,7 +34,8 @@ set row_height             0.270
 # ----------------------------------------------------------------------------
 
 # Two columns of two against the west edge, pins facing east, each with a channel on its pin side.
-# The columns end just below half height; receive logic lies under them. Macro corners sit on a
+# The columns stand 8.64 um (32 rows) above the south edge and reach about
+# 6 um above half height; the receive gearbox and marker logic lie under them. Macro corners sit on a
 # 2.16 um grid, which is a whole number of rows and of M4 tracks.
 set sram_master            fakeregfile_128x64
 set sram_orientation       MY
@@ -38,7 +43,7 @@ set macro_orientations     [dict create $sram_master $sram_orientation]
 set sram_columns           2
 set sram_rows              2
 set sram_channel           8.0
-set sram_top_below_middle  2.16
+set sram_south_space       8.64
 set macro_grid             2.16
 set macro_halo             2.0
 
@@ -116,8 +121,16 @@ set synchronizer_first     {first_stage}
 # ----------------------------------------------------------------------------
 
 set port_buffer            BUFx2_ASAP7_75t_R
-set place_density          0.60
-set place_seed             1
+# The syndrome accumulators' window selects (AOI22, OAI22 and their three-input forms, five pins in
+# six sites, on select nets of 9 to 22 loads) gather in clusters of about 9 cells a square um. At a
+# density of 0.60 the router left 571 violations there on M2 to M4; a density of 0.50 and a free site
+# on the right of each select gate routed clean. make's PLACE_DENSITY and FLOW_SEED override the
+# density and seed.
+set place_density          [env_value PLACE_DENSITY 0.50]
+set place_seed             [env_value FLOW_SEED 1]
+set placement_padding {
+    {{AOI22* OAI22* AOI221* OAI221*} 0 1}
+}
 set setup_margin           10
 
 # Flat timing reads hold inside a block a few ps worse than the block alone, and port budgets count

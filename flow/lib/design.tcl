@@ -110,6 +110,40 @@ proc read_constraints {{tree_built 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement padding
+# ----------------------------------------------------------------------------
+
+# Sites kept free beside the masters of the level's placement_padding, {masters left right} each.
+# The placer and the legalizer do not keep it in the database, so each stage that places cells sets
+# it again.
+proc set_level_padding {} {
+    if {![info exists ::placement_padding]} {
+        return
+    }
+    foreach entry $::placement_padding {
+        lassign $entry patterns left right
+        set masters [get_lib_cells -quiet $patterns]
+        if {![llength $masters]} {
+            flow_fail "placement padding: no cell matches $patterns"
+        }
+        set_placement_padding -masters $masters -left $left -right $right
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The delay cells are barred with the other cells that no repair may choose, and freed for hold
+# repair alone, so that no setup or electrical repair leaves one on a late path.
+proc repair_hold {margin} {
+    set cells [env_value HOLD_CELLS]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
+
+# ----------------------------------------------------------------------------
 # Stage outputs
 # ----------------------------------------------------------------------------
 
