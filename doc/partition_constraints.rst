@@ -1,13 +1,14 @@
 Belluno-FEC partition constraints
 =================================
 
-``lane_partition`` is hardened once and placed four times in ``belluno_fec``:
-``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1``
-(south-east) and ``u_part3`` (north-east) mirrored about the spine (MY). One
-set of constraints holds in all four placements. It stands in
-``constraints/lane_partition_func.sdc`` and
-``constraints/lane_partition_shift.sdc``, one file for each mode, in ps and
-fF. This note gives where each number comes from and how the four copies
+``lane_partition_deep`` is hardened once and placed four times in
+``belluno_fec_deep``: ``u_part0`` (south-west) and ``u_part2`` (north-west)
+in R0, ``u_part1`` (south-east) and ``u_part3`` (north-east) mirrored about
+the spine (MY). Its outline is 66.906 by 141.48 um. One set of constraints
+holds in all four placements. It stands in
+``constraints/lane_partition_deep_func.sdc`` and
+``constraints/lane_partition_deep_shift.sdc``, one file for each mode, in ps
+and fF. This note gives where each number comes from and how the four copies
 meet them in the flat timing of the layout.
 
 1 Clocks and latency budget
@@ -27,28 +28,31 @@ the spine edge.
    * - ``clk``
      - 855.6 ps
      - 10 ns
-     - main clock, the speed grade of release 1.3
+     - main clock, at the speed grade
    * - ``ring_clk``
      - 4.0 ns
      - 10 ns
      - asynchronous to ``clk``
 
 The functional period is the speed grade's (Belluno-FEC specification,
-section 15). A layout that meets it also meets the nominal 941 ps, since
-every port budget below is either absolute or the top's share of a longer
-cycle.
+sections 15 and 16). A layout that meets it also meets the nominal 941 ps,
+since every port budget below is either absolute or the top's share of a
+longer cycle.
 
 The clock latency budget follows the clock plan of the Belluno-FEC
 specification, section 11: 170 ps from the clock root to the partition's
 clock pin and 230 ps from the pin to the partition's registers, against the
-specification's 600 ps of insertion delay. Release 1.2's tree, with its clock
-gates, has a mean of about 210 ps from the pin to the registers at SS, where
-release 1.1's had 158 ps, so the budget moved 20 ps from the partition to the
-top (releases 1.0 and 1.1 had 150 and 250 ps). Release 1.3's tree has a mean
-of 195 ps (section 5). The constraints state the first as
-a source latency of ``clk`` and, before the partition's tree is built, the
-second as its ideal latency. After the tree the partition's own latency is
-propagated.
+specification's 600 ps of insertion delay. The partition's tree, with the
+clock gates of the SRAM ports, the gearbox words and the delay line, has a
+mean of 205 ps from the pin to the registers at SS on extracted wires, so
+25 ps of its share are spare. The clock pin sits at half the partition's
+height, and the 141.48 um outline puts it 4.3 um farther from the spine
+centre than the 134.46 um outline of the 64-word part did. At the repeated
+wire's delay of section 4 that adds about 3 ps to the top's path to each
+pin, which reached it 25 ps within its budget, so the split stands. The
+constraints state the first value as a source latency of ``clk`` and, before
+the partition's tree is built, the second as its ideal latency. After the
+tree the partition's own latency is propagated.
 
 Every port budget counts from the mean arrival of the clock at the
 partition's registers (the sign-off helper's ``at_mean_arrival``), and the
@@ -63,7 +67,7 @@ report.
 
 Both modes carry the specification's uncertainty of 30 ps for setup and 10 ps
 for hold on both clocks. Cell and wire delays are derated by 5% early and late
-for on-chip variation. The SRAM (``fakeregfile_64x64``) has a typical view
+for on-chip variation. The SRAM (``fakeregfile_128x64``) has a typical view
 only, so it takes twice that derate, 10%. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, as at the block's own pins.
 The timing views are written without the input driver, because the top's own
@@ -104,22 +108,40 @@ one shift period.
 A budget is the part of the cycle that lies outside the partition, given as
 the input delay of an input or the output delay of an output and counted from
 the mean register arrival. The partition keeps the rest, less the uncertainty.
-The line and host budgets are absolute, so at 855.6 ps the partition keeps
-85.4 ps less than at 941 ps on its receive inputs, transmit outputs and spine
-inputs (275.6, 320.6 and 525.6 ps), and the top gives up those 85.4 ps on the slot and
-syndrome outputs, whose partition shares stay 250 and 185 ps. Every minimum
-delay is 0 but the receive inputs', so that hold is met with no delay
-outside the partition. The receive inputs take 60 ps: the top must deliver
-every receive pin of every copy no earlier than 60 ps after the copy's mean
-register clock arrival at FF. The north row's lanes cross the south row and
-carry that delay in their wire, and the top pads the south row's short lanes
-for hold through the partition's fast view. With a minimum of 0 the
-partition padded every receive bit itself, about 290 cells that cost the
-north row's lanes about 180 ps of setup at SS, more than the 85.4 ps by
-which the cycle shrank. The groups below are the variables of the
-functional constraints.
 
-.. list-table:: Port budgets in the functional mode.
+The line and host budgets are absolute. The block's own 425 ps of input delay
+and 380 ps of output delay are the SerDes figures, and the top adds the wire
+that crosses the other row. The north row's receive lanes cross the south
+row, and the south row's transmit lanes the north row, on M7 above the
+partitions with their repeaters in the row channel. That crossing is allowed
+131 ps: 125 ps for a row of the 134.46 um outline, and 6 ps for the 8.6 um of
+M7 that the taller rows add. The top's repeated M7 took 96 ps over the
+150 um from the die's south edge to the north row at SS, 0.65 ps a um, and
+8.6 um of it is 5.6 ps. The partition then keeps
+269.6 ps of the cycle on its receive inputs and 314.6 ps on its transmit
+outputs.
+
+The spine's budgets are the top's shares of the cycle. The spine inputs give
+the spine 300 ps for a flip-flop's clock to output and its wire, and the
+partition keeps 525.6 ps. The slot outputs leave the partition 250 ps for its
+flip-flop and the path to the pin, and the syndrome outputs 185 ps, because
+the spine weighs, sums and tests the partial syndromes in the same cycle
+(Belluno-FEC specification, section 14.5). The spine's wires from the
+partition's edge to its centre grow by 4.3 um with the taller outline, about
+3 ps, which the spine's shares hold.
+
+Every minimum delay is 0 but the receive inputs', so that hold is met with no
+delay outside the partition. The receive inputs take 60 ps: the top must
+deliver every receive pin of every copy no earlier than 60 ps after the
+copy's mean register clock arrival at FF. The north row's lanes cross the
+south row and carry that delay in their wire, and the top pads the south
+row's short lanes for hold through the partition's fast view. With a minimum
+of 0 the partition would pad every receive bit itself, about 290 cells that
+cost the north row's lanes about 180 ps of setup at SS.
+
+The groups below are the variables of the functional constraints.
+
+.. list-table:: Port budgets in the functional mode (ps).
    :header-rows: 1
    :widths: 18 30 8 8 36
 
@@ -131,16 +153,15 @@ functional constraints.
    * - ``receive_inputs``
      - ``rx_data[99:0]``, ``rx_valid``
      - ``clk``
-     - 550 in, 60 min
-     - The block's input delay of 425 ps, and 125 ps for the north row's
-       receive lanes, which cross the south row on M7 and are buffered in
-       the row channel. The minimum is the top's, as above
+     - 556 in, 60 min
+     - The block's input delay of 425 ps and 131 ps for the crossing of the
+       south row. The minimum is the top's, as above
    * - ``transmit_outputs``
      - ``tx_data[99:0]``, ``tx_valid``
      - ``clk``
-     - 505 out
-     - The block's output delay of 380 ps, and 125 ps for the south row's
-       transmit lanes across the north row
+     - 511 out
+     - The block's output delay of 380 ps and 131 ps for the crossing of the
+       north row
    * - ``spine_inputs``
      - ``deskew_arm``, ``read_start``, ``lane_data``, ``lane_valid``,
        ``lane_pos``, ``poison``, ``poison_valid``, ``am_interval``,
@@ -159,12 +180,10 @@ functional constraints.
      - ``syndrome``, ``syndrome_valid``
      - ``clk``
      - 640 out
-     - 185 ps left to the partition (855.6 - 30 - 185, rounded down),
-       because the spine weighs, sums and tests the partial syndromes in the
-       same cycle. The scan flip-flop has an inverted output only, so one
-       inverter and the gate that forces the syndromes to zero outside their
-       valid cycle stand between it and the pin. Release 1.2 gave 726 out at
-       941 ps, and release 1.1 771 out, 140 ps, without the gate
+     - 185 ps left to the partition (855.6 - 30 - 185, rounded down). The
+       scan flip-flop has an inverted output only, so one inverter and the
+       gate that forces the syndromes to zero outside their valid cycle
+       stand between it and the pin
    * - ``test_inputs``, ``test_outputs``
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
@@ -193,11 +212,10 @@ functional constraints.
 
 In the shift mode every port has 5500 ps in and out, and the receive inputs
 keep their minimum of 60 ps, which the top's wires and hold cells deliver in
-every mode. The ring's chain runs
-from partition to partition, so an input and an output budget together cover
-the 10 ns shift period and 1 ns of wire, leaving each partition 4470 ps. The
-scan enable reaches flip-flops of both clocks and takes the budget against
-each.
+every mode. The ring's chain runs from partition to partition, so an input and
+an output budget together cover the 10 ns shift period and 1 ns of wire,
+leaving each partition 4470 ps. The scan enable reaches flip-flops of both
+clocks and takes the budget against each.
 
 5 Boundary timing of the four copies
 ------------------------------------
@@ -209,20 +227,21 @@ functional mode and with the top's constraints, and takes for every port
 group of every copy the worst slack of the paths that cross its pins. It also
 reads the clock arrival at each copy's clock pin and the mean arrival of the
 copy's registers behind it, and fails if a slack is negative or a latency is
-over its budget. The tables below are its output for the layouts of release run
-rel13, which the generated text names.
+over its budget. The tables below are its output for the run that the
+generated text names, with the budgets of that run. They are not yet those of
+the 141.48 um outline, whose flat layout has not been timed with them.
 
 .. include:: generated/boundary_report.rst
 
-Every group of every copy has positive slack at both corners, and every
-clock pin is reached within its budget. The mirrored copies differ little.
-The least setup margin is on the partial syndromes, which the partition must
-launch within 185 ps and the spine must weigh, sum and test within the rest
-of the 855.6 ps cycle. The receive inputs of the north row now have more
-setup margin than those of the south row, since neither carries the
-partition's hold cells any more, and all four copies meet their hold at FF
-by the same 32.5 ps, the south row's through the top's own hold cells.
-``u_part3``'s ring groups show less setup margin than the others, because
-its ``ring_out_*`` and ``ring_out_ready`` are the block's own ring ports,
-with the top's budget of 2000 ps. The test controls are constant in the
-functional mode and have no timed path.
+In that run every group of every copy had positive slack at both corners, and
+every clock pin was reached within its budget. The mirrored copies differ
+little. The least setup margin is on the partial syndromes, which the
+partition must launch within 185 ps and the spine must weigh, sum and test
+within the rest of the 855.6 ps cycle. The receive inputs of the north row
+have more setup margin than those of the south row, since neither carries
+the partition's hold cells, and all four copies meet their hold at FF by the
+same 32.5 ps, the south row's through the top's own hold cells.
+``u_part3``'s ring groups show less setup margin than the others, because its
+``ring_out_*`` and ``ring_out_ready`` are the block's own ring ports, with
+the top's budget of 2000 ps. The test controls are constant in the functional
+mode and have no timed path.

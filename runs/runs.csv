@@ -55,3 +55,19 @@ drc4,2026-12-26,70d2c47,lane_partition,sign-off drc draws seeds 29 to 81 (odd) o
 drc4,2026-12-26,70d2c47,belluno_fec,sign-off drc draws seeds 13 to 18 on release 1.2 (120 of 136 SRAM and channel windows with earlier draws; all PASS),,,,,0,,,,0,drc4.rst
 drc5,2026-12-26,be68026,lane_partition,sign-off drc draws seeds 1 to 36 on rel13 (20 of 21 SRAM windows with seed 0; all PASS),,,,,0,,,,11.22,rel13.rst
 drc5,2026-12-26,be68026,belluno_fec,"sign-off drc draws seeds 1-6, 41-45, 81-84 on rel13 (124 of 136 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,2.74,rel13.rst
+dp0,2026-12-26,c97a76b + synthesis bars,lane_partition_deep,synthesis (FAx1 and HAxp5 barred; 722 FAx1 before),-45 (estimate; -39 before),,,,,3717.2,21519,,,dp.rst
+dp0,2026-12-26,c97a76b + synthesis bars,belluno_fec_deep,synthesis (FAx1 and HAxp5 barred; 804 FAx1 before),+3 (estimate; 0 before),,,,,1640.1,12881,,,dp.rst
+dp1,2026-12-26,"c97a76b + outline, bars, budgets",lane_partition_deep,route FAIL (571 router violations; density 0.60),+8.7 (global route),0,,0,571,3169.9 (movable),,,,dp.rst
+dp2,2026-12-26,dp1 + density 0.55,lane_partition_deep,cts (placement trial; tightest gcell 120%),met (flow),0,met,,,3155.4,,,,dp.rst
+dp3,2026-12-26,dp1 + routability-driven placement,lane_partition_deep,cts (placement trial; tightest gcell 117%),met (flow),0,met,,,3165.6,,,,dp.rst
+dp4,2026-12-26,"dp1 + routability-driven, target 0.8",lane_partition_deep,cts (placement trial; tightest gcell 118%),met (flow),0,met,,,3138.7,,,,dp.rst
+dp5,2026-12-26,dp1 + padding right 1,lane_partition_deep,route FAIL (215 router violations),met (flow),0,met,0,215,,,,,dp.rst
+dp6,2026-12-26,dp1 + padding left 1 right 1,lane_partition_deep,route FAIL (297 router violations),met (flow),0,met,0,297,,,,,dp.rst
+dp7,2026-12-26,dp1 with the netlist of c97a76b (FAx1 kept),lane_partition_deep,route FAIL (594 router violations),-3.5 (cts),-0.0069,met,0,594,3106.7,,,,dp.rst
+dp8,2026-12-26,dp5 + density 0.50,lane_partition_deep,route (0 violations),-2.9 (route; node_id to ring_clk at a 303 ps budget),-0.0029,met,0,0,3226.8,,,,dp.rst
+dp9,2026-12-26,"dp8, spine budgets back to 300/575/640",lane_partition_deep,final; signoff slack PASS; electrical FAIL (3 syndrome ports gate-driven),+17.5,0,+9.8,0,0,3225.5,26386,,10.65,dp.rst
+dp10,2026-12-26,dp9 + buffer-to-pin nets kept,lane_partition_deep,final (same netlist as dp9; not signed off),+17.5,0,+9.8,0,0,3225.5,26386,,10.65,dp.rst
+dp11,2026-12-26,dp9 + port buffers again after repair,lane_partition_deep,"final, views, GDS; signoff slack, electrical, clocks PASS",+24.2,0,+9.65,0,0,3213.1,26206,,11.79,dp.rst
+dp12,2026-12-26,dp11 + target check's measured growth,lane_partition_deep,"final, views, GDS (DEF identical to dp11); check-targets PASS",+24.2,0,+9.65,0,0,3213.1,26206,,11.79,dp.rst
+dp13,2026-12-26,dp12 without the kept buffer-to-pin nets,lane_partition_deep,"final, views, GDS (DEF identical to dp11)",+24.2,0,+9.65,0,0,3213.1,26206,,11.79,dp.rst
+dp14,2026-12-26,dp13 (shared scripts on the top),belluno_fec_deep,"final (check of the shared scripts with dp13 views; not timed flat, not signed off)",+18.1 (flow),0,+18.0 (flow),0,0,3093.1 (with taps),23839,,1.89,dp.rst

@@ -87,13 +87,13 @@ load_ff   = 5.0
 [[timing.port]]
 name     = "rx_*"
 modes    = ["func"]
-input_ns = [0.06, 0.55]
+input_ns = [0.06, 0.556]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "tx_*"
 modes     = ["func"]
-output_ns = [0.0, 0.505]
+output_ns = [0.0, 0.511]
 load_ff   = 5.0
 
 # Spine, clk
