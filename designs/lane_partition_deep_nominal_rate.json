@@ -59,9 +59,12 @@
       "tb/belluno_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "DESKEW_WORDS": 128
+    },
     "data": [
-      "tests/cases/codeword_pairs.hex",
-      "tests/cases/rx_words.hex"
+      "tests/cases/codeword_pairs_deep.hex",
+      "tests/cases/rx_words_deep.hex"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

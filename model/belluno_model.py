@@ -34,12 +34,33 @@ MARKER_COMMON      = 0xB52E6C1D
 MARKER_BITS        = 40
 MARKER_SYMBOLS     = 4
 AM_INTERVAL_RESET  = 4096
-AM_INTERVAL_MIN    = 10
 
-SKEW_LIMIT_BITS    = 3188
 BITS_PER_NS        = Fraction(425, 16)
+NOMINAL_PERIOD_PS  = 941
 DESKEW_WORD_BITS   = 50
-DESKEW_WORDS       = 64
+DESKEW_WORDS       = 128
+
+
+def skew_limit_bits(depth=DESKEW_WORDS):
+    # The earliest slot leads the latest by at most 2 x depth - 1 cycles
+    return LANE_WORD_BITS * (2 * depth - 1)
+
+
+def window_cycles(depth=DESKEW_WORDS):
+    # Whole superframes that hold the skew limit
+    limit_cycles = 2 * depth - 1
+    return SUPERFRAME_CYCLES * -(-limit_cycles // SUPERFRAME_CYCLES)
+
+
+def interval_min(depth=DESKEW_WORDS):
+    # Shortest marker period P in whole pairs with P > D + 25W
+    return (skew_limit_bits(depth) + LANE_WORD_BITS * window_cycles(depth)) // PAIR_BITS + 1
+
+
+SKEW_LIMIT_BITS    = skew_limit_bits()
+WINDOW_CYCLES      = window_cycles()
+WINDOW_BITS        = LANE_WORD_BITS * WINDOW_CYCLES
+AM_INTERVAL_MIN    = interval_min()
 
 # Main reset release in rising edges of clk, edge 1 being the first that
 # samples rst_n high; ring write timing in ring_clk cycles
@@ -482,9 +503,10 @@ def marker_positions(stream, stream_bits):
     return found
 
 
-def recover_lanes(words, pair_count, first_word=0):
+def recover_lanes(words, pair_count, first_word=0, window_bits=WINDOW_BITS,
+                  skew_limit=SKEW_LIMIT_BITS):
     # Marker search, lane order and deskew of a received word sequence. The
-    # first marker seen opens a window of one superframe; an attempt with a
+    # first marker seen opens a window of window_bits; an attempt with a
     # slot missing, or with a skew above the limit, is refused and the next
     # marker opens a new window. A marker that begins before first_word (the
     # first word taken after a reset) is not seen. Returns the lane of each
@@ -502,15 +524,15 @@ def recover_lanes(words, pair_count, first_word=0):
         chosen = []
         for markers in found:
             inside = [m for m in markers
-                      if opening <= m[0] < opening + SUPERFRAME_BITS]
+                      if opening <= m[0] < opening + window_bits]
             chosen.append(inside[0] if inside else None)
         if all(chosen):
             positions = [position for position, _ in chosen]
             skew = max(positions) - min(positions)
-            if skew <= SKEW_LIMIT_BITS:
+            if skew <= skew_limit:
                 break
             refused = skew
-        later = [e for e in events if e >= opening + SUPERFRAME_BITS]
+        later = [e for e in events if e >= opening + window_bits]
         opening = later[0] if later else None
     if opening is None:
         if refused is not None:
@@ -534,6 +556,45 @@ def skew_bits_from_ns(nanoseconds):
     return math.ceil(Fraction(nanoseconds) * BITS_PER_NS)
 
 
+def skew_bits_at_period(nanoseconds, period_ps):
+    # The same at another clock, 25 bits a cycle
+    return math.ceil(Fraction(str(nanoseconds)) * 1000 * LANE_WORD_BITS / Fraction(str(period_ps)))
+
+
+def window_outcomes(period_bits, arrivals, arm_bits, attempts,
+                    window_bits=WINDOW_BITS, skew_limit=SKEW_LIMIT_BITS):
+    # Alignment attempts of deskew_control after arming. Slot s sends a
+    # marker pulse at arrivals[s] + k x period_bits; pulses before arm_bits
+    # are not seen. A pulse opens a window of window_bits, which holds each
+    # slot's first pulse in it. A complete window is accepted when its skew
+    # is within the limit and refused otherwise; a window with a slot
+    # missing is retried when it is the first after arming and refused
+    # when it is not. The next pulse after a window's end opens the next.
+    # Returns (opening, outcome, skew) for each attempt up to the first
+    # accepted one.
+    def next_pulse(slot, after):
+        k = -(-(after - arrivals[slot]) // period_bits)
+        return arrivals[slot] + max(k, 0) * period_bits
+
+    results = []
+    start = arm_bits
+    for attempt in range(attempts):
+        opening = min(next_pulse(slot, start) for slot in range(len(arrivals)))
+        end = opening + window_bits
+        seen = [next_pulse(slot, opening) for slot in range(len(arrivals))]
+        if all(pulse < end for pulse in seen):
+            skew = max(seen) - min(seen)
+            outcome = "aligned" if skew <= skew_limit else "refused"
+        else:
+            skew = None
+            outcome = "retry" if attempt == 0 else "refused"
+        results.append((opening, outcome, skew))
+        if outcome == "aligned":
+            break
+        start = end
+    return results
+
+
 def read_offset(skew_bits, phase):
     # Cycles from the earliest slot's word completion to the latest slot's,
     # with the earliest slot's word starting at bit phase 0 to 24
@@ -542,17 +603,18 @@ def read_offset(skew_bits, phase):
             - word_end // LANE_WORD_BITS)
 
 
-def buffer_timing(offset, words=3 * DESKEW_WORDS):
+def buffer_timing(offset, depth=DESKEW_WORDS):
     # Edges relative to the completion of the slot's word 0 in its write
     # register: word w completes at 2w, is written to the SRAM at 2w+1 and is
     # read at 2w+offset. The margin is the number of edges from a read to the
     # overwrite of what it reads (the write register at 2w+2, the SRAM
-    # address at the write of word w+64). A collision is an SRAM read at an
-    # address that is written on the same edge or not yet written.
+    # address at the write of word w+depth). A collision is an SRAM read at
+    # an address that is written on the same edge or not yet written.
     source = "register" if offset <= 1 else "sram"
+    words = 3 * depth
     write_edges = {}
-    for word in range(words + DESKEW_WORDS):
-        write_edges.setdefault(word % DESKEW_WORDS, []).append(2 * word + 1)
+    for word in range(words + depth):
+        write_edges.setdefault(word % depth, []).append(2 * word + 1)
     margin = None
     collision = False
     for word in range(words):
@@ -560,7 +622,7 @@ def buffer_timing(offset, words=3 * DESKEW_WORDS):
         if source == "register":
             overwrite_edge = 2 * word + 2
         else:
-            address = word % DESKEW_WORDS
+            address = word % depth
             overwrite_edge = min(e for e in write_edges[address]
                                  if e > 2 * word + 1)
             if read_edge in write_edges[address] or read_edge <= 2 * word + 1:
@@ -571,13 +633,13 @@ def buffer_timing(offset, words=3 * DESKEW_WORDS):
             "collision": collision}
 
 
-def deskew_margin(skew_bits):
+def deskew_margin(skew_bits, depth=DESKEW_WORDS):
     # One row per bit phase of the earliest slot
     rows = []
     for phase in range(LANE_WORD_BITS):
         offset = read_offset(skew_bits, phase)
-        timing = buffer_timing(offset)
-        fits = (skew_bits <= SKEW_LIMIT_BITS and timing["overwrite_margin"] >= 1
+        timing = buffer_timing(offset, depth)
+        fits = (skew_bits <= skew_limit_bits(depth) and timing["overwrite_margin"] >= 1
                 and not timing["collision"])
         rows.append({"phase": phase, "read_offset": offset,
                      "source": timing["source"],

@@ -405,13 +405,13 @@ class PhysicalTest(unittest.TestCase):
     def test_marker_search_recovers_order_and_skew(self):
         rng = random.Random(16)
         pairs = []
-        for n in range(20):
+        for n in range(40):
             message_a = [rng.randrange(1024) for _ in range(514)]
             message_b = [rng.randrange(1024) for _ in range(514)]
-            pairs.append(model.encode_pair(message_a, message_b, marker=n % 10 == 0))
+            pairs.append(model.encode_pair(message_a, message_b, marker=n % 20 == 0))
         streams = model.concatenate_pairs(pairs)
-        stream_bits = 20 * 680
-        for largest in (3188, 1, 0):
+        stream_bits = 40 * 680
+        for largest in (6375, 1, 0):
             slot_lanes = list(range(16))
             rng.shuffle(slot_lanes)
             skews = [rng.randrange(largest + 1) for _ in range(16)]
@@ -420,16 +420,16 @@ class PhysicalTest(unittest.TestCase):
             if largest == 0:
                 skews = [0] * 16
             words = model.rx_words(streams, stream_bits, slot_lanes, skews, stream_bits // 25)
-            found = model.recover_lanes(words, 10)
+            found = model.recover_lanes(words, 20)
             self.assertEqual(found["slot_lanes"], slot_lanes)
             self.assertEqual(found["skew_bits"], largest)
-            mask = (1 << 6800) - 1
+            mask = (1 << 13600) - 1
             self.assertEqual(found["streams"], [stream & mask for stream in streams])
         skews = [0] * 16
-        skews[3] = 3189
+        skews[3] = 6376
         words = model.rx_words(streams, stream_bits, list(range(16)), skews, stream_bits // 25)
         with self.assertRaises(ValueError):
-            model.recover_lanes(words, 10)
+            model.recover_lanes(words, 20)
 
     def test_transmit_word_layout(self):
         rng = random.Random(17)
@@ -454,38 +454,96 @@ class PhysicalTest(unittest.TestCase):
 
 class DeskewTest(unittest.TestCase):
 
-    def test_limit_fits_on_every_bit_phase(self):
-        self.assertEqual(model.skew_bits_from_ns(120), 3188)
-        rows = model.deskew_margin(3188)
-        self.assertEqual(len(rows), 25)
-        self.assertEqual(max(row["read_offset"] for row in rows), 128)
-        self.assertEqual(min(row["read_offset"] for row in rows), 127)
-        self.assertTrue(all(row["fits"] for row in rows))
-        self.assertEqual(min(row["overwrite_margin"] for row in rows), 1)
+    def test_bounds_follow_the_depth(self):
+        self.assertEqual(model.DESKEW_WORDS, 128)
+        self.assertEqual((model.SKEW_LIMIT_BITS, model.WINDOW_CYCLES, model.AM_INTERVAL_MIN), (6375, 272, 20))
+        self.assertEqual((model.skew_limit_bits(64), model.window_cycles(64), model.interval_min(64)),
+                         (3175, 136, 10))
+        for depth in (64, 96, 128, 200):
+            limit = model.skew_limit_bits(depth)
+            window = 25 * model.window_cycles(depth)
+            shortest = model.interval_min(depth)
+            self.assertGreaterEqual(window, limit)
+            self.assertGreater(680 * shortest, limit + window)
+            self.assertLessEqual(680 * (shortest - 1), limit + window)
+        self.assertEqual(680 * 20 % 25, 0)
 
-    def test_121_ns_exceeds_the_buffer(self):
-        skew = model.skew_bits_from_ns(121)
-        self.assertGreater(skew, model.SKEW_LIMIT_BITS)
+    def test_limit_fits_on_every_bit_phase(self):
+        self.assertEqual(model.skew_bits_from_ns(240), 6375)
+        rows = model.deskew_margin(6375)
+        self.assertEqual(len(rows), 25)
+        self.assertEqual({row["read_offset"] for row in rows}, {255})
+        self.assertEqual({row["source"] for row in rows}, {"sram"})
+        self.assertTrue(all(row["fits"] for row in rows))
+        self.assertEqual(min(row["overwrite_margin"] for row in rows), 2)
+
+    def test_one_bit_beyond_is_refused(self):
+        rows = model.deskew_margin(6376)
+        self.assertEqual(max(row["read_offset"] for row in rows), 256)
+        self.assertFalse(any(row["fits"] for row in rows))
+        self.assertFalse(any(row["collision"] for row in rows))
+
+    def test_241_ns_exceeds_the_buffer(self):
+        skew = model.skew_bits_at_period(241, model.NOMINAL_PERIOD_PS)
+        self.assertEqual(skew, 6403)
         rows = model.deskew_margin(skew)
-        self.assertEqual(max(row["read_offset"] for row in rows), 129)
+        self.assertEqual(max(row["read_offset"] for row in rows), 257)
         self.assertFalse(any(row["fits"] for row in rows))
         self.assertTrue(any(row["collision"] for row in rows))
 
+    def test_skew_in_ns_at_the_grade(self):
+        self.assertLessEqual(model.skew_bits_at_period(218, 855.6), model.SKEW_LIMIT_BITS)
+        self.assertGreater(model.skew_bits_at_period(219, 855.6), model.SKEW_LIMIT_BITS)
+
     def test_read_offset_is_ceiling_of_skew(self):
-        for skew in range(0, 3300):
+        for skew in range(0, 6500):
             offsets = [model.read_offset(skew, phase) for phase in range(25)]
             self.assertEqual(max(offsets), math.ceil(skew / 25))
             self.assertEqual(min(offsets), skew // 25)
 
     def test_read_source_and_collisions(self):
-        for offset in range(0, 131):
-            timing = model.buffer_timing(offset)
-            self.assertEqual(timing["source"], "register" if offset <= 1 else "sram")
-            self.assertEqual(timing["collision"], offset == 129)
-            if offset >= 2:
-                self.assertEqual(timing["overwrite_margin"], 129 - offset)
-            else:
-                self.assertEqual(timing["overwrite_margin"], 2 - offset)
+        for depth in (64, 128):
+            for offset in range(0, 2 * depth + 3):
+                timing = model.buffer_timing(offset, depth)
+                self.assertEqual(timing["source"], "register" if offset <= 1 else "sram")
+                self.assertEqual(timing["collision"], offset == 2 * depth + 1)
+                if offset >= 2:
+                    self.assertEqual(timing["overwrite_margin"], 2 * depth + 1 - offset)
+                else:
+                    self.assertEqual(timing["overwrite_margin"], 2 - offset)
+
+
+class WindowTest(unittest.TestCase):
+
+    # Two groups of slots a full skew apart, armed after the early group's
+    # marker (the late group's marker opens the first window) or before it
+    def outcomes(self, pairs, late_first):
+        period = 680 * pairs
+        arrivals = [0] * 8 + [model.SKEW_LIMIT_BITS] * 8
+        arm = 2 * period + (100 if late_first else -100)
+        return model.window_outcomes(period, arrivals, arm, 8)
+
+    def test_shortest_interval_aligns_after_one_retry(self):
+        pairs = model.AM_INTERVAL_MIN
+        results = self.outcomes(pairs, True)
+        self.assertEqual([outcome for _, outcome, _ in results], ["retry", "aligned"])
+        self.assertEqual(results[-1], (3 * 680 * pairs, "aligned", 6375))
+        self.assertEqual(self.outcomes(pairs, False), [(2 * 680 * pairs, "aligned", 6375)])
+
+    def test_one_pair_less_is_refused_at_every_marker(self):
+        pairs = model.AM_INTERVAL_MIN - 1
+        results = self.outcomes(pairs, True)
+        self.assertEqual(len(results), 8)
+        self.assertEqual({(outcome, skew) for _, outcome, skew in results}, {("refused", 680 * pairs - 6375)})
+        self.assertEqual(self.outcomes(pairs, False)[-1][1], "aligned")
+
+    def test_skew_beyond_the_limit_is_refused(self):
+        for skew in (6376, 6403):
+            arrivals = [0] * 15 + [skew]
+            for arm in (100, 1000):
+                results = model.window_outcomes(13600, arrivals, arm, 6)
+                self.assertNotIn("aligned", [outcome for _, outcome, _ in results])
+                self.assertIn(("refused", skew), [(outcome, value) for _, outcome, value in results])
 
 
 class SuperframeTest(unittest.TestCase):
@@ -515,17 +573,28 @@ class SuperframeTest(unittest.TestCase):
 # ============================================================================
 
 
-class VectorTest(unittest.TestCase):
+class VectorTest:
+
+    # Each set is tested with the window and skew limit of its own part
+    vector_set = None
+    window_bits = None
+    skew_limit = None
 
     @classmethod
     def setUpClass(cls):
-        cls.pair_comments, cls.pair_words = read_hex_file(gen_vectors.PAIR_FILE)
-        cls.rx_comments, cls.rx_words = read_hex_file(gen_vectors.RX_FILE)
+        cls.files = gen_vectors.VECTOR_SETS[cls.vector_set]
+        cls.pair_comments, cls.pair_words = read_hex_file(cls.files["pair_file"])
+        cls.rx_comments, cls.rx_words = read_hex_file(cls.files["rx_file"])
         settings = cls.pair_comments[1].split()[1:]
         cls.settings = dict(zip(settings[0::2], (int(v) for v in settings[1::2])))
-        cls.texts = gen_vectors.file_texts(cls.settings["num_syndromes"])
+        texts = gen_vectors.file_texts(cls.settings["num_syndromes"])
+        cls.texts = {name: texts[name] for name in (cls.files["pair_file"], cls.files["rx_file"])}
+
+    def recover(self, words, pair_count, first_word=0):
+        return model.recover_lanes(words, pair_count, first_word, self.window_bits, self.skew_limit)
 
     def test_files_match_the_generator(self):
+        self.assertEqual(self.settings["am_interval"], self.files["am_interval"])
         for name, text in self.texts.items():
             path = os.path.join(CASES, name)
             with open(path) as handle:
@@ -583,7 +652,7 @@ class VectorTest(unittest.TestCase):
             self.assertEqual(tag, first)
 
     def test_case_coverage(self):
-        records = gen_vectors.build_pairs()
+        records = gen_vectors.build_pairs(settings=self.files)
         single_lanes = set()
         targets = set()
         places = {key: set() for key in ("clean", "a", "b")}
@@ -618,37 +687,59 @@ class VectorTest(unittest.TestCase):
     def test_receive_words(self):
         slot_lanes = [int(v) for v in self.rx_comments[2].split()[2:]]
         skews = [int(v) for v in self.rx_comments[3].split()[2:]]
-        self.assertEqual(max(skews) - min(skews), 3188)
+        spread = max(skews) - min(skews)
+        self.assertEqual(slot_lanes, self.files["slot_lanes"])
+        self.assertEqual(spread, self.skew_limit)
+        self.assertGreaterEqual(len({skew % 25 for skew in skews}), 12)
+        interval = self.settings["am_interval"]
         pairs = [received for _, received, _, _ in self.pairs()]
         stream_bits = len(pairs) * 680
         streams = model.concatenate_pairs(pairs)
         self.assertEqual(len(self.rx_words), stream_bits // 25)
         self.assertEqual(self.rx_words,
                          model.rx_words(streams, stream_bits, slot_lanes, skews, stream_bits // 25))
-        found = model.recover_lanes(self.rx_words, 40)
+        found = self.recover(self.rx_words, 40)
         self.assertEqual(found["slot_lanes"], slot_lanes)
-        self.assertEqual(found["skew_bits"], 3188)
+        self.assertEqual(found["skew_bits"], spread)
         mask = (1 << (40 * 680)) - 1
         self.assertEqual(found["streams"], [stream & mask for stream in streams])
 
         # Words starting inside the first marker instance align on the next
+        count = min(40, len(pairs) - interval - spread // 680 - 2)
         late = self.rx_words[60:] + self.rx_words[:60]
-        found = model.recover_lanes(late, 40)
-        self.assertEqual(found["skew_bits"], 3188)
-        start = 12 * 680
+        found = self.recover(late, count)
+        self.assertEqual(found["skew_bits"], spread)
+        start = interval * 680
         self.assertEqual(found["streams"],
-                         [model.cyclic_bits(stream, stream_bits, start, 40 * 680) for stream in streams])
-
+                         [model.cyclic_bits(stream, stream_bits, start, count * 680) for stream in streams])
 
         # Words of a reset that ends inside that instance
-        earliest = min(model.recover_lanes(self.rx_words, 40)["positions"]) // 25
-        for lead, start in ((0, 0), (1, 12 * 680)):
+        earliest = min(self.recover(self.rx_words, count)["positions"]) // 25
+        for lead, start in ((0, 0), (1, interval * 680)):
             first = earliest + lead
             release = first - model.FIRST_WORD_EDGE + 1
             self.assertEqual(model.first_word_after_reset(release), first)
-            found = model.recover_lanes(self.rx_words, 40, first)
+            found = self.recover(self.rx_words, count, first)
             self.assertEqual(found["streams"],
-                             [model.cyclic_bits(stream, stream_bits, start, 40 * 680) for stream in streams])
+                             [model.cyclic_bits(stream, stream_bits, start, count * 680) for stream in streams])
+
+
+class BaseVectorTest(VectorTest, unittest.TestCase):
+
+    # Release 1.3's files, at its one-superframe window and 3188-bit limit
+    vector_set = "base"
+    window_bits = 3400
+    skew_limit = 3188
+
+
+class DeepVectorTest(VectorTest, unittest.TestCase):
+
+    vector_set = "deep"
+    window_bits = model.WINDOW_BITS
+    skew_limit = model.SKEW_LIMIT_BITS
+
+    def test_interval_is_the_shortest(self):
+        self.assertEqual(self.settings["am_interval"], model.AM_INTERVAL_MIN)
 
 
 class TimingTest(unittest.TestCase):
