@@ -725,9 +725,10 @@ The findings are listed in the order in which they were raised.
      - serious
      - The bound is P > D + 25W, not P > 2D. Window of two superframes and a
        shortest interval of 20 pairs (specification, section 16.3).
-     - Bench run ``test=relock`` (two groups 6375 bits apart at 20 pairs,
-       main resets between their markers, which must align) and
-       ``test=ring`` (a write of 19 is refused).
+     - Bench run ``test=skew_refused`` (two groups 6375 bits apart at 20
+       pairs with three main resets released between their markers, each of
+       which must align on the expected pair; a write of 19 is ignored and a
+       19-pair stream never aligns).
    * - 67
      - Deep plan: a partition 142 um tall snaps to the 2.16 um partition grid
        and gives a top bounding box of 86,606 um2, over the goal of 86,500.
@@ -753,8 +754,10 @@ The findings are listed in the order in which they were raised.
      - serious
      - Phase-controlled runs at 20 pairs (544 lane words); both refusal cases
        kept.
-     - Bench runs ``test=skew`` (the latest slot's marker bit at the aligning
-       instance checked against the chosen phase) and ``test=skew_refused``.
+     - Bench runs ``test=skew`` (6375 bits on all 25 bit phases, the latest
+       slot's marker bit at the aligning instance checked against the chosen
+       phase), ``test=workload`` and ``test=skew_refused`` (6376 and
+       6403 bits).
    * - 70
      - Deep plan: release 1.3's power window starts from the 10-pair
        alignment at about cycle 1,087; at 20 pairs the workload aligns near
@@ -763,8 +766,9 @@ The findings are listed in the order in which they were raised.
      - serious
      - The window is taken from the deep workload's own alignment print, and
        the deep partition's limits give 2 mW to ``fakeregfile_128x64``.
-     - The power check of both deep levels, with the window checked against
-       the workload's alignment and loss prints.
+     - The power check of both deep levels, whose window (cycles 2225 to
+       6476) lies between the workload's alignment print (cycle 2037) and its
+       loss print (cycle 6774 at 855.6 ps, 6710 at 941 ps).
    * - 71
      - Deep plan: holding release 1.3's part and the derivative in one tree
        would make two designs. The new macro's footprint is 280.9 um2, not its
@@ -794,9 +798,10 @@ The findings are listed in the order in which they were raised.
        lock's branch for a candidate whose first check fails, which it reached
        at 941 ps.
      - minor
-     - A bench case forms a candidate whose first check fails, at the signed
-       period.
-     - The coverage check at 855.6 ps.
+     - A false marker forms a candidate whose first check fails, at the
+       signed period, and the 19-pair stream does so at every instance.
+     - Bench runs ``test=relock`` and ``test=skew_refused``, and the coverage
+       check at 855.6 ps.
    * - 75
      - Release 1.3 reading: about 90 drc draws on release 1.2's and 1.3's
        layouts never reached the partition's window (0,6), because the draws
@@ -812,7 +817,9 @@ The findings are listed in the order in which they were raised.
      - serious
      - Every field of the snapshot and of the read multiplexer is placed by a
        named offset that follows the skew's width.
-     - Bench runs ``test=ring`` and ``test=errors`` with skew above 4096 bits.
+     - Bench runs ``test=ring`` and ``test=errors``, which run with skew of
+       4096 bits or more, so that the skew's bit 12 is set when the counters
+       are read.
    * - 77
      - RTL review: the bench, the model and the vector set still held 10 pairs,
        3188 bits and a one-superframe window. Writes below 20 are refused, so

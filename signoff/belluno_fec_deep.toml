@@ -12,17 +12,16 @@ gds   = "build/belluno_fec_deep/9_final.gds"
 # ============================================================================
 # Power
 # ============================================================================
-# Steady traffic only. The workload prints "[1087] aligned" and then
-# "[5757] alignment lost (main reset)", 930.0 and 4,925.7 ns at 0.8556 ns a
+# Steady traffic only. The workload prints "[2037] aligned" and then
+# "[6774] alignment lost (main reset)", 1,742.9 and 5,795.8 ns at 0.8556 ns a
 # cycle; the resets and relocks that follow measure latency, not load. The
-# window runs from cycle 1275, 188 cycles after alignment, once the first
-# pairs are out, to cycle 5526, the same cycles as release 1.2's window at
-# 0.941 ns.
+# window runs from cycle 2225, 188 cycles after alignment, once the first
+# pairs are out, for 4251 cycles to cycle 6476, as long as release 1.3's.
 [power]
-from_ns = 1091.0
-to_ns   = 4728.0
+from_ns = 1903.7
+to_ns   = 5540.9
 
-# Release 1.3 targets in that window, release 1.2's scaled by the clock (151.0 and 11.0 mW at 941 ps).
+# Release 1.3's targets, release 1.2's scaled by the clock (151.0 and 11.0 mW at 941 ps).
 # The block's figure counts each partition at its own run's figure.
 [[goal]]
 figure = "power_mw"

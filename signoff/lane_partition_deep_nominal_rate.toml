@@ -13,9 +13,11 @@ synth = "build/lane_partition_deep/1_synth.v"
 def   = "build/lane_partition_deep/9_final.def"
 gds   = "build/lane_partition_deep/9_final.gds"
 
+# The workload aligns in cycle 2037 at 941 ps too and loses alignment in cycle
+# 6710, so cycles 2225 to 6476 are steady traffic at both rates.
 [power]
-from_ns = 1200.0
-to_ns   = 5200.0
+from_ns = 2093.7
+to_ns   = 6093.9
 
 [[mode]]
 name = "func"
