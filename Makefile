@@ -401,25 +401,39 @@ scan-shift: layout
 x-check:
 	tools/x_check.sh
 
-# The top's outline and pins against release 1.1's, so that the block drops into the chip's floorplan
-# unchanged; a copy with one pin moved by 0.1 um must fail.
-PIN_REFERENCE = tests/cases/belluno_fec_pins_release_1.1.txt
+# The top's pins against release 1.3's: names, directions, layers, edges and order along each edge, so
+# that the chip's routing to the block keeps its order; positions follow the outline.
+PIN_REFERENCE     = tests/cases/belluno_fec_pins_release_1.3.txt
+PIN_LEF           = build/$(TOP)/views/$(TOP).lef
+PIN_CHECK         = python3 scripts/pin_check.py --macro $(TOP) --reference $(PIN_REFERENCE)
+PIN_CHECK_BAD_DIR = $(OWN_CHECK_DIR)/pin_check_bad
 
 .PHONY: pin-check pin-check-bad
-pin-check: build/$(TOP)/views/$(TOP).lef
-	python3 scripts/pin_check.py --lef $< --reference $(PIN_REFERENCE)
+pin-check: $(PIN_LEF)
+	$(PIN_CHECK) --lef $<
 
-pin-check-bad: build/$(TOP)/views/$(TOP).lef
-	@mkdir -p $(OWN_CHECK_DIR)
-	@awk '/^  PIN rx_data\[0\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 = $$2 + 0.1; moved = 0 } { print }' $< \
-	    > $(OWN_CHECK_DIR)/moved_pin.lef
-	@if python3 scripts/pin_check.py --lef $(OWN_CHECK_DIR)/moved_pin.lef --reference $(PIN_REFERENCE) \
-	        > $(OWN_CHECK_DIR)/pin_check_bad.log 2>&1; then \
-	    cat $(OWN_CHECK_DIR)/pin_check_bad.log; echo "moved pin: passed the check"; exit 1; \
-	fi
-	@grep -F "expected 'pin rx_data[0] " $(OWN_CHECK_DIR)/pin_check_bad.log \
-	    || { cat $(OWN_CHECK_DIR)/pin_check_bad.log; echo "moved pin: failed the check, but not on the pin"; exit 1; }
-	@echo "moved pin: failed the check on the pin, as it must"
+# Two altered copies of the abstract must fail on the altered pin: rx_data[0] moved 0.5 um east, past
+# its neighbour, and scan_en moved from the west edge to the east edge.
+pin-check-bad: $(PIN_LEF)
+	@rm -rf $(PIN_CHECK_BAD_DIR)
+	@mkdir -p $(PIN_CHECK_BAD_DIR)
+	@awk '/^  PIN rx_data\[0\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 0.5; $$4 += 0.5; moved = 0 } { print }' \
+	    $< > $(PIN_CHECK_BAD_DIR)/order.lef
+	@awk '$$1 == "SIZE" { width = $$2 } /^  PIN scan_en$$/ { moved = 1 } \
+	    moved && $$1 == "RECT" { $$2 = width - 0.07; $$4 = width; moved = 0 } { print }' \
+	    $< > $(PIN_CHECK_BAD_DIR)/edge.lef
+	@for fault in order edge; do \
+	    case $$fault in \
+	        order) expected='pin rx_data[0]: out of order on the south edge' ;; \
+	        edge)  expected='pin scan_en: on the east edge, expected on the west edge' ;; \
+	    esac; \
+	    if $(PIN_CHECK) --lef $(PIN_CHECK_BAD_DIR)/$$fault.lef > $(PIN_CHECK_BAD_DIR)/$$fault.log 2>&1; then \
+	        cat $(PIN_CHECK_BAD_DIR)/$$fault.log; echo "pin fault $$fault: passed the check"; exit 1; \
+	    fi; \
+	    grep -F "$$expected" $(PIN_CHECK_BAD_DIR)/$$fault.log \
+	        || { cat $(PIN_CHECK_BAD_DIR)/$$fault.log; echo "pin fault $$fault: failed the check, but not on the pin"; exit 1; }; \
+	    echo "pin fault $$fault: failed the check on the pin, as it must"; \
+	done
 
 # Pictures of the routed levels with their spare cells and SRAM clock gates, committed as
 # doc/layout.png (top, in the README) and doc/layout_partition.png

@@ -8,8 +8,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Release 1.3 speed grade, 1.16875 GHz. The layout also serves the nominal rate, and a run that times
-# or simulates it there sets nominal_rate.
+# Speed grade of release 1.3, 1.16875 GHz, which the deep-deskew part keeps. The layout also serves the
+# nominal rate, and a run that times or simulates it there sets nominal_rate.
 if {[info exists ::nominal_rate] && $::nominal_rate} {
     set clock_period    941
 } else {
@@ -77,6 +77,9 @@ set ring_test_outputs   [get_ports {scan_out[4]}]
 
 # Budgets count from the mean register arrival. Scan ports have no functional use and take the budgets
 # of the receive and transmit ports of their clock.
+# The partition constraints add a share for the crossing to the line and host budgets of the lanes that
+# cross the other row: 141.48 um of partition and an 11.88 um row channel in the deep outline, 8.6 um
+# more M7 than in release 1.3. The boundary report gives what the top takes of each share.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -71,3 +71,7 @@ dp11,2026-12-26,dp9 + port buffers again after repair,lane_partition_deep,"final
 dp12,2026-12-26,dp11 + target check's measured growth,lane_partition_deep,"final, views, GDS (DEF identical to dp11); check-targets PASS",+24.2,0,+9.65,0,0,3213.1,26206,,11.79,dp.rst
 dp13,2026-12-26,dp12 without the kept buffer-to-pin nets,lane_partition_deep,"final, views, GDS (DEF identical to dp11)",+24.2,0,+9.65,0,0,3213.1,26206,,11.79,dp.rst
 dp14,2026-12-26,dp13 (shared scripts on the top),belluno_fec_deep,"final (check of the shared scripts with dp13 views; not timed flat, not signed off)",+18.1 (flow),0,+18.0 (flow),0,0,3093.1 (with taps),23839,,1.89,dp.rst
+dt1,2026-12-26,"c97a76b + dp11 flow changes + top floorplan, pin check",belluno_fec_deep,"final, views, GDS; flat +47.4 / +9.9; sign-off slack, electrical, clocks PASS; boundary budget use: 24 misses on 5 groups",+51.4,0,+17.5 (flat +9.9),0,0,2876.1,23391,,1.53,dt.rst
+dt2,2026-12-26,"a93550d + top floorplan, pin check",belluno_fec_deep,"final, views, GDS; flat +18.5 / +9.9; boundary budget use: 19 misses",+18.1 (flow),0,+9.9 (flat),0,0,2829.7,23767,,1.89,dt.rst
+dt3,2026-12-26,dt2 + top setup margin 40 ps,belluno_fec_deep,"final, views, GDS; flat +47.4 / +9.9; sign-off slack, electrical, clocks PASS; boundary budget use: 21 misses",+54.2,0,+17.5 (flat +9.9),0,0,2844.6,24075,,2.45,dt.rst
+dt4,2026-12-26,dt2 + top setup margin 80 ps,belluno_fec_deep,"final, views, GDS; flat +47.4 / +9.9; sign-off slack, electrical, clocks PASS; boundary budget use: 17 misses on 4 groups",+109.1,0,+17.4 (flat +9.9),0,0,2898.3,24258,,6.16,dt.rst

@@ -12,31 +12,57 @@ set run        [setting RUN ""]
 set report     [setting BOUNDARY_REPORT doc/generated/boundary_report.rst]
 set partition_sdc [input_file PARTITION_SDC_FUNC constraints/${partition_module}_func.sdc]
 
-# The partition's clock latency budget: to its clock pin, and from the pin to its registers
-set pin_budget_ps    [upper_limit PIN_LATENCY_LIMIT_PS    170]
-set inside_budget_ps [upper_limit INSIDE_LATENCY_LIMIT_PS 230]
+# The partition's clock latency budget, as its constraints state it: to its clock pin, and from the
+# pin to its registers
+proc sdc_number {sdc name {command ""}} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {$command eq ""} {
+        set command "set\\s+$name"
+    }
+    if {![regexp -line "^\\s*$command\\s+(\\d+(?:\\.\\d+)?)(?:\\s|$)" $text -> value]} {
+        check_fail "$sdc: no value of $name"
+    }
+    return $value
+}
+set pin_budget_ps    [upper_limit PIN_LATENCY_LIMIT_PS    [sdc_number $partition_sdc clock_pin_latency]]
+set inside_budget_ps [upper_limit INSIDE_LATENCY_LIMIT_PS [sdc_number $partition_sdc clock_tree_latency]]
 
 # ----------------------------------------------------------------------------
 # Port groups and budgets of the partition constraints
 # ----------------------------------------------------------------------------
 
-# Groups are the constraints' own variables (set NAME [get_ports {...}]), and a group's budget is the
-# -max delay that they give it in functional mode.
+# Groups are the constraints' own variables (set NAME [get_ports {...}]). A group's budget is the -max
+# delay that they give it in functional mode, its minimum the -min delay, and its clock the one whose
+# mean register arrival the delay counts from (set NAME [at_mean_arrival CLOCK]).
 proc read_port_groups {sdc} {
     set file [open $sdc]
     set text [string map [list "\\\n" " "] [read $file]]
     close $file
+    set references {}
+    foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
+        dict set references $variable $clock
+    }
     set groups {}
     foreach {line name patterns} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[get_ports\s+\{([^\}]*)\}\]\s*$} $text] {
-        dict set groups $name patterns $patterns
-        dict set groups $name budget ""
+        dict set groups $name [dict create patterns $patterns budget "" minimum "" clock ""]
     }
-    foreach {line command value name} [regexp -all -inline -line \
-            {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+(?:-max\s+)?(\d+)\s+\$(\w+)\s*$} $text] {
+    foreach {line command reference bound value name} [regexp -all -inline -line \
+            {^\s*set_(input|output)_delay\s+\{\*\}\$(\w+)\s+(?:-(max|min)\s+)?(-?\d+)\s+\$(\w+)\s*$} $text] {
         if {![dict exists $groups $name]} {
             check_fail "$sdc: a budget names $name, which is no port group"
         }
-        dict set groups $name budget "$value ($command)"
+        if {![dict exists $references $reference]} {
+            check_fail "$sdc: the budget of $name counts from $reference, which is no mean register arrival"
+        }
+        dict set groups $name clock [dict get $references $reference]
+        if {$bound ne "min"} {
+            dict set groups $name budget "$value ($command)"
+        }
+        if {$bound ne "max"} {
+            dict set groups $name minimum $value
+        }
     }
     if {![dict size $groups]} {
         check_fail "$sdc: no port group found"
@@ -58,6 +84,8 @@ proc port_group {groups name} {
 }
 
 set groups [read_port_groups $partition_sdc]
+set setup_uncertainty [sdc_number $partition_sdc setup_uncertainty {set_clock_uncertainty\s+-setup}]
+set hold_uncertainty  [sdc_number $partition_sdc hold_uncertainty  {set_clock_uncertainty\s+-hold}]
 
 # ----------------------------------------------------------------------------
 # One corner
@@ -107,6 +135,91 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Leaf drivers of an output pin's net inside the partition
+proc near_drivers {pin partition} {
+    set found {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_leaf] && [$other is_driver] && [string match $partition/* [get_full_name $other]]} {
+            lappend found $other
+        }
+    }
+    $connected finish
+    return $found
+}
+
+# A timing property in ps, or "" where no path sets it
+proc finite_property {pin name} {
+    set value [get_property $pin $name]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+        return $value
+    }
+    return ""
+}
+
+# Arrival in ps at a partition's rising-edge registers of a clock, SRAMs left out: {count mean early late},
+# the mean of the mid-edge, early and late arrivals
+proc register_mean {partition clock} {
+    set early {}
+    set late  {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match $partition/* [get_full_name $pin]] && [get_property [$pin instance] ref_name] ni $::macro_masters} {
+            lappend early [get_property $pin arrival_min_rise]
+            lappend late  [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $early]} {
+        check_fail "no $clock register found in $partition"
+    }
+    return [list [llength $early] [expr {([mean $early] + [mean $late]) / 2}] [mean $early] [mean $late]]
+}
+
+# The delay that the top takes of a pin's budget, as the partition constraints count it: from the
+# registers' mean arrival, which a late path takes at its late arrival and an early path at its early
+# arrival. An input's is the data arrival at its first cells inside the partition; an output's is what
+# the top leaves of the cycle, less the uncertainty, after the required time at its driver inside the
+# partition. Both thus include the few microns of wire between those cells and the pin.
+proc budget_use {pin partition direction arrivals period} {
+    lassign $arrivals count middle early_mean late_mean
+    set late  ""
+    set early ""
+    if {$direction eq "input"} {
+        foreach load [far_loads $pin $partition input] {
+            foreach edge {rise fall} {
+                set arrival [finite_property $load arrival_max_$edge]
+                if {$arrival ne ""} {
+                    set use [expr {$arrival - $late_mean}]
+                    set late [expr {$late eq "" ? $use : max($late, $use)}]
+                }
+                set arrival [finite_property $load arrival_min_$edge]
+                if {$arrival ne ""} {
+                    set use [expr {$arrival - $early_mean}]
+                    set early [expr {$early eq "" ? $use : min($early, $use)}]
+                }
+            }
+        }
+    } else {
+        foreach driver [near_drivers $pin $partition] {
+            foreach edge {rise fall} {
+                set arrival [finite_property $driver arrival_max_$edge]
+                set slack   [finite_property $driver slack_max_$edge]
+                if {$arrival ne "" && $slack ne ""} {
+                    set use [expr {$period - $::setup_uncertainty + $late_mean - ($arrival + $slack)}]
+                    set late [expr {$late eq "" ? $use : max($late, $use)}]
+                }
+                set arrival [finite_property $driver arrival_min_$edge]
+                set slack   [finite_property $driver slack_min_$edge]
+                if {$arrival ne "" && $slack ne ""} {
+                    set use [expr {$early_mean + $::hold_uncertainty - ($arrival - $slack)}]
+                    set early [expr {$early eq "" ? $use : min($early, $use)}]
+                }
+            }
+        }
+    }
+    return [list $late $early]
+}
+
 if {[info exists ::env(CHECK_SESSION)]} {
     set corner $::env(CHECK_SESSION)
     read_flat_design $corner
@@ -114,11 +227,22 @@ if {[info exists ::env(CHECK_SESSION)]} {
     sta::find_timing -full_update
 
     set values [dict create partitions $partitions]
+    set clocks [lsort -unique [lmap entry [dict values $groups] {dict get $entry clock}]]
     foreach partition $partitions {
         set pins [get_pins -quiet $partition/*]
         if {![llength $pins]} {
             check_fail "$partition has no pins"
         }
+
+        # Register arrivals of each clock that a budget counts from
+        set means {}
+        foreach clock $clocks {
+            if {$clock ne ""} {
+                dict set means $clock [register_mean $partition $clock]
+            }
+        }
+        dict set values clock $partition registers [lrange [register_mean $partition $main_clock] 0 1]
+
         foreach pin $pins {
             set name [string range [get_full_name $pin] [string length $partition/] end]
             set direction [get_property $pin direction]
@@ -151,9 +275,10 @@ if {[info exists ::env(CHECK_SESSION)]} {
             }
             set key [list group $partition $group]
             if {![dict exists $values {*}$key]} {
-                dict set values {*}$key [list 0 "" "" "" ""]
+                dict set values {*}$key [list 0 "" "" "" "" "" "" "" ""]
             }
-            lassign [dict get $values {*}$key] count worst_setup setup_pin worst_hold hold_pin
+            lassign [dict get $values {*}$key] count worst_setup setup_pin worst_hold hold_pin \
+                most_late late_pin least_early early_pin
             incr count
             if {$setup ne "" && ($worst_setup eq "" || $setup < $worst_setup)} {
                 set worst_setup $setup
@@ -163,20 +288,24 @@ if {[info exists ::env(CHECK_SESSION)]} {
                 set worst_hold $hold
                 set hold_pin $name
             }
-            dict set values {*}$key [list $count $worst_setup $setup_pin $worst_hold $hold_pin]
-        }
 
-        # Mean arrival at the partition's rising-edge registers on the main clock, SRAMs left out
-        set middles {}
-        foreach pin [all_registers -rise_clock $main_clock -edge_triggered -clock_pins] {
-            if {[string match $partition/* [get_full_name $pin]] && [get_property [$pin instance] ref_name] ni $macro_masters} {
-                lappend middles [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            # The top's use of the group's budget
+            set clock [dict get $groups $group clock]
+            if {$clock ne ""} {
+                set period [get_property [get_clocks $clock] period]
+                lassign [budget_use $pin $partition $direction [dict get $means $clock] $period] late early
+                if {$late ne "" && ($most_late eq "" || $late > $most_late)} {
+                    set most_late $late
+                    set late_pin $name
+                }
+                if {$early ne "" && ($least_early eq "" || $early < $least_early)} {
+                    set least_early $early
+                    set early_pin $name
+                }
             }
+            dict set values {*}$key [list $count $worst_setup $setup_pin $worst_hold $hold_pin \
+                                         $most_late $late_pin $least_early $early_pin]
         }
-        if {![llength $middles]} {
-            check_fail "no $main_clock register found in $partition"
-        }
-        dict set values clock $partition registers [list [llength $middles] [mean $middles]]
     }
     write_result $folder/$corner.result $values
     exit 0
@@ -247,6 +376,32 @@ foreach partition $partitions {
 set port_table [rst_table "The worst slack across the boundary is given in ps for each port group of each copy." \
                     {Instance Group Pins Budget "SS setup" "SS hold" "FF setup" "FF hold"} $rows]
 
+# The top's use of each budget
+set rows {}
+foreach partition $partitions {
+    foreach group [dict keys $groups] {
+        set budget  [lindex [dict get $groups $group budget] 0]
+        set minimum [dict get $groups $group minimum]
+        set lates  {}
+        set earlies {}
+        foreach corner $corners {
+            lassign [dict get $results $corner group $partition $group] count setup setup_pin hold hold_pin \
+                late late_pin early early_pin
+            lappend lates [ps $late]
+            lappend earlies [ps $early]
+            if {$late ne "" && $budget ne "" && $late > $budget} {
+                lappend misses "$partition/$late_pin takes [ps $late] ps of a $budget ps budget at [dict get $labels $corner]"
+            }
+            if {$early ne "" && $minimum ne "" && $early < $minimum} {
+                lappend misses "$partition/$early_pin is reached [ps $early] ps after the registers, under the $minimum ps minimum, at [dict get $labels $corner]"
+            }
+        }
+        lappend rows [concat [list $partition $group $budget] $lates [list $minimum] $earlies]
+    }
+}
+set use_table [rst_table "The delay that the top takes of each group's budget is given in ps, counted as the partition constraints count it, from the mean arrival of the group's clock at the copy's registers: the latest against the budget, and the earliest against the minimum." \
+                   {Instance Group Budget "SS late" "FF late" Minimum "SS early" "FF early"} $rows]
+
 # Clock pins
 set rows {}
 foreach partition $partitions {
@@ -283,9 +438,13 @@ puts $file ""
 puts $file "Each copy was timed flat with the top, in the functional mode at SS and FF, on extracted"
 puts $file "parasitics with 5% on-chip variation. A slack is the worst of the paths through the group's"
 puts $file "pins, and a group without a timed path reads none. Budgets are the partition constraints'"
-puts $file "largest input or output delay of the group, in ps."
+puts $file "largest input or output delay of the group, and minimums their smallest, in ps. An input's"
+puts $file "delay is taken at its first cells inside the copy and an output's at its driver there, so both"
+puts $file "include the short wire between those cells and the pin."
 puts $file ""
 puts $file $port_table
+puts $file ""
+puts $file $use_table
 puts $file ""
 puts $file $clock_table
 close $file

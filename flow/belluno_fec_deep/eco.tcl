@@ -26,7 +26,7 @@ foreach synchronizer $reset_synchronizers {
 }
 
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Slew after hold repair
 # A hold buffer on a long spine wire can end over the slew limit at SS. Its driver is sized up in place;

@@ -39,6 +39,26 @@ puts [format "die %.3f x %.3f um, notch %.3f to %.3f by %.3f to %.3f, partitions
 puts [format "spine x %.3f to %.3f, row channel y %.3f to %.3f" \
           [expr {$west_x + $partition_width}] $east_x [expr {$south_y + $partition_height}] $north_y]
 
+# Outline against the die-area goal, and channels against their limit
+# The partition grid rounds the row channel and the margins up, so each is checked as built.
+set die_area [expr {$die_width * $die_height}]
+puts [format "bounding box %.1f um2, goal at most %.1f um2" $die_area $die_area_goal]
+if {$die_area > $die_area_goal} {
+    flow_fail [format "bounding box of %.1f um2 over the goal of %.1f um2" $die_area $die_area_goal]
+}
+set channels [dict create \
+    west          $west_x \
+    south         $south_y \
+    "row channel" [expr {$north_y - $south_y - $partition_height}] \
+    north         [expr {$die_height - $north_y - $partition_height}] \
+    east          [expr {$main_width - $east_x - $partition_width}]]
+dict for {name width} $channels {
+    puts [format "channel %-11s %.3f um, limit %.1f um" $name $width $channel_limit]
+    if {$width > $channel_limit} {
+        flow_fail [format "%s channel of %.3f um, over %.1f um" $name $width $channel_limit]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------

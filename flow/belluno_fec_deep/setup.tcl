@@ -8,7 +8,9 @@
 
 # Two rows of two partitions around the spine, west partitions R0 and east partitions MY, so that
 # every spine pin of a pair meets its partner at one height. The annex under the notch takes the
-# remaining width; the notch is 40% of the height and about a third of the width.
+# remaining width; the notch is 40% of the height and about a third of the width. With the deep
+# partition (66.906 x 141.48 um) the partition grid takes the 10 um row channel to 11.88 um and the
+# bounding box to 281.124 x 307.53 um.
 set partition_master       lane_partition_deep
 set partitions {
     {u_part0 R0 0 0}
@@ -21,6 +23,8 @@ set spine_width            44.0
 set row_channel            10.0
 set annex_width_share      0.48
 set notch_height_share     0.40
+set die_area_goal          86500
+set channel_limit          12.0
 
 # Partition corners sit on a grid that keeps their pins on the top's tracks, mirrored or not.
 set partition_x_grid       0.108
@@ -113,7 +117,11 @@ set synchronizer_first     {first_stage}
 set port_buffer            BUFx2_ASAP7_75t_R
 set place_density          0.50
 set place_seed             1
-set setup_margin           10
+# Repair aims 80 ps above zero, so that the syndrome crossing's combine and zero test take faster
+# cells and the crossing keeps the partial syndromes' budget. At 10 ps that crossing ended between
+# +18 and +53 ps flat from run to run, taking up to 47 ps more than the budget leaves the top; at
+# 80 ps it keeps over 100 ps for 2% more cell area.
+set setup_margin           80
 set hold_margin            15
 
 # Setup slack reported on both sides of hold repair
