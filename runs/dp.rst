@@ -206,3 +206,44 @@ ECO script, which calls hold repair directly, gets no delay cells there
 until it calls ``repair_hold``. The port budgets were derived with a
 repeated-wire delay of 0.65 ps a um taken from the 64-word layouts, not
 measured on the deep top.
+
+6 Budgets at the top's use (dp15 to dp17)
+-----------------------------------------
+
+The boundary report of the top's run dt4 measures how much of each partition
+budget the top takes, and the top took more than the partition constraints
+give it on three groups: up to 623.6 ps on the receive inputs against 556
+(the south row's hold cells, which deliver 37.4 ps of the 60 ps minimum at
+FF), 552.6 ps on the transmit outputs against 511 and 403.2 ps on the spine
+inputs against 300. Every crossing still closed in flat timing, by 110.7 ps or
+more. Runs dp15 to dp17 laid the partition out with budgets at the top's use.
+
+.. list-table:: Partition with budgets at the top's use.
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Change
+     - Result
+   * - dp15
+     - receive 650 ps with a 30 ps minimum, transmit 580 ps, spine inputs
+       430 ps
+     - route stopped with 123 violations, mostly in the 0.96 um gap
+       between the two SRAMs of the second column, where the router led
+       more wires than the gap has tracks; ``node_id`` missed its crossing
+       bound into ``ring_clk`` by 90.6 ps
+   * - dp16
+     - an M1 to M4 obstruction over each column's gap
+     - 2 M4 spacing violations where the obstruction met the SRAM pins
+   * - dp17
+     - the obstruction 0.2 um short of the pin side, receive 640 ps,
+       ``node_id`` apart at 300 ps
+     - routed clean and met the flow's timing (+8.5 ps), but with 28,688
+       cells against 26,206 (513 more hold buffers and repair of the
+       receive paths) and 47.1% utilization, over the 47% that the
+       target's tolerance allows
+
+The budgets of dp11 therefore stand, and the top's use beyond them is an open
+item of the boundary report (``signoff/pending``). The gap obstruction was not
+kept, since dp11 routes clean without it; it stands ready in this record's
+description should a later placement lead wires into the gap again.

@@ -75,3 +75,6 @@ dt1,2026-12-26,"c97a76b + dp11 flow changes + top floorplan, pin check",belluno_
 dt2,2026-12-26,"a93550d + top floorplan, pin check",belluno_fec_deep,"final, views, GDS; flat +18.5 / +9.9; boundary budget use: 19 misses",+18.1 (flow),0,+9.9 (flat),0,0,2829.7,23767,,1.89,dt.rst
 dt3,2026-12-26,dt2 + top setup margin 40 ps,belluno_fec_deep,"final, views, GDS; flat +47.4 / +9.9; sign-off slack, electrical, clocks PASS; boundary budget use: 21 misses",+54.2,0,+17.5 (flat +9.9),0,0,2844.6,24075,,2.45,dt.rst
 dt4,2026-12-26,dt2 + top setup margin 80 ps,belluno_fec_deep,"final, views, GDS; flat +47.4 / +9.9; sign-off slack, electrical, clocks PASS; boundary budget use: 17 misses on 4 groups",+109.1,0,+17.4 (flat +9.9),0,0,2898.3,24258,,6.16,dt.rst
+dp15,2026-12-26,"dt4 + partition budgets at the top's use (650, 580, 430; min 30)",lane_partition_deep,route FAIL (123 router violations in the gap between a column's SRAMs),,,,0,123,,,,,dp.rst
+dp16,2026-12-26,dp15 + obstruction over the gap between a column's SRAMs,lane_partition_deep,route FAIL (2 M4 spacing violations at the obstruction beside the SRAM pins),,,,0,2,,,,,dp.rst
+dp17,2026-12-26,"dp16, obstruction short of the pin side, receive 640, node_id apart",lane_partition_deep,"final, views (flow met; utilization 47.1%, over the target's tolerance; not adopted)",+8.5 (flow),0,met,0,0,3314.2,28688,,,dp.rst
