@@ -1,13 +1,15 @@
 Belluno-FEC integration notes
 =============================
 
-Belluno-FEC is delivered as one hardened block, ``belluno_fec``, which holds
-its four partitions and the spine. The chip carries 16 instances, one for
-each direction of each port. These notes give what chip integration needs
-beside the ports and registers of the Belluno-FEC interface document. Sizes
-and pin positions are those of release run rel1 (commit 551841e), read
-from the committed abstracts in ``views/``, and releases 1.2 and 1.3 keep
-them. Release 1.3 is a speed grade of the same block (section 7).
+Belluno-FEC is delivered as one hardened block, ``belluno_fec_deep``, which
+holds its four partitions (``lane_partition_deep``) and the spine. The chip
+carries 16 instances, one for each direction of each port. These notes give
+what chip integration needs beside the ports and registers of the
+Belluno-FEC interface document. This is the deep-deskew part of release 1.4,
+which covers 240 ns of skew between PCS lanes (section 7). Sizes and pin
+positions are read from the committed abstracts in ``views/``, which the
+release run of release 1.4 rebuilt byte for byte. Section 10 gives what
+differs from releases 1.0 to 1.3.
 
 1 Hand-off views
 ----------------
@@ -16,7 +18,7 @@ them. Release 1.3 is a speed grade of the same block (section 7).
 them in ``build/handoff/``, with a manifest (``MANIFEST.txt``) that gives each
 file's size, its SHA-256 checksum, the run that made the layouts and the
 commit of the checkout. The files of each level are listed below. Views of
-``lane_partition`` are needed only to time or check the top in a
+``lane_partition_deep`` are needed only to time or check the top in a
 hierarchical flow.
 
 .. list-table:: Files of each level in the hand-off folder.
@@ -55,8 +57,8 @@ up to 23.2 ps pessimistic on hold and early clock to output.
 2 Outline and pins
 ------------------
 
-The block is an L of 281.124 x 291.870 um, less a notch above y = 175.230 um
-and east of x = 189.918 um. The notch is left free for the neighbouring
+The block is an L of 281.124 x 307.530 um, less a notch above y = 184.680 um
+and east of x = 189.918 um. The bounding box is 86,454 um2. The notch is left free for the neighbouring
 port's link-training controller, and only filler, decap and tap cells lie in
 the annex under it. The partitions stand at the places below, in um from the
 block's origin.
@@ -78,11 +80,11 @@ block's origin.
      - MY
      - south-east
    * - ``u_part2``
-     - 6.048, 151.200
+     - 6.048, 159.840
      - R0
      - north-west
    * - ``u_part3``
-     - 116.964, 151.200
+     - 116.964, 159.840
      - MY
      - north-east
 
@@ -110,18 +112,21 @@ their bits interleaved), and lanes 1 and 3 the span of the east column
    * - ``scan_in[4:0]``, ``scan_out[4:0]``, ``scan_en``, ``test_mode``
      - west
      - M6
-     - y 107.73 to 138.00
+     - y 115.54 to 145.81
    * - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``
      - west
      - M6
-     - y 140.75 to 148.18
+     - y 148.56 to 155.98
    * - ``ring_in_*``, ``ring_out_*``
      - west
      - M6
-     - y 149.20 to 185.04
+     - y 157.01 to 192.85
 
-``clk`` (y = 145.62 um) and ``ring_clk`` (y = 143.50 um) enter at the row
-channel, between the two rows of partitions.
+``clk`` (y = 153.42 um) and ``ring_clk`` (y = 151.31 um) enter at the row
+channel (y 147.96 to 159.84 um), between the two rows of partitions. Every
+pin keeps the name, edge, layer and order along its edge of releases 1.0 to
+1.3, and only the positions on the west edge have moved with the taller
+outline (``make pin-check``).
 
 2.1 Annex under the notch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +148,7 @@ capacitances but without the supply rails and the grid above them.
 The supply pins are ``VDD`` and ``VSS``. They are carried on upright M9
 straps, 1.6 um wide at a 20 um pitch (``VDD`` at x = 4.4 + 20k um, ``VSS``
 at x = 1.2 + 20k um), over the full height west of the notch and up to
-y = 174.23 um under it, and the chip's bumps or its top mesh connect to these
+y = 183.68 um under it, and the chip's bumps or its top mesh connect to these
 straps. The M8 straps of the block's mesh run across at the same pitch and
 reach the east and west edges, where the abstract shows their ends. The partitions bring their
 supplies out on M5 straps, which the top's grid joins. The block routes
@@ -225,14 +230,17 @@ of its input.
 7 Clocks and timing
 -------------------
 
-``clk`` must come from the same source as the SerDes lane words. Release 1.3
-is signed off at 855.6 ps (1.16875 GHz), its speed grade, and its layout also
-serves the nominal 941 ps (1.0625 GHz), at which every target of the
-specification holds. At the grade's rate the deskew buffer's 3188 bits cover
-109 ns of skew between PCS lanes, against 120 ns at the nominal rate, so the
-grade is for links with at most 109 ns of skew (Belluno-FEC specification,
-section 15.1). Latency is 15 cycles at either rate, 14.1 ns at 941 ps and
-12.8 ns at 855.6 ps. The line input and host output budgets, 425 ps and
+``clk`` must come from the same source as the SerDes lane words. Release 1.4
+is signed off at 855.6 ps (1.16875 GHz), the speed grade of release 1.3, and
+its layout also serves the nominal 941 ps (1.0625 GHz), at which every target
+of the specification holds. Its deskew buffer covers 6375 bits a PCS lane,
+240 ns of skew between PCS lanes at the nominal rate and 218 ns at the
+grade's (Belluno-FEC specification, section 16.1). A larger skew is refused
+and sets ``STATUS.skew_refused``. The marker interval must be at least
+20 pairs, and the block refuses a shorter ``AM_INTERVAL``, so a link that
+sends markers more often than every 20 pairs never aligns on this part
+(section 16.3 of the specification). Its ``ID`` reads 0xFEC8. Latency is
+15 cycles at either rate, 14.1 ns at 941 ps and 12.8 ns at 855.6 ps. The line input and host output budgets, 425 ps and
 380 ps, are the same at both rates.
 The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, as the constraints state with the sign-off helper's
@@ -297,10 +305,10 @@ evenly. The groups stay fixed through an incremental placement of the logic
 around them, and detailed placement then legalizes them. In a partition the
 groups avoid the SRAMs and their pin channels. At the top, the groups lie in the
 spine, the row channel and the margins, and none lie in the annex, which is
-blocked for placement. The table gives the population of release run rel13,
+blocked for placement. The table gives the population of release run rel14,
 as the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
 The count follows the placement's blockages, so it moves a little from
-layout to layout (release 1.2 had 30 groups in the partition and 28 at the
+layout to layout (release 1.3 had 31 groups in the partition and 29 at the
 top).
 
 .. list-table:: Spare cells of each level.
@@ -314,19 +322,19 @@ top).
      - Share of cells
      - Grid pitch
      - Area
-   * - ``lane_partition``
-     - 31
-     - 248
-     - 31
+   * - ``lane_partition_deep``
+     - 32
+     - 256
+     - 32
      - 0.98%
-     - 14.2 um
-     - 39.4 um2
-   * - ``belluno_fec``
+     - 14.3 um
+     - 40.7 um2
+   * - ``belluno_fec_deep``
      - 29
      - 232
      - 29
-     - 1.01%
-     - 22.7 um
+     - 0.96%
+     - 24.0 um
      - 36.8 um2
 
 The share is that of the spare cells among the final cells, with taps, fill
@@ -347,15 +355,18 @@ that no tie drives, or when an output is on a net. This was seen to fail once
 on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
 input untied): the report read 278 of 279 cells with two faults, and the
-run stopped. The whole sign-off of release runs rel1, rel12 and rel13, structure,
+run stopped. The whole sign-off of release runs rel1, rel12, rel13 and rel14, structure,
 LVS, electrical limits and equivalence among its checks, passed at both
 levels with no entry for the spare cells, but for the top's drop.
 
 10 Releases
 -----------
 
-Four releases share the pins, outline and abstract of section 2 and the
-register map, so each drops into the chip's floorplan in the same place.
+Releases 1.0 to 1.3 share one outline and abstract (281.124 x 291.870 um,
+block ``belluno_fec``) and the register map. Release 1.4 is the deep-deskew
+part ``belluno_fec_deep``, 15.66 um taller, with the same pins in the same
+order on the same edges, so it takes the same place in the chip's floorplan
+with more height.
 
 .. list-table:: Releases of the block.
    :header-rows: 1
@@ -382,10 +393,17 @@ register map, so each drops into the chip's floorplan in the same place.
        ``make pin-check`` verifies. Its spare cells are all free. Built by
        ``make signoff`` from that commit.
    * - 1.3
-     - this checkout
+     - be68026
      - A speed grade of release 1.2, signed off at 855.6 ps and serving 941 ps
        too (Belluno-FEC specification, section 15). The top's LEF is byte for
-       byte release 1.2's. Its spare cells are all free.
+       byte release 1.2's. Its spare cells are all free. Built by ``make
+       signoff`` from that commit.
+   * - 1.4
+     - this checkout
+     - The deep-deskew part: 128-word SRAMs, 240 ns of skew at 1.0625 GHz
+       and 218 ns at 855.6 ps, a shortest marker interval of 20 pairs, signed
+       off at 855.6 ps and serving 941 ps (Belluno-FEC specification,
+       section 16). Its spare cells are all free.
 
 Release 1.2 changes two things that the chip team sees. The clock budget
 gives the top 170 ps to each partition's clock pin and the partition 230 ps
@@ -398,3 +416,10 @@ at up to 1.16875 GHz, the skew between PCS lanes that the block covers is
 109 ns at that rate (120 ns at the nominal rate), and the timing views give
 the slacks of the faster clock. Everything else at the pins is release
 1.2's.
+
+Release 1.4 changes what the chip team sees in five things: the block's name
+and height (307.530 um, with the notch above y = 184.680 um), the positions of
+the west pins, the skew range (240 ns at the nominal rate, 218 ns at the
+grade's), the shortest marker interval (20 pairs, against 10) and the ``ID``
+value (0xFEC8) with the 13-bit ``SKEW`` field. Clocks, budgets at the block's
+pins, resets, test and the ring are release 1.3's.

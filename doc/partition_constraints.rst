@@ -224,24 +224,29 @@ The constraints hold where the four copies meet them with the top's real
 paths on the other side. ``scripts/boundary_report.tcl`` (``make
 boundary-report RUN=NAME``) times both levels flat at SS and FF, in the
 functional mode and with the top's constraints, and takes for every port
-group of every copy the worst slack of the paths that cross its pins. It also
-reads the clock arrival at each copy's clock pin and the mean arrival of the
-copy's registers behind it, and fails if a slack is negative or a latency is
-over its budget. The tables below are its output for the run that the
-generated text names, with the budgets of that run. They are not yet those of
-the 141.48 um outline, whose flat layout has not been timed with them.
+group of every copy the worst slack of the paths that cross its pins. It
+also gives the delay that the top takes of each group's budget, counted as
+these constraints count it, and reads the clock arrival at each copy's clock
+pin and the mean arrival of the copy's registers behind it. It fails if a
+slack is negative, a latency is over its budget, or the top takes more than
+a budget or delivers less than a minimum. The tables below are its output
+for the release run that the generated text names.
 
 .. include:: generated/boundary_report.rst
 
-In that run every group of every copy had positive slack at both corners, and
-every clock pin was reached within its budget. The mirrored copies differ
-little. The least setup margin is on the partial syndromes, which the
-partition must launch within 185 ps and the spine must weigh, sum and test
-within the rest of the 855.6 ps cycle. The receive inputs of the north row
-have more setup margin than those of the south row, since neither carries
-the partition's hold cells, and all four copies meet their hold at FF by the
-same 32.5 ps, the south row's through the top's own hold cells.
-``u_part3``'s ring groups show less setup margin than the others, because its
-``ring_out_*`` and ``ring_out_ready`` are the block's own ring ports, with
-the top's budget of 2000 ps. The test controls are constant in the functional
-mode and have no timed path.
+In that run every group of every copy had positive slack at both corners, by
+110.7 ps or more at SS, and every clock pin was reached within its budget.
+The report still fails on budget use. The top took more than the budget on
+the receive inputs (up to 623.6 ps against 556 ps at SS, on the south row,
+whose short lanes carry the top's hold cells), the transmit outputs (up to
+552.6 ps against 511 ps) and the spine inputs (up to 403.2 ps against
+300 ps), and delivered the receive inputs 37.4 ps after the registers at FF,
+under the 60 ps minimum, and one slot output of ``u_part2`` 1.4 ps before
+them. The partition's own paths are short enough that every crossing still
+closes. Budgets raised to the top's use were tried and took the partition
+over its utilization target (runs dp15 to dp17), so this note's budgets
+stand and the overrun is an open item of the block. The mirrored copies
+differ little. ``u_part3``'s ring groups show less setup margin than the
+others, because its ``ring_out_*`` and ``ring_out_ready`` are the block's
+own ring ports, with the top's budget of 2000 ps. The test controls are
+constant in the functional mode and have no timed path.

@@ -471,51 +471,66 @@ port's link-training controller. Receive pins are on the south edge, transmit
 pins on the north edge, and ring, clock, reset and test pins on the west edge.
 The partitions stand in two mirrored rows around the spine.
 
-.. list-table:: Floorplan as first planned and as built (um).
+.. list-table:: Floorplan as first planned, as built for the 64-word part and for the deep part (um).
    :header-rows: 1
-   :widths: 24 30 36 10
+   :widths: 20 22 26 24 8
 
    * - Object
      - First plan
-     - As built (runs pd8 and pd9)
+     - 64-word part (runs pd8 and pd9)
+     - Deep part (runs dp11 and dt4)
      - Orientation
    * - Die
      - 0 to 296 by 0 to 310, less the notch 200 to 296 by 186 to 310
      - 0 to 281.124 by 0 to 291.870, less the notch 189.918 to 281.124 by
        175.230 to 291.870
+     - 0 to 281.124 by 0 to 307.530, less the notch 189.918 to 281.124 by
+       184.680 to 307.530
      -
    * - Partition
      - 72 by 144
      - 66.906 by 134.460
+     - 66.906 by 141.480
      -
    * - ``u_part0`` (south-west), ``u_part2`` (north-west)
      - x 6 to 78, y 6 to 150 and 160 to 304
      - x 6.048 to 72.954, y 6.480 to 140.940 and 151.200 to 285.660
+     - x 6.048 to 72.954, y 6.480 to 147.960 and 159.840 to 301.320
      - R0
    * - Spine
      - x 78 to 122, full height
      - x 72.954 to 116.964, full height
+     - the same
      -
    * - ``u_part1`` (south-east), ``u_part3`` (north-east)
      - x 122 to 194, y 6 to 150 and 160 to 304
      - x 116.964 to 183.870, y as the west partitions
+     - the same
      - MY
    * - Row channel
      - y 150 to 160
      - y 140.940 to 151.200
+     - y 147.960 to 159.840
      -
    * - Annex under the notch
      - x 200 to 296, y 0 to 186
      - x 189.918 to 281.124, y 0 to 174.960
+     - x 189.918 to 281.124, y 0 to 184.410
      -
 
 The built outline follows from the partition's synthesized area at 46%
-utilization, which gave a smaller partition than the first plan, and it is
-held by the outline goal of each level's limits (9,000 um2 for the partition,
-82,100 um2 for the top's bounding box).
+utilization, which gave a smaller partition than the first plan. The deep
+part's partition is 7.02 um taller, for its 128-word SRAMs, on the top's
+2.16 um partition grid, and its row channel is 11.88 um. Each outline is held
+by the outline goal of its levels' limits (9,000 um2 and 82,100 um2 for the
+64-word part, 9,520 um2 and 86,500 um2 for the deep part's partition and the
+top's bounding box).
 
 Each partition holds its four SRAMs as two columns of two against its west
-edge, pins facing east, with an 8 um channel on the pin side.
+edge, pins facing east, with an 8 um channel on the pin side. In the deep
+part each column is 68.16 um tall and stands from 8.64 to 76.80 um, 6.06 um
+above the partition's middle, so that the receive gearbox and marker logic
+keep the rows under the columns.
 
 The clock enters on the west edge at the row channel, runs to the centre of
 the spine and branches to the four partition clock pins and to the spine's
@@ -925,7 +940,7 @@ The window, the shortest interval and the widths of the addresses and of
 
 After a main reset the slots find a marker, lock on the next instance and the
 block aligns on the instance after that (section 10). At the shortest interval
-of 544 cycles the testbench's workload aligns about 1,900 cycles after reset,
-against about 1,090 cycles at release 1.3's 10 pairs. Power is measured in a
+of 544 cycles the testbench's workload aligns in cycle 2,037 of its run,
+against cycle 1,087 at release 1.3's 10 pairs. Power is measured in a
 steady window that starts after the workload's own alignment print (section
 14).

@@ -78,3 +78,5 @@ dt4,2026-12-26,dt2 + top setup margin 80 ps,belluno_fec_deep,"final, views, GDS;
 dp15,2026-12-26,"dt4 + partition budgets at the top's use (650, 580, 430; min 30)",lane_partition_deep,route FAIL (123 router violations in the gap between a column's SRAMs),,,,0,123,,,,,dp.rst
 dp16,2026-12-26,dp15 + obstruction over the gap between a column's SRAMs,lane_partition_deep,route FAIL (2 M4 spacing violations at the obstruction beside the SRAM pins),,,,0,2,,,,,dp.rst
 dp17,2026-12-26,"dp16, obstruction short of the pin side, receive 640, node_id apart",lane_partition_deep,"final, views (flow met; utilization 47.1%, over the target's tolerance; not adopted)",+8.5 (flow),0,met,0,0,3314.2,28688,,,dp.rst
+rel14,2026-12-26,30c1186,lane_partition_deep,release sign-off PASS at 855.6 ps,+24.2,0,+9.7,0,0,3213.1,26206,38.16 / 21.84,11.79,rel14.rst
+rel14,2026-12-26,30c1186,belluno_fec_deep,release sign-off OPEN (ir); own checks pass but view check; flat +47.4 / +9.9,+109.1,0,+17.4,0,0,2898.3,24258,11.91 / 9.63 own cells; block 164.53 / 96.99,6.16,rel14.rst
