@@ -249,14 +249,24 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 ``clk`` and runs at 250 MHz or slower. In shift mode both clocks run at
 10 ns, with ``scan_en`` and ``test_mode`` high.
 
+Inside the block the clock budget gives the top 170 ps from the ``clk`` pin
+to each partition's clock pin and the partition 230 ps from there to its
+registers. In release run rel14 the partitions' clock pins were reached in
+96.4 to 114.8 ps at SS and their registers 202.1 ps after that, and the
+block's insertion delay was 347.2 ps at SS and 209.1 ps at FF (Belluno-FEC
+partition constraints, section 5, and the clock report).
+
 8 Power
 -------
 
-The block's power on the bench's sustained workload is given with the
-sign-off run in the README, over the workload's steady traffic. Each SRAM
-counts with its Liberty's typical-only figure, an energy on every edge of
-each clock pin, plus the 2 mW that the specification assumes for it, so the
-figures are estimates. The static IR-drop budget is 2.0% at the top and
+The block draws 164.5 mW at TT on the bench's sustained workload at
+855.6 ps, over its steady traffic (152.7 mW at 941 ps), of which each
+partition takes 38.2 mW and the spine's own cells 11.9 mW (release run
+rel14; the README gives the whole-run figures). Each of the 16 SRAMs, one
+``fakeregfile_128x64`` (128 words of 64 bits, 8.36 x 33.6 um) for each PCS
+lane, counts with its Liberty's typical-only figure, an energy on every edge
+of each clock pin, plus the 2 mW that the specification assumes for it, so
+the figures are estimates. The static IR-drop budget is 2.0% at the top and
 1.0% in each partition, against the bump pattern assumed by the sign-off
 configuration of the top.
 
