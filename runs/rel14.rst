@@ -228,15 +228,153 @@ against 3% per rail.
 The drc check of sign-off runs the kit's deck on a draw of the die's
 windows, favouring windows with more signal wires, and ``--seed`` draws
 others. The windows of interest of the deep floorplan are the partition's
-27 windows (7 x 15 windows of 9.558 x 9.432 um) that overlap an SRAM, and the
-top's 162 windows (29 x 31 windows of 9.694 x 9.920 um) over the SRAMs of the
-four placed partitions and over the row channel. A cut's window is the grid
-square that most of its shapes touch. The release run's own draws (seed 0)
-passed with no violation: the partition's drew 36 of its 105 windows with
-12,609 stock markers and reached none of its 27 windows of interest, and the
-top's drew 180 of its 899 windows with 99,833 stock markers and reached 32 of
-its 162. Further draws run on byte-identical copies of rel14's final layouts,
-each in a folder of its own.
+27 windows (7 x 15 windows of 9.558 x 9.432 um) that overlap an SRAM
+(columns 0 to 2, rows 0 to 8), and the top's 162 windows (29 x 31 windows of
+9.694 x 9.920 um) over the SRAMs of the four placed partitions and over the
+row channel. A cut's window is the grid square that its shapes lie in, read
+from the draw's own cuts (``drc/windowN.gds``). The release run's own draws
+(seed 0) passed: the partition's drew 36 of its 105 windows and reached none
+of its windows of interest, and the top's drew 180 of its 899 windows and
+reached 32 of its 162.
+
+Further draws ran on copies of rel14's final layouts, whose GDS and DEF are
+byte for byte rel14's, each in a folder of its own: partition seeds 1 to
+14, 101 to 106 and 109 to 119 (31 draws), and top seeds 1 to 5 and 105
+(6 draws), about 10 and 22 minutes a draw. The disk filled once while they
+ran; the draws that it stopped were drawn again, but for partition seeds 107
+and 108, which were left out. Every draw passed, with no violation and every marker in a rule that stock
+blocks break too: 11,708 to 13,241 stock markers a partition draw and
+95,559 to 99,833 a top draw. Seed 0 of each level gave the release
+run's own markers again.
+
+.. list-table:: Partition draws on rel14 (column, row).
+   :header-rows: 1
+   :widths: 14 18 52 16
+
+   * - Seed
+     - Stock markers
+     - Windows of interest added
+     - Covered
+   * - 0 (rel14)
+     - 12,609
+     - none
+     - 0 of 27
+   * - 1
+     - 12,036
+     - (0, 2), (0, 4), (1, 8), (2, 8)
+     - 4 of 27
+   * - 2
+     - 12,181
+     - (2, 3)
+     - 5 of 27
+   * - 3
+     - 13,241
+     - (1, 0)
+     - 6 of 27
+   * - 4
+     - 11,930
+     - (0, 8), (1, 6), (2, 0), (2, 6), (2, 7)
+     - 11 of 27
+   * - 5
+     - 12,097
+     - (2, 4)
+     - 12 of 27
+   * - 8
+     - 12,238
+     - (0, 3)
+     - 13 of 27
+   * - 9
+     - 11,952
+     - (0, 6), (1, 7)
+     - 15 of 27
+   * - 10
+     - 12,543
+     - (0, 1)
+     - 16 of 27
+   * - 14
+     - 12,740
+     - (1, 2)
+     - 17 of 27
+   * - 102
+     - 12,001
+     - (0, 0), (1, 5)
+     - 19 of 27
+   * - 104
+     - 12,707
+     - (2, 5)
+     - 20 of 27
+   * - 106
+     - 11,889
+     - (0, 7), (2, 2)
+     - 22 of 27
+   * - 114
+     - 12,059
+     - (2, 1)
+     - 23 of 27
+   * - 117
+     - 12,580
+     - (1, 1)
+     - 24 of 27
+   * - 118
+     - 12,262
+     - (1, 4)
+     - 25 of 27
+   * - 16 others
+     - 11,708 to 13,099
+     - none
+     - 25 of 27
+
+.. list-table:: Top-level draws on rel14 (column, row).
+   :header-rows: 1
+   :widths: 14 18 52 16
+
+   * - Seed
+     - Stock markers
+     - Windows of interest added
+     - Covered
+   * - 0 (rel14)
+     - 99,833
+     - (0, 3), (0, 19), (0, 23), (1, 8), (2, 19), (3, 15), (4, 15), (6, 15), (6, 16), (7, 14), (7, 15), (7, 16), (8, 14), (8, 15), (8, 16), (9, 14), (9, 15), (9, 16), (10, 14), (10, 15), (10, 16), (11, 14), (11, 15), (11, 16), (12, 15), (14, 15), (14, 16), (16, 7), (16, 15), (17, 2), (17, 19), (18, 22)
+     - 32 of 162
+   * - 1
+     - 99,592
+     - (0, 2), (0, 4), (0, 5), (0, 16), (0, 20), (1, 15), (2, 2), (2, 7), (3, 8), (14, 14), (16, 3), (17, 8), (18, 8), (18, 15)
+     - 46 of 162
+   * - 2
+     - 95,559
+     - (1, 2), (1, 6), (2, 15), (3, 6), (12, 14), (13, 16), (15, 16), (17, 4), (17, 6), (17, 22), (18, 3), (18, 23)
+     - 58 of 162
+   * - 3
+     - 98,595
+     - (0, 8), (1, 18), (1, 21), (2, 1), (2, 3), (2, 5), (2, 23), (4, 16), (5, 15), (13, 15), (15, 15), (16, 21), (17, 15), (18, 5), (18, 19)
+     - 73 of 162
+   * - 4
+     - 97,388
+     - (0, 14), (0, 18), (1, 16), (1, 23), (12, 16), (13, 14), (16, 14), (16, 20), (17, 1), (17, 23)
+     - 83 of 162
+   * - 5
+     - 99,729
+     - (1, 4), (2, 16), (3, 3), (17, 14), (18, 4), (18, 17)
+     - 89 of 162
+   * - 105
+     - 99,217
+     - (1, 19), (1, 20), (3, 2), (3, 20), (4, 14), (16, 6), (16, 18), (18, 2), (18, 16)
+     - 98 of 162
+
+The seeds tried reached 25 of the partition's 27 windows of interest and 98 of
+the top's 162. Not reached: in the partition (0, 5), (1, 3); at the top (0,
+1), (0, 6), (0, 7), (0, 15), (0, 17), (0, 21), (0, 22), (1, 1), (1, 3), (1,
+5), (1, 7), (1, 14), (1, 17), (1, 22), (2, 4), (2, 6), (2, 8), (2, 14), (2,
+17), (2, 18), (2, 20), (2, 21), (2, 22), (3, 1), (3, 4), (3, 5), (3, 7), (3,
+14), (3, 16), (3, 17), (3, 18), (3, 19), (3, 21), (3, 22), (3, 23), (5, 14),
+(5, 16), (6, 14), (15, 14), (16, 1), (16, 2), (16, 4), (16, 5), (16, 8), (16,
+16), (16, 17), (16, 19), (16, 22), (16, 23), (17, 3), (17, 5), (17, 7), (17,
+16), (17, 17), (17, 18), (17, 20), (17, 21), (18, 1), (18, 6), (18, 7), (18,
+14), (18, 18), (18, 20), (18, 21). Most of the top's unreached windows lie
+over the SRAM columns of the four copies, which hold few wires of the top's
+own, so the draw seldom picks them. The partition's own wiring around its
+SRAMs is the same in every copy, and its draws reached 25 of its 27 windows
+there.
 
 6 Not run or not met
 --------------------
@@ -244,4 +382,6 @@ each in a folder of its own.
 Flat timing at 941 ps was not run; the sign-off slack of both levels at
 941 ps was. The view check fails as listed, and the boundary report's
 budget use as listed. The top's ``ir`` stays open on the command's node.
-The drc evidence covers the windows of section 5 and no others.
+The drc evidence covers the windows of section 5 and no others: 2 of the
+partition's 27 windows of interest and 64 of the top's 162 were not reached
+by the seeds tried.
