@@ -239,10 +239,12 @@ reached 32 of its 162.
 
 Further draws ran on copies of rel14's final layouts, whose GDS and DEF are
 byte for byte rel14's, each in a folder of its own: partition seeds 1 to
-14, 101 to 106 and 109 to 119 (31 draws), and top seeds 1 to 5 and 105
+16, 101 to 106 and 109 to 119 (33 draws), and top seeds 1 to 5 and 105
 (6 draws), about 10 and 22 minutes a draw. The disk filled once while they
 ran; the draws that it stopped were drawn again, but for partition seeds 107
-and 108, which were left out. Every draw passed, with no violation and every marker in a rule that stock
+and 108, which were left out, and the stored reading of top seed 4 lost 7
+of its 180 cuts after they were deleted; the windows that seed added had
+been read from its whole set first. Every draw passed, with no violation and every marker in a rule that stock
 blocks break too: 11,708 to 13,241 stock markers a partition draw and
 95,559 to 99,833 a top draw. Seed 0 of each level gave the release
 run's own markers again.
@@ -295,31 +297,35 @@ run's own markers again.
      - 12,740
      - (1, 2)
      - 17 of 27
+   * - 15
+     - 11,837
+     - (0, 7)
+     - 18 of 27
+   * - 16
+     - 12,360
+     - (1, 1)
+     - 19 of 27
    * - 102
      - 12,001
      - (0, 0), (1, 5)
-     - 19 of 27
+     - 21 of 27
    * - 104
      - 12,707
      - (2, 5)
-     - 20 of 27
+     - 22 of 27
    * - 106
      - 11,889
-     - (0, 7), (2, 2)
-     - 22 of 27
+     - (2, 2)
+     - 23 of 27
    * - 114
      - 12,059
      - (2, 1)
-     - 23 of 27
-   * - 117
-     - 12,580
-     - (1, 1)
      - 24 of 27
    * - 118
      - 12,262
      - (1, 4)
      - 25 of 27
-   * - 16 others
+   * - 17 others
      - 11,708 to 13,099
      - none
      - 25 of 27

@@ -80,5 +80,5 @@ dp16,2026-12-26,dp15 + obstruction over the gap between a column's SRAMs,lane_pa
 dp17,2026-12-26,"dp16, obstruction short of the pin side, receive 640, node_id apart",lane_partition_deep,"final, views (flow met; utilization 47.1%, over the target's tolerance; not adopted)",+8.5 (flow),0,met,0,0,3314.2,28688,,,dp.rst
 rel14,2026-12-26,30c1186,lane_partition_deep,release sign-off PASS at 855.6 ps,+24.2,0,+9.7,0,0,3213.1,26206,38.16 / 21.84,11.79,rel14.rst
 rel14,2026-12-26,30c1186,belluno_fec_deep,release sign-off OPEN (ir); own checks pass but view check; flat +47.4 / +9.9,+109.1,0,+17.4,0,0,2898.3,24258,11.91 / 9.63 own cells; block 164.53 / 96.99,6.16,rel14.rst
-drc6,2026-12-26,30c1186,lane_partition_deep,"sign-off drc draws seeds 1-14, 101-106, 109-119 on rel14 (25 of 27 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.79,rel14.rst
+drc6,2026-12-26,30c1186,lane_partition_deep,"sign-off drc draws seeds 1-16, 101-106, 109-119 on rel14 (25 of 27 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.79,rel14.rst
 drc6,2026-12-26,30c1186,belluno_fec_deep,"sign-off drc draws seeds 1-5, 105 on rel14 (98 of 162 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,6.16,rel14.rst
