@@ -51,6 +51,7 @@ KIT_LYT        = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PARTITION_VIEW = build/$(PARTITION)/9_final
 PARTITION_LEF  = $(PARTITION_VIEW).lef
 PARTITION_CLOCK = $(PARTITION_VIEW)_slow_clock.txt
+PARTITION_CLOCKS = $(PARTITION_CLOCK) $(PARTITION_VIEW)_fast_clock.txt
 PARTITION_GDS  = $(PARTITION_VIEW).gds
 partition_lib  = $(PARTITION_VIEW)_$(1).lib
 
@@ -66,7 +67,11 @@ LIB_TYPICAL_$(TOP)        = $(LIB_TYPICAL_$(PARTITION)) $(call partition_lib,typ
 LIB_FAST_$(TOP)           = $(LIB_FAST_$(PARTITION)) $(call partition_lib,fast)
 MACRO_LEF_$(TOP)          = $(SRAM_LEF) $(PARTITION_LEF)
 MACRO_GDS_$(TOP)          = $(PARTITION_GDS)
-VIEWS_$(TOP)              = $(PARTITION_LEF) $(PARTITION_CLOCK) $(foreach corner,slow typical fast,$(call partition_lib,$(corner)))
+VIEWS_$(TOP)              = $(PARTITION_LEF) $(PARTITION_CLOCKS) $(foreach corner,slow typical fast,$(call partition_lib,$(corner))) \
+                            $(PARTITION_BUDGETS)
+
+# The top's layout holds its paths to the partition copies to the budgets of these constraints.
+PARTITION_BUDGETS        ?= constraints/$(PARTITION)_func.sdc
 
 # ============================================================================
 # Synthesis settings
@@ -138,6 +143,8 @@ layout_env = DESIGN=$(1) \
              SDC_FUNC=constraints/$(1)_func.sdc \
              SDC_SHIFT=constraints/$(1)_shift.sdc \
              PARTITION_CLOCK=$(PARTITION_CLOCK) \
+             PARTITION_CLOCKS="$(PARTITION_CLOCKS)" \
+             PARTITION_SDC_FUNC=$(PARTITION_BUDGETS) \
              TECH_LEF="$(TECH_LEF)" \
              SC_LEF="$(SC_LEF)" \
              MACRO_LEF="$(strip $(MACRO_LEF_$(1)))" \
@@ -280,7 +287,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # The top's layout needs the partition's views.
 $(PARTITION_LEF): build/$(PARTITION)/9_final.odb ; @test -s $@
-$(PARTITION_CLOCK): $(call partition_lib,slow) ; @test -s $@
+$(foreach corner,slow fast,$(eval $(PARTITION_VIEW)_$(corner)_clock.txt: $(call partition_lib,$(corner)) ; @test -s $$@))
 
 .PHONY: all layout
 all: layout

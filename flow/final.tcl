@@ -22,7 +22,7 @@ check_spare_cells $spare_cells $spare_tie $reports_dir/spares.txt
 
 # Parasitics and timing
 read_extracted_parasitics
-read_constraints 1
+read_constraints 1 0
 report_stage_summary final $reports_dir/final.txt
 
 # Outputs

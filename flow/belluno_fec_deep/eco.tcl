@@ -25,6 +25,8 @@ foreach synchronizer $reset_synchronizers {
     }
 }
 
+# Setup is repaired to zero here, so the partition budgets are set for that margin.
+apply_partition_budgets 0 $hold_margin
 repair_timing -setup -setup_margin 0
 repair_hold $hold_margin
 

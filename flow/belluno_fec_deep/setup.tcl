@@ -124,6 +124,10 @@ set place_seed             1
 set setup_margin           80
 set hold_margin            15
 
+# Paths to and from the partition copies are held to the partition budgets (flow/lib/budgets.tcl), and
+# repair aims this far inside each budget, late at SS and early at FF.
+set budget_margins         {late 20 early 5}
+
 # Setup slack reported on both sides of hold repair
 set watched_paths {
     {syndrome -through pins u_part*/syndrome*}

@@ -74,6 +74,8 @@ proc read_stage_db {} {
 # Constraints
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] budgets.tcl]
+
 proc set_wire_model {} {
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
@@ -91,7 +93,9 @@ proc read_extracted_parasitics {} {
 # are repaired as well. The count of patterns that matched nothing is kept for the stage checks.
 # Behind the tree the port budgets count from registers chosen by their latency, so the parasitics
 # must be in place first, as at sign-off; they can be read only once then.
-proc read_constraints {{tree_built 0}} {
+# Layout stages also hold the paths to partition copies to their budgets; the final report and the
+# views read the constraints alone (budgets 0).
+proc read_constraints {{tree_built 0} {budgets 1}} {
     set ::flow_test_pins_free 1
     set ::clock_tree_built    $tree_built
 
@@ -107,6 +111,11 @@ proc read_constraints {{tree_built 0}} {
     }
 
     set_dont_use [env_value DONT_USE_CELLS]
+
+    # A level with partition copies holds its paths to them to the partition budgets (budgets.tcl).
+    if {$budgets} {
+        apply_partition_budgets
+    }
 }
 
 # ----------------------------------------------------------------------------
