@@ -472,7 +472,8 @@ picture: layout
 # Every check runs, and the target fails if one of them failed.
 own-checks:
 	@failed=0; \
-	for check in flat-timing clock-report targets pin-check pin-check-bad scan-shift x-check view-check; do \
+	for check in flat-timing clock-report targets pin-check pin-check-bad scan-shift x-check view-check \
+	             boundary-check boundary-check-bad; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0

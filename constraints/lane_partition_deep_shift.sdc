@@ -54,9 +54,9 @@ set_load 5 [all_outputs]
 # Port groups
 # ----------------------------------------------------------------------------
 
-set clock_inputs        [get_ports {rx_data[*] rx_valid deskew_arm read_start lane_data[*] lane_valid \
-                                    lane_pos[*] poison[*] poison_valid am_interval[*] config_valid node_id[*] \
-                                    reset_n scan_in[0]}]
+set receive_inputs      [get_ports {rx_data[*] rx_valid}]
+set clock_inputs        [get_ports {deskew_arm read_start lane_data[*] lane_valid lane_pos[*] poison[*] \
+                                    poison_valid am_interval[*] config_valid node_id[*] reset_n scan_in[0]}]
 set clock_outputs       [get_ports {tx_data[*] tx_valid slot_data[*] slot_locked[*] slot_lane[*] slot_marker[*] \
                                     slot_offset[*] syndrome[*] syndrome_valid scan_out[0]}]
 set ring_inputs         [get_ports {ring_in_valid ring_in_data[*] ring_out_ready ring_reset_n scan_in[1]}]
@@ -74,11 +74,11 @@ source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# The receive inputs keep the minimum that the top delivers in every mode (functional constraints).
+set_input_delay  {*}$outside      -max 5500 $receive_inputs
+set_input_delay  {*}$outside      -min 60   $receive_inputs
 set_input_delay  {*}$outside      -max 5500 $clock_inputs
 set_input_delay  {*}$outside      -min 0    $clock_inputs
-
-# The receive inputs keep the 60 ps that the top delivers in every mode (functional constraints).
-set_input_delay  {*}$outside      -min 60   [get_ports {rx_data[*] rx_valid}]
 
 set_output_delay {*}$outside      -max 5500 $clock_outputs
 set_output_delay {*}$outside      -min 0    $clock_outputs

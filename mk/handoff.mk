@@ -149,9 +149,52 @@ view-check-bad: layout
 # ----------------------------------------------------------------------------
 
 BOUNDARY_REPORT = doc/generated/boundary_report.rst
+BOUNDARY_RUN    = CHECK_DIR=$(OWN_CHECK_DIR) CHECK_THREADS=$(HANDOFF_THREADS) nice sta -no_splash -exit scripts/boundary_report.tcl
 
-.PHONY: boundary-report
+# The committed report names its run; the own check of make signoff writes its copy into the check folder.
+.PHONY: boundary-report boundary-check boundary-check-bad
 boundary-report: run-name layout
 	@mkdir -p $(OWN_CHECK_DIR)
-	CHECK_DIR=$(OWN_CHECK_DIR) CHECK_THREADS=$(HANDOFF_THREADS) RUN='$(RUN)' BOUNDARY_REPORT=$(BOUNDARY_REPORT) \
-	    nice sta -no_splash -exit scripts/boundary_report.tcl
+	RUN='$(RUN)' BOUNDARY_REPORT=$(BOUNDARY_REPORT) $(BOUNDARY_RUN)
+
+boundary-check: layout
+	@mkdir -p $(OWN_CHECK_DIR)
+	RUN='$(or $(RUN),this build)' BOUNDARY_REPORT=$(OWN_CHECK_DIR)/boundary_report.rst $(BOUNDARY_RUN)
+
+# Two altered copies of the partition constraints must fail the report: one whose receive budget is
+# 200 ps smaller, which the top then takes more of (timed in functional mode at SS alone), and one with
+# a budget line that the report cannot read.
+BOUNDARY_BAD_DIR = $(OWN_CHECK_DIR)/boundary_bad
+
+boundary-check-bad: layout
+	@rm -rf $(BOUNDARY_BAD_DIR)
+	@mkdir -p $(BOUNDARY_BAD_DIR)
+	@sdc=constraints/$(PARTITION)_func.sdc; \
+	budget=$$(sed -n 's/^set_input_delay *{\*}\$$outside -max \([0-9]*\) \$$receive_inputs$$/\1/p' $$sdc); \
+	test -n "$$budget" || { echo "no receive budget found in $$sdc"; exit 1; }; \
+	smaller=$$((budget - 200)); \
+	sed "s/-max $$budget \$$receive_inputs/-max $$smaller \$$receive_inputs/" $$sdc > $(BOUNDARY_BAD_DIR)/budget.sdc; \
+	{ cat $$sdc; echo 'set_input_delay 5 [get_ports rx_valid]'; } > $(BOUNDARY_BAD_DIR)/unread.sdc; \
+	for fault in budget unread; do \
+	    case $$fault in \
+	        budget) expected="of a $$smaller ps budget at SS" ;; \
+	        unread) expected='unparsed budget line: set_input_delay 5' ;; \
+	    esac; \
+	    if RUN=$$fault PARTITION_SDC_FUNC=$(BOUNDARY_BAD_DIR)/$$fault.sdc BOUNDARY_MODES=func BOUNDARY_CORNERS=slow \
+	            CHECK_DIR=$(BOUNDARY_BAD_DIR)/$$fault BOUNDARY_REPORT=$(BOUNDARY_BAD_DIR)/$$fault.rst CHECK_THREADS=$(HANDOFF_THREADS) \
+	            nice sta -no_splash -exit scripts/boundary_report.tcl > $(BOUNDARY_BAD_DIR)/$$fault.log 2>&1; then \
+	        cat $(BOUNDARY_BAD_DIR)/$$fault.log; echo "constraints with fault $$fault: passed the report"; exit 1; \
+	    fi; \
+	    grep -F "$$expected" $(BOUNDARY_BAD_DIR)/$$fault.log \
+	        || { tail -n 20 $(BOUNDARY_BAD_DIR)/$$fault.log; echo "constraints with fault $$fault: failed the report, but not on the fault"; exit 1; }; \
+	    echo "constraints with fault $$fault: failed the report on the fault, as it must"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Buffers and delay cells of the partition's layout by port group
+# ----------------------------------------------------------------------------
+
+.PHONY: port-cells
+port-cells: build/$(PARTITION)/9_final.odb
+	@IN_DB=$< PARTITION_SDC=constraints/$(PARTITION)_func.sdc \
+	    $(LAYOUT_COMMAND) -threads 2 scripts/port_cells.tcl 2>&1 | grep -E '^(group|PORT CELLS)'

@@ -5,87 +5,29 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set folder     $check_dir/boundary_report
-set corners    {slow fast}
+set modes      [setting BOUNDARY_MODES   {func shift}]
+set corners    [setting BOUNDARY_CORNERS {slow fast}]
 set labels     {slow SS fast FF}
 set main_clock [setting MAIN_CLOCK clk]
 set run        [setting RUN ""]
 set report     [setting BOUNDARY_REPORT doc/generated/boundary_report.rst]
-set partition_sdc [input_file PARTITION_SDC_FUNC constraints/${partition_module}_func.sdc]
 
-# The partition's clock latency budget, as its constraints state it: to its clock pin, and from the
-# pin to its registers
-proc sdc_number {sdc name {command ""}} {
-    set file [open $sdc]
-    set text [read $file]
-    close $file
-    if {$command eq ""} {
-        set command "set\\s+$name"
+# Port groups, budgets and clock latency budget of each mode, as the partition constraints give them
+# (flow/lib/port_groups.tcl, which the layout flow reads too)
+source [file join [file dirname [info script]] .. flow lib port_groups.tcl]
+foreach mode $modes {
+    set sdc [input_file PARTITION_SDC_[string toupper $mode] constraints/${partition_module}_$mode.sdc]
+    if {[catch {
+        dict set partition_sdcs $mode $sdc
+        dict set mode_groups $mode [read_port_groups $sdc]
+        dict set uncertainties $mode setup [sdc_number $sdc setup_uncertainty {set_clock_uncertainty\s+-setup}]
+        dict set uncertainties $mode hold  [sdc_number $sdc hold_uncertainty  {set_clock_uncertainty\s+-hold}]
+        dict set latency_budgets $mode pin    [upper_limit PIN_LATENCY_LIMIT_PS    [sdc_number $sdc clock_pin_latency]]
+        dict set latency_budgets $mode inside [upper_limit INSIDE_LATENCY_LIMIT_PS [sdc_number $sdc clock_tree_latency]]
+    } message]} {
+        check_fail $message
     }
-    if {![regexp -line "^\\s*$command\\s+(\\d+(?:\\.\\d+)?)(?:\\s|$)" $text -> value]} {
-        check_fail "$sdc: no value of $name"
-    }
-    return $value
 }
-set pin_budget_ps    [upper_limit PIN_LATENCY_LIMIT_PS    [sdc_number $partition_sdc clock_pin_latency]]
-set inside_budget_ps [upper_limit INSIDE_LATENCY_LIMIT_PS [sdc_number $partition_sdc clock_tree_latency]]
-
-# ----------------------------------------------------------------------------
-# Port groups and budgets of the partition constraints
-# ----------------------------------------------------------------------------
-
-# Groups are the constraints' own variables (set NAME [get_ports {...}]). A group's budget is the -max
-# delay that they give it in functional mode, its minimum the -min delay, and its clock the one whose
-# mean register arrival the delay counts from (set NAME [at_mean_arrival CLOCK]).
-proc read_port_groups {sdc} {
-    set file [open $sdc]
-    set text [string map [list "\\\n" " "] [read $file]]
-    close $file
-    set references {}
-    foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
-        dict set references $variable $clock
-    }
-    set groups {}
-    foreach {line name patterns} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[get_ports\s+\{([^\}]*)\}\]\s*$} $text] {
-        dict set groups $name [dict create patterns $patterns budget "" minimum "" clock ""]
-    }
-    foreach {line command reference bound value name} [regexp -all -inline -line \
-            {^\s*set_(input|output)_delay\s+\{\*\}\$(\w+)\s+(?:-(max|min)\s+)?(-?\d+)\s+\$(\w+)\s*$} $text] {
-        if {![dict exists $groups $name]} {
-            check_fail "$sdc: a budget names $name, which is no port group"
-        }
-        if {![dict exists $references $reference]} {
-            check_fail "$sdc: the budget of $name counts from $reference, which is no mean register arrival"
-        }
-        dict set groups $name clock [dict get $references $reference]
-        if {$bound ne "min"} {
-            dict set groups $name budget "$value ($command)"
-        }
-        if {$bound ne "max"} {
-            dict set groups $name minimum $value
-        }
-    }
-    if {![dict size $groups]} {
-        check_fail "$sdc: no port group found"
-    }
-    return $groups
-}
-
-# SDC patterns take brackets literally, so they are escaped for string match.
-proc port_group {groups name} {
-    set found {}
-    dict for {group entry} $groups {
-        foreach pattern [dict get $entry patterns] {
-            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
-                lappend found $group
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
-set groups [read_port_groups $partition_sdc]
-set setup_uncertainty [sdc_number $partition_sdc setup_uncertainty {set_clock_uncertainty\s+-setup}]
-set hold_uncertainty  [sdc_number $partition_sdc hold_uncertainty  {set_clock_uncertainty\s+-hold}]
 
 # ----------------------------------------------------------------------------
 # One corner
@@ -165,8 +107,13 @@ proc register_mean {partition clock} {
     set late  {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[string match $partition/* [get_full_name $pin]] && [get_property [$pin instance] ref_name] ni $::macro_masters} {
-            lappend early [get_property $pin arrival_min_rise]
-            lappend late  [get_property $pin arrival_max_rise]
+            set min [finite_property $pin arrival_min_rise]
+            set max [finite_property $pin arrival_max_rise]
+            if {$min eq "" || $max eq ""} {
+                check_fail "[get_full_name $pin] has no $clock arrival"
+            }
+            lappend early $min
+            lappend late  $max
         }
     }
     if {![llength $early]} {
@@ -205,13 +152,13 @@ proc budget_use {pin partition direction arrivals period} {
                 set arrival [finite_property $driver arrival_max_$edge]
                 set slack   [finite_property $driver slack_max_$edge]
                 if {$arrival ne "" && $slack ne ""} {
-                    set use [expr {$period - $::setup_uncertainty + $late_mean - ($arrival + $slack)}]
+                    set use [expr {$period - $::setup_unc + $late_mean - ($arrival + $slack)}]
                     set late [expr {$late eq "" ? $use : max($late, $use)}]
                 }
                 set arrival [finite_property $driver arrival_min_$edge]
                 set slack   [finite_property $driver slack_min_$edge]
                 if {$arrival ne "" && $slack ne ""} {
-                    set use [expr {$early_mean + $::hold_uncertainty - ($arrival - $slack)}]
+                    set use [expr {$early_mean + $::hold_unc - ($arrival - $slack)}]
                     set early [expr {$early eq "" ? $use : min($early, $use)}]
                 }
             }
@@ -221,9 +168,13 @@ proc budget_use {pin partition direction arrivals period} {
 }
 
 if {[info exists ::env(CHECK_SESSION)]} {
-    set corner $::env(CHECK_SESSION)
+    lassign [split $::env(CHECK_SESSION) _] mode corner
+    set groups       [dict get $mode_groups $mode]
+    set partition_sdc [dict get $partition_sdcs $mode]
+    set setup_unc    [dict get $uncertainties $mode setup]
+    set hold_unc     [dict get $uncertainties $mode hold]
     read_flat_design $corner
-    read_mode_constraints func
+    read_mode_constraints $mode
     sta::find_timing -full_update
 
     set values [dict create partitions $partitions]
@@ -254,8 +205,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
                 set early {}
                 set late {}
                 foreach load $loads {
-                    lappend early [get_property $load arrival_min_rise]
-                    lappend late  [get_property $load arrival_max_rise]
+                    set min [finite_property $load arrival_min_rise]
+                    set max [finite_property $load arrival_max_rise]
+                    if {$min eq "" || $max eq ""} {
+                        check_fail "[get_full_name $load] has no $main_clock arrival"
+                    }
+                    lappend early $min
+                    lappend late  $max
                 }
                 dict set values clock $partition pin [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
                 continue
@@ -307,7 +263,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
                                          $most_late $late_pin $least_early $early_pin]
         }
     }
-    write_result $folder/$corner.result $values
+    write_result $folder/$::env(CHECK_SESSION).result $values
     exit 0
 }
 
@@ -321,14 +277,16 @@ if {$run eq ""} {
 file mkdir $folder [file dirname $report]
 set script [file normalize [info script]]
 set results {}
-foreach corner $corners {
-    set result [run_session $script $folder $corner]
-    if {[dict get $result status]} {
-        check_fail "boundary report, [dict get $labels $corner]: [dict get $result failure]"
+foreach mode $modes {
+    foreach corner $corners {
+        set result [run_session $script $folder ${mode}_$corner]
+        if {[dict get $result status] > 1} {
+            check_fail "boundary report, $mode mode at [dict get $labels $corner]: [dict get $result failure]"
+        }
+        dict set results $mode $corner $result
     }
-    dict set results $corner $result
 }
-set partitions [dict get $results slow partitions]
+set partitions [dict get $results [lindex $modes 0] [lindex $corners 0] partitions]
 
 proc ps {value} {
     return [expr {$value eq "" ? "none" : [format %.1f $value]}]
@@ -350,78 +308,91 @@ proc rst_table {caption header rows} {
     return [join $lines "\n"]
 }
 
-# Port groups
 set misses {}
-set rows {}
-foreach partition $partitions {
-    foreach group [dict keys $groups] {
-        set row [list $partition $group]
-        set count 0
-        foreach corner $corners {
-            if {![dict exists $results $corner group $partition $group]} {
-                check_fail "$partition has no pin of group $group"
-            }
-            lassign [dict get $results $corner group $partition $group] count setup setup_pin hold hold_pin
-            lappend row [ps $setup] [ps $hold]
-            foreach check {setup hold} value [list $setup $hold] at [list $setup_pin $hold_pin] {
-                if {$value ne "" && $value < 0} {
-                    lappend misses "$partition/$at $check [ps $value] ps at [dict get $labels $corner]"
+set tables {}
+foreach mode $modes {
+    set groups [dict get $mode_groups $mode]
+    set mode_results [dict get $results $mode]
+
+    # Port groups
+    set rows {}
+    foreach partition $partitions {
+        foreach group [dict keys $groups] {
+            set row [list $partition $group]
+            set count 0
+            foreach corner $corners {
+                if {![dict exists $mode_results $corner group $partition $group]} {
+                    check_fail "$mode mode: $partition has no pin of group $group"
+                }
+                lassign [dict get $mode_results $corner group $partition $group] count setup setup_pin hold hold_pin
+                lappend row [ps $setup] [ps $hold]
+                foreach check {setup hold} value [list $setup $hold] at [list $setup_pin $hold_pin] {
+                    if {$value ne "" && $value < 0} {
+                        lappend misses "$mode: $partition/$at $check [ps $value] ps at [dict get $labels $corner]"
+                    }
                 }
             }
+            set budget [dict get $groups $group budget]
+            lappend rows [linsert $row 2 $count [expr {$budget eq "" ? "" : [lindex $budget 0]}]]
         }
-        set budget [dict get $groups $group budget]
-        lappend rows [linsert $row 2 $count [expr {$budget eq "" ? "" : [lindex $budget 0]}]]
     }
-}
-set port_table [rst_table "The worst slack across the boundary is given in ps for each port group of each copy." \
-                    {Instance Group Pins Budget "SS setup" "SS hold" "FF setup" "FF hold"} $rows]
+    lappend tables [rst_table "In $mode mode, the worst slack across the boundary is given in ps for each port group of each copy." \
+                        {Instance Group Pins Budget "SS setup" "SS hold" "FF setup" "FF hold"} $rows]
 
-# The top's use of each budget
-set rows {}
-foreach partition $partitions {
-    foreach group [dict keys $groups] {
-        set budget  [lindex [dict get $groups $group budget] 0]
-        set minimum [dict get $groups $group minimum]
-        set lates  {}
-        set earlies {}
+    # The top's use of each budget
+    set rows {}
+    set extra {}
+    foreach partition $partitions {
+        foreach group [dict keys $groups] {
+            set budget  [lindex [dict get $groups $group budget] 0]
+            set minimum [dict get $groups $group minimum]
+            if {[llength [dict get $groups $group extra_clocks]]} {
+                dict set extra $group [dict get $groups $group extra_clocks]
+            }
+            set lates  {}
+            set earlies {}
+            foreach corner $corners {
+                lassign [dict get $mode_results $corner group $partition $group] count setup setup_pin hold hold_pin \
+                    late late_pin early early_pin
+                lappend lates [ps $late]
+                lappend earlies [ps $early]
+                if {$late ne "" && $budget ne "" && $late > $budget} {
+                    lappend misses "$mode: $partition/$late_pin takes [ps $late] ps of a $budget ps budget at [dict get $labels $corner]"
+                }
+                if {$early ne "" && $minimum ne "" && $early < $minimum} {
+                    lappend misses "$mode: $partition/$early_pin is reached [ps $early] ps after the registers, under the $minimum ps minimum, at [dict get $labels $corner]"
+                }
+            }
+            lappend rows [concat [list $partition $group $budget] $lates [list $minimum] $earlies]
+        }
+    }
+    set caption "In $mode mode, the delay that the top takes of each group's budget is given in ps, counted as the partition constraints count it, from the mean arrival of the group's clock at the copy's registers: the latest against the budget, and the earliest against the minimum."
+    dict for {group others} $extra {
+        append caption " The budget of $group also counts from [join $others {, }], whose registers' mean is not measured here."
+    }
+    lappend tables [rst_table $caption {Instance Group Budget "SS late" "FF late" Minimum "SS early" "FF early"} $rows]
+
+    # Clock pins
+    set rows {}
+    foreach partition $partitions {
+        set row [list $partition]
         foreach corner $corners {
-            lassign [dict get $results $corner group $partition $group] count setup setup_pin hold hold_pin \
-                late late_pin early early_pin
-            lappend lates [ps $late]
-            lappend earlies [ps $early]
-            if {$late ne "" && $budget ne "" && $late > $budget} {
-                lappend misses "$partition/$late_pin takes [ps $late] ps of a $budget ps budget at [dict get $labels $corner]"
+            lassign [dict get $mode_results $corner clock $partition pin] early late
+            lassign [dict get $mode_results $corner clock $partition registers] count middle
+            set inside [expr {$middle - ($early + $late) / 2}]
+            lappend row "[ps $early] to [ps $late]" [ps $inside]
+            if {$late > [dict get $latency_budgets $mode pin]} {
+                lappend misses "$mode: $partition clock pin [ps $late] ps at [dict get $labels $corner]"
             }
-            if {$early ne "" && $minimum ne "" && $early < $minimum} {
-                lappend misses "$partition/$early_pin is reached [ps $early] ps after the registers, under the $minimum ps minimum, at [dict get $labels $corner]"
+            if {$inside > [dict get $latency_budgets $mode inside]} {
+                lappend misses "$mode: $partition tree [ps $inside] ps at [dict get $labels $corner]"
             }
         }
-        lappend rows [concat [list $partition $group $budget] $lates [list $minimum] $earlies]
+        lappend rows $row
     }
+    lappend tables [rst_table "In $mode mode, the arrival of ``$main_clock`` is given in ps at each copy's clock pin (early and late), and inside the copy (the mean register arrival less the pin's mean arrival), against budgets of [dict get $latency_budgets $mode pin] and [dict get $latency_budgets $mode inside] ps." \
+                        {Instance "SS pin" "SS inside" "FF pin" "FF inside"} $rows]
 }
-set use_table [rst_table "The delay that the top takes of each group's budget is given in ps, counted as the partition constraints count it, from the mean arrival of the group's clock at the copy's registers: the latest against the budget, and the earliest against the minimum." \
-                   {Instance Group Budget "SS late" "FF late" Minimum "SS early" "FF early"} $rows]
-
-# Clock pins
-set rows {}
-foreach partition $partitions {
-    set row [list $partition]
-    foreach corner $corners {
-        lassign [dict get $results $corner clock $partition pin] early late
-        lassign [dict get $results $corner clock $partition registers] count middle
-        set inside [expr {$middle - ($early + $late) / 2}]
-        lappend row "[ps $early] to [ps $late]" [ps $inside]
-        if {$late > $pin_budget_ps} {
-            lappend misses "$partition clock pin [ps $late] ps at [dict get $labels $corner]"
-        }
-        if {$inside > $inside_budget_ps} {
-            lappend misses "$partition tree [ps $inside] ps at [dict get $labels $corner]"
-        }
-    }
-    lappend rows $row
-}
-set clock_table [rst_table "The arrival of ``$main_clock`` is given in ps at each copy's clock pin (early and late), and inside the copy (the mean register arrival less the pin's mean arrival)." \
-                     {Instance "SS pin" "SS inside" "FF pin" "FF inside"} $rows]
 
 # Checkout that timed the layouts, marked when tracked files differ from it
 if {[catch {exec git rev-parse --short=7 HEAD} commit]} {
@@ -435,18 +406,16 @@ set file [open $report w]
 puts $file ".. Generated by scripts/boundary_report.tcl (make boundary-report RUN=$run) from the layouts of run $run,"
 puts $file "   timed at commit $commit."
 puts $file ""
-puts $file "Each copy was timed flat with the top, in the functional mode at SS and FF, on extracted"
-puts $file "parasitics with 5% on-chip variation. A slack is the worst of the paths through the group's"
-puts $file "pins, and a group without a timed path reads none. Budgets are the partition constraints'"
-puts $file "largest input or output delay of the group, and minimums their smallest, in ps. An input's"
-puts $file "delay is taken at its first cells inside the copy and an output's at its driver there, so both"
-puts $file "include the short wire between those cells and the pin."
-puts $file ""
-puts $file $port_table
-puts $file ""
-puts $file $use_table
-puts $file ""
-puts $file $clock_table
+puts $file "Each copy was timed flat with the top, in the functional and the shift mode at SS and FF, on"
+puts $file "extracted parasitics with 5% on-chip variation. A slack is the worst of the paths through the"
+puts $file "group's pins, and a group without a timed path reads none. Budgets are the partition"
+puts $file "constraints' largest input or output delay of the group in the mode, and minimums their"
+puts $file "smallest, in ps. An input's delay is taken at its first cells inside the copy and an output's at"
+puts $file "its driver there, so both include the short wire between those cells and the pin."
+foreach table $tables {
+    puts $file ""
+    puts $file $table
+}
 close $file
 
 puts "boundary report written to $report"
@@ -458,5 +427,5 @@ if {[llength $misses]} {
     puts "BOUNDARY REPORT: [llength $misses] MISSES"
     exit 1
 }
-puts "BOUNDARY REPORT: every group and clock pin within its budget"
+puts "BOUNDARY REPORT: every group and clock pin within its budget ([join $modes { and }] mode at [join [lmap corner $corners {dict get $labels $corner}] { and }])"
 exit 0

@@ -219,6 +219,27 @@ proc read_mode_constraints {mode} {
     }
     set_propagated_clock [all_clocks]
 
+    # The timer passes no clock edge through a clock gate whose test enable is held at 1, which would
+    # leave every register behind a gate untimed in shift mode. Shift mode therefore holds the scan
+    # enable at the scan flops' own SE pins, and leaves the gates' test enable to the scan enable's
+    # timing, as in the layout.
+    if {$mode eq "shift"} {
+        # Scan flops whose SE the scan enable holds at 1 (spare flops have theirs tied low)
+        sta::find_timing -full_update
+        set scan_pins {}
+        foreach cell [all_registers -cells] {
+            set pin [get_pins -quiet [get_full_name $cell]/SE]
+            if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
+                lappend scan_pins $pin
+            }
+        }
+        if {![llength $scan_pins]} {
+            check_fail "$sdc: no scan flop found to hold in shift"
+        }
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 $scan_pins
+    }
+
     # On-chip variation
     # Macros have a typical view only and take twice the derate of the cells.
     set_timing_derate -early -cell_delay 0.95
