@@ -96,8 +96,11 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 # ----------------------------------------------------------------------------
 
 # Each budget is the top's share of a full cycle, counted from the mean register arrival, because the
-# top balances its spine flops to this block's flops. Receive and transmit add 131 ps to the top's
-# 425 and 380 ps for the repeated M7 wires that cross the other row. Spine inputs come from spine flops
+# top balances its spine flops to this block's flops. The top's layout holds its paths to every copy to
+# these budgets, and the boundary report measures what it takes of each (the partition constraints note
+# derives each figure from the runs). Receive and transmit add a share to the top's 425 and 380 ps for
+# the repeated M7 wires that cross the other row and, on the receive side, the delay cells that hold
+# the short lanes at FF: 225 ps and 200 ps. Spine inputs come from spine flops
 # (clock to output and 230 ps of wire). Spine outputs leave this block 250 ps for its flop and the path
 # to the pin, and the partial syndromes 185 ps, because the spine weighs, sums and tests them in the
 # same cycle (the scan flop has only an inverted output, so an inverter and the gate that forces the
@@ -107,12 +110,12 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The top delivers at least 60 ps to the receive inputs at FF: the north row's lanes cross the south
-# row, and the top pads the south row's short lanes for hold. Without it this block padded every
-# receive bit, which cost the north row about 180 ps of setup at SS.
-set_input_delay  {*}$outside -max 556 $receive_inputs
-set_input_delay  {*}$outside -min 60  $receive_inputs
-set_output_delay {*}$outside -max 511 $transmit_outputs
+# The top delivers at least 40 ps to the receive inputs at FF: this block's receive registers need
+# about 31 ps, and the top pads the south row's short lanes and the north row's where they fall short.
+# Every picosecond of that minimum costs the top about two at SS on the padded lanes.
+set_input_delay  {*}$outside -max 650 $receive_inputs
+set_input_delay  {*}$outside -min 40  $receive_inputs
+set_output_delay {*}$outside -max 580 $transmit_outputs
 set_output_delay {*}$outside -min 0   $transmit_outputs
 
 set_input_delay  {*}$outside -max 300 $spine_inputs
