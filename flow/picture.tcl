@@ -129,23 +129,28 @@ if {[info exists ::env(SRAM_GATE_MARKS)] && $::env(SRAM_GATE_MARKS) ne ""} {
         }
     }
 }
+# The key stands in a band below the die, so that it covers no cell.
+set legend {}
 if {[llength $sram_gates] || $marked} {
-    add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
-                             [microns_of [expr {[$die yMin] + [$die dy] / 50 + 2 * [$die dy] / 25}]]] \
-        -anchor center -color cyan -size $label_size "SRAM clock gates ([expr {[llength $sram_gates] + $marked}])"
+    lappend legend cyan "SRAM clock gates ([expr {[llength $sram_gates] + $marked}])"
 }
-add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
-                         [microns_of [expr {[$die yMin] + [$die dy] / 50}]]] \
-    -anchor center -color green -size $label_size "spare cell groups ($groups)"
+lappend legend green "spare cell groups ($groups)"
 if {$used} {
-    add_label -position [list [microns_of [expr {[$die xMax] - [$die dx] / 4}]] \
-                             [microns_of [expr {[$die yMin] + [$die dy] / 50 + [$die dy] / 25}]]] \
-        -anchor center -color yellow -size $label_size "spare cells in use ($used)"
+    lappend legend yellow "spare cells in use ($used)"
 }
+set line [expr {[$die dy] / 25}]
+set row 0
+foreach {color text} $legend {
+    incr row
+    add_label -position [list [microns_of [expr {[$die xMin] + [$die dx] / 2}]] \
+                             [microns_of [expr {[$die yMin] - $row * $line}]]] \
+        -anchor center -color $color -size $label_size $text
+}
+set legend_band [expr {round(($row + 0.6) * $line)}]
 
 # Without an explicit area the offscreen view has no size and nothing is written. PICTURE_AREA
 # (x1 y1 x2 y2 in um) gives a part of the die.
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns_of $value }]
+set area [lmap value [list [$die xMin] [expr {[$die yMin] - $legend_band}] [$die xMax] [$die yMax]] { microns_of $value }]
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
     set area $::env(PICTURE_AREA)
 }
