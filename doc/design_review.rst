@@ -8,9 +8,11 @@ review of the release 1.1 change (forced poison, specification section 13),
 from row 39 on those of the review of release 1.2's power changes
 (specification section 14), from row 58 on those of the release 1.3
 speed grade (specification section 15), from row 66 on those of the
-release 1.4 deep-deskew plan (specification section 16), and from row 76 on
+release 1.4 deep-deskew plan (specification section 16), from row 76 on
 those of the review of its RTL changes, each review held before its RTL was
-written. Each keeps the failing case, its
+written, and from row 80 on those of the review of the release 1.5 plan for
+partition budgets that the top meets (partition constraints note, sections 4
+and 5), with the findings that its runs raised. Each keeps the failing case, its
 severity, the fix now in the Belluno-FEC specification or the layout flow (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs, as the testbench's run list gives them.
@@ -847,3 +849,79 @@ The findings are listed in the order in which they were raised.
      - minor
      - The deep part's ``ID`` is 0xFEC8 (Belluno-FEC interface, section 3).
      - Bench runs that read ``ID`` (``test=ring`` and each run's start).
+   * - 80
+     - Release 1.5 plan: the receive maximum was to leave the partition about
+       190 ps, a maximum of 635.6 ps, while the south row already took
+       623.6 ps (652.7 ps in four runs), and padding every receive pin of all
+       four copies to the 60 ps minimum raises the row to about 680 ps.
+     - serious
+     - The split was chosen from layouts of both sides. At a 60 ps minimum the
+       top took up to 706.5 ps (run bb5), beyond the 670 ps that the
+       partition's own receive paths allow; at a 670 ps maximum it took
+       654.8 ps (bb7). At a 40 ps minimum it takes 624.1 ps, and the budget is
+       650 ps in and 40 ps minimum, which the partition closes (pb8). The
+       partition constraints note gives both sides' cost.
+     - The boundary report in ``make signoff``, both modes and corners, every
+       copy; runs bb5, bb7, bb8 and pb7, pb8.
+   * - 81
+     - Release 1.5 plan: ``node_id``, tied at the top, is timed by the partition
+       alone into ``ring_clk`` under a one-cycle bound that allows at most
+       about 339 ps of input delay; a spine-input budget of 430 ps missed it by
+       90.6 ps (dp15).
+     - serious
+     - The spine-input budget stays 300 ps and the top meets it: its layout is
+       held to the budgets, and takes 231.9 to 251.1 ps (was 403.2). With the
+       group unchanged ``node_id`` needs no group of its own.
+     - The partition's sign-off slack; the boundary report.
+   * - 82
+     - Release 1.5 plan: run dp17's 2,482 added cells were laid to its 30 ps
+       receive minimum, though it also raised two other groups, and 513 hold
+       buffers alone take 0.33 of the 0.40 points of utilization left.
+     - serious
+     - Each split was laid out in the partition and its buffers and delay
+       cells counted by port group (``scripts/port_cells.tcl``). Budget
+       changes move the partition's hold buffers by about 200 to 400 either
+       way, on groups that did not change as well (pb10 changed the transmit
+       budget alone and added 25 delay cells on receive chains), so each
+       choice is judged on the whole layout's cells and utilization.
+     - The targets check (utilization); runs pb1 and pb7 to pb10.
+   * - 83
+     - Release 1.5 plan: figures of the transmit group's own use, the count of
+       missed minimums and the crossing slack.
+     - minor
+     - Corrected in the plan; the constraints note takes its figures from the
+       runs it names.
+     - The partition constraints note, section 4.
+   * - 84
+     - Release 1.4 (rel14): the top times each copy by its timing views, so its
+       repair stops where the real paths close, and the top takes more than
+       four budgets (17 misses) while every crossing closes.
+     - serious
+     - The top's layout replaces each copy's arcs at its budgeted pins by the
+       budgets (``flow/lib/budgets.tcl``), counted from the copy's late or
+       early register mean, which its views now give, and from the clock
+       pin's late or early arrival, as the boundary report counts them.
+     - The boundary report in ``make signoff``.
+   * - 85
+     - Release 1.4: the boundary report was not among ``make signoff``'s own
+       checks and measured the functional mode only.
+     - minor
+     - ``boundary-check`` runs in ``make signoff`` in both modes, and
+       ``boundary-check-bad`` shows it failing on a budget 200 ps too small
+       and on a budget line that it cannot read.
+     - ``make own-checks``.
+   * - 86
+     - Found while adding shift mode: the timer passes no clock edge through a
+       clock gate whose test enable is held at 1, so in shift mode every
+       register behind an SRAM or word clock gate had no arrival, and the own
+       flat checks left them untimed.
+     - minor
+     - In shift mode the own checks hold the scan enable at the scan flops'
+       SE pins and leave the gates' test enable free; the boundary report
+       fails on a register without an arrival.
+     - The boundary report and the flat timing check in shift mode.
+   * - 87
+     - Release 1.4: the partition picture's key lay over its cells.
+     - minor
+     - The key stands in a band below the die in both pictures.
+     - ``make picture``; the committed pictures.
