@@ -5,11 +5,11 @@ Belluno-FEC is delivered as one hardened block, ``belluno_fec_deep``, which
 holds its four partitions (``lane_partition_deep``) and the spine. The chip
 carries 16 instances, one for each direction of each port. These notes give
 what chip integration needs beside the ports and registers of the
-Belluno-FEC interface document. This is the deep-deskew part of release 1.4,
+Belluno-FEC interface document. This is release 1.5 of the deep-deskew part,
 which covers 240 ns of skew between PCS lanes (section 7). Sizes and pin
 positions are read from the committed abstracts in ``views/``, which the
-release run of release 1.4 rebuilt byte for byte. Section 10 gives what
-differs from releases 1.0 to 1.3.
+release run of release 1.5 rebuilt byte for byte. Section 10 gives what
+differs from releases 1.0 to 1.4.
 
 1 Hand-off views
 ----------------
@@ -230,7 +230,7 @@ of its input.
 7 Clocks and timing
 -------------------
 
-``clk`` must come from the same source as the SerDes lane words. Release 1.4
+``clk`` must come from the same source as the SerDes lane words. Release 1.5
 is signed off at 855.6 ps (1.16875 GHz), the speed grade of release 1.3, and
 its layout also serves the nominal 941 ps (1.0625 GHz), at which every target
 of the specification holds. Its deskew buffer covers 6375 bits a PCS lane,
@@ -251,18 +251,18 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 
 Inside the block the clock budget gives the top 170 ps from the ``clk`` pin
 to each partition's clock pin and the partition 230 ps from there to its
-registers. In release run rel14 the partitions' clock pins were reached in
-96.4 to 114.8 ps at SS and their registers 202.1 ps after that, and the
-block's insertion delay was 347.2 ps at SS and 209.1 ps at FF (Belluno-FEC
+registers. In release run rel15 the partitions' clock pins were reached by
+111.6 to 113.7 ps at SS and their registers 204.7 to 206.3 ps after that, and
+the block's insertion delay was 347.0 ps at SS and 216.8 ps at FF (Belluno-FEC
 partition constraints, section 5, and the clock report).
 
 8 Power
 -------
 
-The block draws 164.5 mW at TT on the bench's sustained workload at
-855.6 ps, over its steady traffic (152.7 mW at 941 ps), of which each
+The block draws 164.6 mW at TT on the bench's sustained workload at
+855.6 ps, over its steady traffic (152.8 mW at 941 ps), of which each
 partition takes 38.2 mW and the spine's own cells 11.9 mW (release run
-rel14; the README gives the whole-run figures). Each of the 16 SRAMs, one
+rel15; the README gives the whole-run figures). Each of the 16 SRAMs, one
 ``fakeregfile_128x64`` (128 words of 64 bits, 8.36 x 33.6 um) for each PCS
 lane, counts with its Liberty's typical-only figure, an energy on every edge
 of each clock pin, plus the 2 mW that the specification assumes for it, so
@@ -315,10 +315,10 @@ evenly. The groups stay fixed through an incremental placement of the logic
 around them, and detailed placement then legalizes them. In a partition the
 groups avoid the SRAMs and their pin channels. At the top, the groups lie in the
 spine, the row channel and the margins, and none lie in the annex, which is
-blocked for placement. The table gives the population of release run rel14,
+blocked for placement. The table gives the population of release run rel15,
 as the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
 The count follows the placement's blockages, so it moves a little from
-layout to layout (release 1.3 had 31 groups in the partition and 29 at the
+layout to layout (release 1.4 had 32 groups in the partition and 29 at the
 top).
 
 .. list-table:: Spare cells of each level.
@@ -333,17 +333,17 @@ top).
      - Grid pitch
      - Area
    * - ``lane_partition_deep``
-     - 32
-     - 256
-     - 32
-     - 0.98%
-     - 14.3 um
-     - 40.7 um2
+     - 33
+     - 264
+     - 33
+     - 1.00%
+     - 14.1 um
+     - 42.0 um2
    * - ``belluno_fec_deep``
      - 29
      - 232
      - 29
-     - 0.96%
+     - 0.93%
      - 24.0 um
      - 36.8 um2
 
@@ -365,7 +365,7 @@ that no tie drives, or when an output is on a net. This was seen to fail once
 on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
 input untied): the report read 278 of 279 cells with two faults, and the
-run stopped. The whole sign-off of release runs rel1, rel12, rel13 and rel14, structure,
+run stopped. The whole sign-off of release runs rel1, rel12, rel13, rel14 and rel15, structure,
 LVS, electrical limits and equivalence among its checks, passed at both
 levels with no entry for the spare cells, but for the top's drop.
 
@@ -409,11 +409,18 @@ with more height.
        byte release 1.2's. Its spare cells are all free. Built by ``make
        signoff`` from that commit.
    * - 1.4
-     - this checkout
+     - 30c1186
      - The deep-deskew part: 128-word SRAMs, 240 ns of skew at 1.0625 GHz
        and 218 ns at 855.6 ps, a shortest marker interval of 20 pairs, signed
        off at 855.6 ps and serving 941 ps (Belluno-FEC specification,
-       section 16). Its spare cells are all free.
+       section 16). Its spare cells are all free. Built by ``make signoff``
+       from that commit.
+   * - 1.5
+     - this checkout
+     - Release 1.4's RTL, pins and outline, with partition constraints that
+       the top meets in all four placements (receive inputs 650 ps with a
+       40 ps minimum, transmit outputs 580 ps). Its spare cells are all
+       free.
 
 Release 1.2 changes two things that the chip team sees. The clock budget
 gives the top 170 ps to each partition's clock pin and the partition 230 ps
@@ -426,6 +433,15 @@ at up to 1.16875 GHz, the skew between PCS lanes that the block covers is
 109 ns at that rate (120 ns at the nominal rate), and the timing views give
 the slacks of the faster clock. Everything else at the pins is release
 1.2's.
+
+Release 1.5 changes one thing that the chip team sees: the partition
+constraints handed off with the hardened partition. Their receive inputs
+take 650 ps with a 40 ps minimum (556 ps and 60 ps in release 1.4) and their
+transmit outputs 580 ps (511 ps); the other groups, the clock latency budget
+and every pin, view format and figure at the block's pins are release 1.4's.
+The top now meets every budget of every copy at SS and FF in both modes
+(Belluno-FEC partition constraints, section 5), so the constraints describe
+all four placements as the requirements ask.
 
 Release 1.4 changes what the chip team sees in five things: the block's name
 and height (307.530 um, with the notch above y = 184.680 um), the positions of

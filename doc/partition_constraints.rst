@@ -49,7 +49,11 @@ mean of 205 ps from the pin to the registers at SS on extracted wires, so
 height, and the 141.48 um outline puts it 4.3 um farther from the spine
 centre than the 134.46 um outline of the 64-word part did. At the repeated
 wire's delay of section 4 that adds about 3 ps to the top's path to each
-pin, which reached it 25 ps within its budget, so the split stands. The
+pin, which reached it 25 ps within its budget, so the split stands. On
+release 1.5's layouts the boundary report found the clock pins reached in
+111.6 to 113.7 ps at SS against 170 ps, and the registers 204.7 to 206.3 ps
+behind them against 230 ps, in both modes (run rel15), so the split was
+checked again and stands. The
 constraints state the first value as a source latency of ``clk`` and, before
 the partition's tree is built, the second as its ideal latency. After the
 tree the partition's own latency is propagated.
@@ -109,35 +113,62 @@ A budget is the part of the cycle that lies outside the partition, given as
 the input delay of an input or the output delay of an output and counted from
 the mean register arrival. The partition keeps the rest, less the uncertainty.
 
+Each budget is derived from what a named run measured, with a margin for the
+spread between runs. The top's layout holds its paths to every copy to
+these budgets, aiming 20 ps inside each at SS and 5 ps at FF, so that the
+top no longer fills whatever its real paths leave; the boundary report
+(section 5) measures what it takes. Before that hold, four runs of the same
+top spread by up to 62 ps on one group (runs dt1 to dt4); held, the flat
+figures of runs bb7 to bb11 lay within a few picoseconds of the flow's aim.
+
 The line and host budgets are absolute. The block's own 425 ps of input delay
 and 380 ps of output delay are the SerDes figures, and the top adds the wire
-that crosses the other row. The north row's receive lanes cross the south
-row, and the south row's transmit lanes the north row, on M7 above the
-partitions with their repeaters in the row channel. That crossing is allowed
-131 ps: 125 ps for a row of the 134.46 um outline, and 6 ps for the 8.6 um of
-M7 that the taller rows add. The top's repeated M7 took 96 ps over the
-150 um from the die's south edge to the north row at SS, 0.65 ps a um, and
-8.6 um of it is 5.6 ps. The partition then keeps
-269.6 ps of the cycle on its receive inputs and 314.6 ps on its transmit
-outputs.
+that crosses the other row and, for the receive lanes, the delay that holds
+them at FF. The north row's receive lanes cross the south row, and the south
+row's transmit lanes the north row, on M7 above the partitions with their
+repeaters in the row channel.
 
-The spine's budgets are the top's shares of the cycle. The spine inputs give
-the spine 300 ps for a flip-flop's clock to output and its wire, and the
-partition keeps 525.6 ps. The slot outputs leave the partition 250 ps for its
-flip-flop and the path to the pin, and the syndrome outputs 185 ps, because
-the spine weighs, sums and tests the partial syndromes in the same cycle
-(Belluno-FEC specification, section 14.5). The spine's wires from the
+The receive group couples its two bounds. The south row's lanes are a few um
+long and meet the minimum at FF with delay cells, each picosecond of which
+costs about two at SS. The partition's receive registers need about 31 ps at
+FF (release 1.4's layout alone: worst receive hold slack 28.7 ps at a 60 ps
+minimum), and its flow keeps 8 ps of hold margin, so the minimum is 40 ps.
+At that minimum the top takes up to 624.1 ps at SS (run bb11, the south
+row), and the maximum is 650 ps, 26 ps above it. The partition's own receive
+paths, with its receive registers clocked 24 ps after the mean, take
+148.4 ps with setup and uncertainty, so it closes any maximum up to about
+677 ps and keeps 27 ps at 650. A 60 ps minimum was laid out too: the top then
+took 654.8 ps (run bb7) and could be given at most 670, 15 ps of margin on
+both sides, for about 1,100 more top cells (runs/bb.rst, section 4).
+
+The transmit crossing takes 534 to 544 ps at SS with seven SLVT ``BUFx12f``
+repeaters over the 150 um of M7 from the south row's pins to the die's north
+edge (run bb5, held to 511 ps); the top cannot meet the 131 ps share of
+release 1.4. The budget is 580 ps: the top takes up to 535.6 ps (bb11), and
+the partition keeps 245.6 ps of the cycle for its own transmit paths, which
+take 119 to 137 ps.
+
+The spine's budgets are the top's shares of the cycle, unchanged from release
+1.4, which the top now meets. The spine inputs give the spine 300 ps for a
+flip-flop's clock to output and its wire; held to it, the top takes up to
+251.1 ps (bb11, 403.2 ps in rel14), and ``node_id``, which the top ties and
+the partition times into ``ring_clk`` under a one-cycle crossing bound that
+allows about 339 ps, stays in the group. The slot outputs leave the partition
+250 ps for its flip-flop and the path to the pin (the top takes up to 292.2
+ps), and the syndrome outputs 185 ps, because the spine weighs, sums and tests
+the partial syndromes in the same cycle (Belluno-FEC specification, section
+14.5; the top takes up to 624.8 ps of 640). The spine's wires from the
 partition's edge to its centre grow by 4.3 um with the taller outline, about
 3 ps, which the spine's shares hold.
 
 Every minimum delay is 0 but the receive inputs', so that hold is met with no
-delay outside the partition. The receive inputs take 60 ps: the top must
-deliver every receive pin of every copy no earlier than 60 ps after the
-copy's mean register clock arrival at FF. The north row's lanes cross the
-south row and carry that delay in their wire, and the top pads the south
-row's short lanes for hold through the partition's fast view. With a minimum
-of 0 the partition would pad every receive bit itself, about 290 cells that
-cost the north row's lanes about 180 ps of setup at SS.
+delay outside the partition. The receive inputs take 40 ps: the top must
+deliver every receive pin of every copy no earlier than 40 ps after the
+copy's mean register clock arrival at FF (55.1 ps or later in bb11). The north
+row's lanes cross the south row and carry that delay in their wire, and the
+top pads the south row's short lanes. The top also holds the slot outputs at
+the spine's registers, whose clock arrives later than the copies' mean
+(46.8 ps or more in bb11, -1.4 ps in rel14).
 
 The groups below are the variables of the functional constraints.
 
@@ -153,15 +184,16 @@ The groups below are the variables of the functional constraints.
    * - ``receive_inputs``
      - ``rx_data[99:0]``, ``rx_valid``
      - ``clk``
-     - 556 in, 60 min
-     - The block's input delay of 425 ps and 131 ps for the crossing of the
-       south row. The minimum is the top's, as above
+     - 650 in, 40 min
+     - The top's 624.1 ps in run bb11 (the block's input delay of 425 ps,
+       the crossing and the hold cells) and 26 ps of margin; the minimum is
+       the partition's need of about 31 ps and its 8 ps hold margin
    * - ``transmit_outputs``
      - ``tx_data[99:0]``, ``tx_valid``
      - ``clk``
-     - 511 out
-     - The block's output delay of 380 ps and 131 ps for the crossing of the
-       north row
+     - 580 out
+     - The top's 535.6 ps in bb11 (544 ps at most when held to 511, bb5) and
+       about 40 ps of margin; the partition's own paths take up to 137 ps
    * - ``spine_inputs``
      - ``deskew_arm``, ``read_start``, ``lane_data``, ``lane_valid``,
        ``lane_pos``, ``poison``, ``poison_valid``, ``am_interval``,
@@ -211,7 +243,7 @@ The groups below are the variables of the functional constraints.
      - As for the ring inputs
 
 In the shift mode every port has 5500 ps in and out, and the receive inputs
-keep their minimum of 60 ps, which the top's wires and hold cells deliver in
+keep their minimum of 40 ps, which the top's wires and hold cells deliver in
 every mode. The ring's chain runs from partition to partition, so an input and
 an output budget together cover the 10 ns shift period and 1 ns of wire,
 leaving each partition 4470 ps. The scan enable reaches flip-flops of both
@@ -234,19 +266,19 @@ for the release run that the generated text names.
 
 .. include:: generated/boundary_report.rst
 
-In that run every group of every copy had positive slack at both corners, by
-110.7 ps or more at SS, and every clock pin was reached within its budget.
-The report still fails on budget use. The top took more than the budget on
-the receive inputs (up to 623.6 ps against 556 ps at SS, on the south row,
-whose short lanes carry the top's hold cells), the transmit outputs (up to
-552.6 ps against 511 ps) and the spine inputs (up to 403.2 ps against
-300 ps), and delivered the receive inputs 37.4 ps after the registers at FF,
-under the 60 ps minimum, and one slot output of ``u_part2`` 1.4 ps before
-them. The partition's own paths are short enough that every crossing still
-closes. Budgets raised to the top's use were tried and took the partition
-over its utilization target (runs dp15 to dp17), so this note's budgets
-stand and the overrun is an open item of the block. The mirrored copies
-differ little. ``u_part3``'s ring groups show less setup margin than the
-others, because its ``ring_out_*`` and ``ring_out_ready`` are the block's
-own ring ports, with the top's budget of 2000 ps. The test controls are
-constant in the functional mode and have no timed path.
+In that run every group of every copy had positive slack at both corners in
+both modes, and every clock pin was reached within its budget. The top took
+no more than any budget and delivered no less than any minimum, on every
+copy, at SS and FF, in both modes. The closest figures at SS are the partial
+syndromes (624.8 ps of 640 on ``u_part1``), the receive inputs (624.1 ps of
+650 on ``u_part0``) and the transmit outputs (535.6 ps of 580 on
+``u_part3``); at FF the receive inputs are reached 55.1 ps after the
+registers against the 40 ps minimum. In release 1.4 (run rel14) the top took
+more than four budgets, 17 misses over the four copies, because its layout
+timed each copy by its views; it is now held to the budgets (section 4).
+The mirrored copies differ little. ``u_part3``'s ring groups show less setup
+margin than the others, because its ``ring_out_*`` and ``ring_out_ready`` are
+the block's own ring ports, with the top's budget of 2000 ps. The test
+controls are constant in the functional mode and have no timed path. In the
+shift mode every budget is 5500 ps and the top takes at most about
+4,700 ps of the scan inputs' budget.

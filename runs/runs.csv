@@ -82,3 +82,17 @@ rel14,2026-12-26,30c1186,lane_partition_deep,release sign-off PASS at 855.6 ps,+
 rel14,2026-12-26,30c1186,belluno_fec_deep,release sign-off OPEN (ir); own checks pass but view check; flat +47.4 / +9.9,+109.1,0,+17.4,0,0,2898.3,24258,11.91 / 9.63 own cells; block 164.53 / 96.99,6.16,rel14.rst
 drc6,2026-12-26,30c1186,lane_partition_deep,"sign-off drc draws seeds 1-16, 101-106, 109-119 on rel14 (25 of 27 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.79,rel14.rst
 drc6,2026-12-26,30c1186,belluno_fec_deep,"sign-off drc draws seeds 1-5, 105 on rel14 (98 of 162 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,6.16,rel14.rst
+bb1,2026-12-26,2c3ea43 + flow held to budgets,belluno_fec_deep,"final, views, GDS; boundary report 13 misses (receive 641.6 / 556 with 60 min, transmit 545.3 / 511, syndromes 704.0 / 640)",,,,0,0,,35186 (eco),,,bb.rst
+bb2,2026-12-26,as bb1,belluno_fec_deep,"final; boundary report at SS: receive 632.0 / 650 (min 25), transmit 542.0 / 511, syndromes 689.3 / 640",,,,0,0,,,,,bb.rst
+bb3,2026-12-26,as bb1,belluno_fec_deep,"final; boundary report 15 misses (receive 727.2 / 700 with 60 min, receive setup -34.3 flat)",,,,0,0,,,,,bb.rst
+bb5,2026-12-26,bb3 + ECO stage at its own margin,belluno_fec_deep,"final; boundary report 11 misses (receive 706.5 / 700, FF early 82.7 to 91.5 / 60; transmit 543.8 / 511; syndromes 657.3 / 640)",,,,0,0,,,,,bb.rst
+bb7,2026-12-26,bb5 + views' late and early means,belluno_fec_deep,"final; boundary report PASS (receive 654.8 / 670 with 60 min, transmit 541.8 / 580)",,,,0,0,3275.6,34598,,,bb.rst
+bb8,2026-12-26,as bb7,belluno_fec_deep,"final; boundary report PASS (receive 619.8 / 650 with 40 min, transmit 535.2 / 580); spine cells 12.494 mW",,,,0,0,3232.3,33503,12.49 (spine cells),,bb.rst
+pb1,2026-12-26,as bb1,lane_partition_deep,"final, views; receive 650 / 25 min: 114 delay cells on receive chains, 47.0%",,,,0,0,3304.2,28674,,,bb.rst
+pb7,2026-12-26,as bb7,lane_partition_deep,"final, views; receive 670 / 60, transmit 580: 46.8%",,,,0,0,3293.5,28326,,,bb.rst
+pb8,2026-12-26,as bb7,lane_partition_deep,"final, views; receive 650 / 40, transmit 580: 46.8% (adopted)",,,,0,0,3292.2,28401,38.17 (steady),,bb.rst
+pb9,2026-12-26,as bb7,lane_partition_deep,"final, views; receive 650 / 40, transmit 511: 47.0%",,,,0,0,3311.3,28723,,,bb.rst
+pb10,2026-12-26,as bb7,lane_partition_deep,"final, views; receive 556 / 60, transmit 580: 46.8%",,,,0,0,3288.2,28353,,,bb.rst
+bb11,2026-12-26,0a8126a (tree),belluno_fec_deep,"final, views, GDS on pb8; boundary report PASS in both modes (receive 624.1 / 650, FF 55.1 / 40; transmit 535.6 / 580; syndromes 624.8 / 640); spine cells 11.946 mW",,,,0,0,3123.4,33447,11.95 (spine cells),,bb.rst
+rel15,2026-12-26,e54adea,lane_partition_deep,release sign-off PASS at 855.6 ps,+19.9,0,+9.9,0,0,3234.7,26429,38.17 / 21.86,11.59,rel15.rst
+rel15,2026-12-26,e54adea,belluno_fec_deep,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +36.3 / +10.0",+36.6,0,+16.7,0,0,2878.1,25036,11.95 / 9.78 own cells; block 164.62 / 97.20,6.61,rel15.rst

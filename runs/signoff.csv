@@ -1,33 +1,33 @@
 name,figure,value
 belluno_fec_deep,bench_bits_per_cycle,400
 belluno_fec_deep,bench_latency_cycles,15
-belluno_fec_deep,cell_area_um2,2898.34
-belluno_fec_deep,cell_power_mw,11.91
+belluno_fec_deep,cell_area_um2,2878.09
+belluno_fec_deep,cell_power_mw,11.9458
 belluno_fec_deep,core_area_um2,86454.1
 belluno_fec_deep,die_area_um2,86454.1
 belluno_fec_deep,excepted_endpoints,390
 belluno_fec_deep,exceptions,16
-belluno_fec_deep,hold_slack_ns,0.017422
+belluno_fec_deep,hold_slack_ns,0.016717
 belluno_fec_deep,max_delays_ns,14.8556
 belluno_fec_deep,period_ns,0.8556
-belluno_fec_deep,power_mw,164.531
-belluno_fec_deep,setup_slack_ns,0.109135
+belluno_fec_deep,power_mw,164.621
+belluno_fec_deep,setup_slack_ns,0.036575
 belluno_fec_deep,synth_cells,12877
 belluno_fec_deep,timed_endpoints,9868
-belluno_fec_deep,wire_length_um,472961
+belluno_fec_deep,wire_length_um,477367
 lane_partition_deep,bench_bits_per_cycle,400
 lane_partition_deep,bench_latency_cycles,15
-lane_partition_deep,cell_area_um2,3213.08
-lane_partition_deep,cell_power_mw,16.9151
+lane_partition_deep,cell_area_um2,3234.7
+lane_partition_deep,cell_power_mw,16.9315
 lane_partition_deep,core_area_um2,9429.73
 lane_partition_deep,die_area_um2,9465.86
 lane_partition_deep,excepted_endpoints,172
 lane_partition_deep,exceptions,12
-lane_partition_deep,hold_slack_ns,0.00965
+lane_partition_deep,hold_slack_ns,0.00986
 lane_partition_deep,max_delays_ns,10.8556
 lane_partition_deep,period_ns,0.8556
-lane_partition_deep,power_mw,38.1553
-lane_partition_deep,setup_slack_ns,0.02419
-lane_partition_deep,synth_cells,21515
+lane_partition_deep,power_mw,38.1688
+lane_partition_deep,setup_slack_ns,0.019928
+lane_partition_deep,synth_cells,21469
 lane_partition_deep,timed_endpoints,13944
-lane_partition_deep,wire_length_um,172663
+lane_partition_deep,wire_length_um,173264
