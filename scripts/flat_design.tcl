@@ -213,6 +213,10 @@ proc read_mode_constraints {mode} {
     # Port budgets count from the mean register arrival, which the constraints find only once the
     # clocks are propagated.
     set ::clock_tree_built 1
+    # NOMINAL_RATE=1 times the layouts at the nominal 941 ps, as the constraints provide.
+    if {[setting NOMINAL_RATE 0]} {
+        set ::nominal_rate 1
+    }
     quiet_step constraints {read_sdc $sdc}
     if {![llength [all_clocks]]} {
         check_fail "$sdc defines no clock"
