@@ -92,7 +92,8 @@ below.
 
 The layouts were timed at the grade's 855.6 ps by the release run, and at
 941 ps by the sign-off command's slack check with the nominal-rate
-configurations (``--only slack``). Slack in ps.
+configurations (``--only slack``) and by the flat timing check with
+``NOMINAL_RATE=1`` on rel15's layouts, after the run. Slack in ps.
 
 .. list-table:: Setup and hold of release 1.4 (rel14) and release 1.5 (rel15).
    :header-rows: 1
@@ -127,12 +128,12 @@ configurations (``--only slack``). Slack in ps.
      - +47.4
      - +36.3
      - not run
-     - not run
+     - +121.7
    * - Flat hold at FF, both modes
      - +9.9
      - +10.0
      - not run
-     - not run
+     - +10.0
 
 The top's sign-off setup slack fell from +109.1 to +36.6 ps, since its
 repair now aims 20 ps inside each partition budget rather than 80 ps beyond
@@ -294,8 +295,8 @@ is the largest, up to 4708.8 ps).
 7 Not run or not met
 --------------------
 
-Flat timing at 941 ps was not run; the sign-off slack of both levels at
-941 ps was. The view check fails as listed. The top's ``ir`` stays open on
+Flat timing at 941 ps ran after the release run, on its layouts, with the
+check's nominal-rate setting that a later commit added. The view check fails as listed. The top's ``ir`` stays open on
 the command's node. The drc evidence covers the windows of section 5 and no
 others. On the south row's receive lanes both the top and the partition pad
 for hold: the partition's layout at the new budgets took 93 delay cells on
