@@ -102,16 +102,22 @@ proc finite_property {pin name} {
 
 # Arrival in ps at a partition's rising-edge registers of a clock, SRAMs left out: {count mean early late},
 # the mean of the mid-edge, early and late arrivals
+# Early and late rising arrival at a clock pin; a pin without one fails the report.
+proc clock_arrivals {pin clock} {
+    set min [finite_property $pin arrival_min_rise]
+    set max [finite_property $pin arrival_max_rise]
+    if {$min eq "" || $max eq ""} {
+        check_fail "[get_full_name $pin] has no $clock arrival"
+    }
+    return [list $min $max]
+}
+
 proc register_mean {partition clock} {
     set early {}
     set late  {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[string match $partition/* [get_full_name $pin]] && [get_property [$pin instance] ref_name] ni $::macro_masters} {
-            set min [finite_property $pin arrival_min_rise]
-            set max [finite_property $pin arrival_max_rise]
-            if {$min eq "" || $max eq ""} {
-                check_fail "[get_full_name $pin] has no $clock arrival"
-            }
+            lassign [clock_arrivals $pin $clock] min max
             lappend early $min
             lappend late  $max
         }
@@ -205,11 +211,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
                 set early {}
                 set late {}
                 foreach load $loads {
-                    set min [finite_property $load arrival_min_rise]
-                    set max [finite_property $load arrival_max_rise]
-                    if {$min eq "" || $max eq ""} {
-                        check_fail "[get_full_name $load] has no $main_clock arrival"
-                    }
+                    lassign [clock_arrivals $load $main_clock] min max
                     lappend early $min
                     lappend late  $max
                 }
