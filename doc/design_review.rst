@@ -925,3 +925,12 @@ The findings are listed in the order in which they were raised.
      - minor
      - The key stands in a band below the die in both pictures.
      - ``make picture``; the committed pictures.
+   * - 88
+     - Release 1.4: the drc draws reached 98 of the top's 162 windows over the
+       SRAMs and the row channel, since the draw favours windows with more
+       signal wires.
+     - minor
+     - Further draws on release 1.5's final layouts, three top and two
+       partition draws at a time: seeds 1 to 16 at the top and 1 to 44 in
+       the partition reached 148 of 162 and 26 of 27; the rest are listed.
+     - The release record's drc section (``scripts/drc_windows.py``).

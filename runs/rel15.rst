@@ -221,7 +221,164 @@ release run's own draws (seed 0) passed: the partition's drew 36 of its 105
 windows and reached none of its windows of interest, and the top's drew 180
 of its 899 windows and reached 32 of its 162.
 
-DRC_DRAWS
+Further draws ran on rel15's final layouts in its own build folder, each in a
+folder of its own, with ``-j 3``: top seeds 1 to 16 (three at a time, about
+27 minutes a draw) and partition seeds 1 to 44 (two at a time, about 6
+minutes a draw). Every draw passed, with no violation and every marker in a
+rule that stock blocks break too: 94,380 to 102,508 stock markers a top draw
+and 11,277 to 13,100 a partition draw. A first start of four top draws with
+the command's default core count took the machine to a load of 60 and was
+stopped and begun again; its draws are not counted.
+
+.. list-table:: Top-level draws on rel15 (column, row).
+   :header-rows: 1
+   :widths: 12 16 56 16
+
+   * - Seed
+     - Stock markers
+     - Windows of interest added
+     - Covered
+   * - 0 (rel15)
+     - 101,357
+     - (0, 3), (0, 19), (0, 22), (0, 23), (1, 8), (2, 19), (3, 15), (4, 15), (6, 15), (6, 16), (7, 14), (7, 15), (7, 16), (8, 14), (8, 15), (8, 16), (9, 14), (9, 15), (9, 16), (10, 14), (10, 15), (10, 16), (11, 14), (11, 15), (11, 16), (12, 15), (14, 15), (14, 16), (16, 7), (16, 15), (17, 2), (17, 19)
+     - 32 of 162
+   * - 1
+     - 99,711
+     - (0, 2), (0, 4), (0, 5), (0, 16), (0, 20), (1, 15), (2, 7), (14, 14), (16, 3), (17, 8), (18, 8), (18, 15)
+     - 44 of 162
+   * - 2
+     - 94,380
+     - (1, 2), (1, 6), (2, 2), (2, 15), (3, 6), (12, 14), (13, 16), (15, 16), (17, 4), (17, 6), (17, 22), (18, 3), (18, 23)
+     - 57 of 162
+   * - 3
+     - 98,938
+     - (0, 6), (0, 8), (1, 18), (1, 21), (2, 1), (2, 3), (2, 5), (2, 23), (4, 16), (5, 15), (13, 15), (15, 15), (16, 21), (17, 15), (18, 5), (18, 19)
+     - 73 of 162
+   * - 4
+     - 97,713
+     - (0, 1), (0, 14), (1, 16), (1, 23), (12, 16), (13, 14), (16, 14), (16, 20), (17, 1), (17, 23)
+     - 83 of 162
+   * - 5
+     - 99,417
+     - (0, 18), (0, 21), (1, 4), (2, 16), (3, 3), (17, 14), (18, 4), (18, 17)
+     - 91 of 162
+   * - 6
+     - 97,235
+     - (1, 14), (1, 19), (3, 4), (3, 21), (3, 23), (15, 14), (16, 1), (16, 2), (16, 5), (17, 17), (17, 20)
+     - 102 of 162
+   * - 7
+     - 102,508
+     - (1, 17), (1, 22), (2, 4), (2, 8), (2, 14), (16, 4)
+     - 108 of 162
+   * - 8
+     - 98,497
+     - (1, 3), (2, 20), (16, 8), (17, 5), (18, 16)
+     - 113 of 162
+   * - 9
+     - 98,539
+     - (3, 18), (5, 16), (17, 3), (17, 7), (18, 6)
+     - 118 of 162
+   * - 10
+     - 96,250
+     - (3, 7), (16, 19), (16, 23), (18, 20), (18, 22)
+     - 123 of 162
+   * - 11
+     - 98,369
+     - (0, 7), (3, 17), (3, 20), (17, 16), (18, 1)
+     - 128 of 162
+   * - 12
+     - 96,409
+     - (2, 22), (3, 8), (4, 14), (16, 16), (16, 22), (17, 18), (18, 18)
+     - 135 of 162
+   * - 13
+     - 100,249
+     - (0, 17), (16, 17)
+     - 137 of 162
+   * - 14
+     - 99,565
+     - (1, 20), (3, 16), (5, 14), (16, 18), (17, 21)
+     - 142 of 162
+   * - 15
+     - 99,504
+     - (2, 17), (3, 1), (3, 5), (3, 19), (16, 6), (18, 2)
+     - 148 of 162
+   * - 16
+     - 98,518
+     - none
+     - 148 of 162
+
+Partition seeds 0, 6, 7, 11, 13, 17, 21 to 26, 29 to 33 and 35 to 44 added no
+window of interest.
+
+.. list-table:: Partition draws on rel15 that added windows (column, row).
+   :header-rows: 1
+   :widths: 14 60 16
+
+   * - Seed
+     - Windows of interest added
+     - Covered
+   * - 1
+     - (0, 2), (0, 4), (1, 8), (2, 8)
+     - 4 of 27
+   * - 2
+     - (2, 3)
+     - 5 of 27
+   * - 3
+     - (1, 0)
+     - 6 of 27
+   * - 4
+     - (0, 8), (1, 6), (2, 0), (2, 6), (2, 7)
+     - 11 of 27
+   * - 5
+     - (2, 4)
+     - 12 of 27
+   * - 8
+     - (0, 3)
+     - 13 of 27
+   * - 9
+     - (1, 7)
+     - 14 of 27
+   * - 10
+     - (0, 1)
+     - 15 of 27
+   * - 12
+     - (1, 4)
+     - 16 of 27
+   * - 14
+     - (1, 2)
+     - 17 of 27
+   * - 15
+     - (0, 7)
+     - 18 of 27
+   * - 16
+     - (1, 1)
+     - 19 of 27
+   * - 18
+     - (2, 2)
+     - 20 of 27
+   * - 19
+     - (0, 5)
+     - 21 of 27
+   * - 20
+     - (0, 0), (2, 5)
+     - 23 of 27
+   * - 27
+     - (1, 5)
+     - 24 of 27
+   * - 28
+     - (0, 6)
+     - 25 of 27
+   * - 34
+     - (2, 1)
+     - 26 of 27
+
+The seeds tried reached 26 of the partition's 27 windows of interest and 148
+of the top's 162. Not reached: in the partition (1, 3); at the top
+(0, 15), (1, 1), (1, 5), (1, 7), (2, 6), (2, 18), (2, 21), (3, 2), (3, 14), (3, 22), (6, 14), (18, 7), (18, 14), (18, 21). The top's unreached windows lie over the SRAM columns of the
+four copies (columns 0 to 3 and 16 to 18), which hold few wires of the
+top's own, and over the row channel's west end; the partition's own wiring
+around its SRAMs is the same in every copy, and its draws reached 26 of its
+27 windows there.
 
 6 Partition budgets before and after
 ------------------------------------
@@ -298,7 +455,8 @@ is the largest, up to 4708.8 ps).
 Flat timing at 941 ps ran after the release run, on its layouts, with the
 check's nominal-rate setting that a later commit added. The view check fails as listed. The top's ``ir`` stays open on
 the command's node. The drc evidence covers the windows of section 5 and no
-others. On the south row's receive lanes both the top and the partition pad
+others: 1 of the partition's 27 windows of interest and 14 of the top's 162
+were not reached by the seeds tried. On the south row's receive lanes both the top and the partition pad
 for hold: the partition's layout at the new budgets took 93 delay cells on
 its receive chains (pb8), which the budgets alone do not call for, and they
 cost setup on the worst flat path.

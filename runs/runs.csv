@@ -96,3 +96,5 @@ pb10,2026-12-26,as bb7,lane_partition_deep,"final, views; receive 556 / 60, tran
 bb11,2026-12-26,0a8126a (tree),belluno_fec_deep,"final, views, GDS on pb8; boundary report PASS in both modes (receive 624.1 / 650, FF 55.1 / 40; transmit 535.6 / 580; syndromes 624.8 / 640); spine cells 11.946 mW",,,,0,0,3123.4,33447,11.95 (spine cells),,bb.rst
 rel15,2026-12-26,e54adea,lane_partition_deep,release sign-off PASS at 855.6 ps,+19.9,0,+9.9,0,0,3234.7,26429,38.17 / 21.86,11.59,rel15.rst
 rel15,2026-12-26,e54adea,belluno_fec_deep,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +36.3 / +10.0",+36.6,0,+16.7,0,0,2878.1,25036,11.95 / 9.78 own cells; block 164.62 / 97.20,6.61,rel15.rst
+drc7,2026-12-26,e54adea,lane_partition_deep,"sign-off drc draws seeds 1-44 on rel15 (26 of 27 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.59,rel15.rst
+drc7,2026-12-26,e54adea,belluno_fec_deep,"sign-off drc draws seeds 1-16 on rel15 (148 of 162 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,6.61,rel15.rst
