@@ -16,8 +16,8 @@ BUILD_ROOT   := $(shell mkdir -p "$$(readlink -f build)" && echo build)
 # ============================================================================
 # Design and kit
 # ============================================================================
-PARTITION      = lane_partition_deep
-TOP            = belluno_fec_deep
+PARTITION      = lane_partition
+TOP            = belluno_fec
 LEVELS         = $(PARTITION) $(TOP)
 
 RTL_FILE_LIST  = rtl/files.f
@@ -40,10 +40,10 @@ cell_libs      = $(foreach vt,$(2),\
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
-SRAM_LIB       = $(LIB_DIR)/fakeregfile_128x64.lib
+SRAM_LIB       = $(LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF       = $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEF         = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LEF       = $(LEF_DIR)/fakeregfile_128x64.lef
+SRAM_LEF       = $(LEF_DIR)/fakeregfile_64x64.lef
 SC_GDS         = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LYT        = $(PLATFORM_DIR)/KLayout/asap7.lyt
 

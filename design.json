@@ -1,11 +1,11 @@
 {
-  "top": "belluno_fec_deep",
+  "top": "belluno_fec",
   "files": [
     "rtl/belluno_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/sram_128x64_2p.sv",
+    "rtl/sram_64x64_2p.sv",
     "rtl/event_counter.sv",
     "rtl/register_crossing.sv",
     "rtl/ring_node.sv",
@@ -20,12 +20,12 @@
     "rtl/tx_gearbox.sv",
     "rtl/transmit_path.sv",
     "rtl/syndrome_engine.sv",
-    "rtl/lane_partition_deep.sv",
+    "rtl/lane_partition.sv",
     "rtl/deskew_control.sv",
     "rtl/reorder_crossbar.sv",
     "rtl/syndrome_combine.sv",
     "rtl/poison_broadcast.sv",
-    "rtl/belluno_fec_deep.sv"
+    "rtl/belluno_fec.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,11 +60,11 @@
     ],
     "inc": [],
     "defines": {
-      "DESKEW_WORDS": 128
+      "DESKEW_WORDS": 64
     },
     "data": [
-      "tests/cases/codeword_pairs_deep.hex",
-      "tests/cases/rx_words_deep.hex"
+      "tests/cases/codeword_pairs.hex",
+      "tests/cases/rx_words.hex"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -87,20 +87,20 @@
   "model": "model/belluno_model.py",
   "macros": [
     {
-      "name": "fakeregfile_128x64",
+      "name": "fakeregfile_64x64",
       "model": [
-        "rtl/sim/fakeregfile_128x64.sv"
+        "rtl/sim/fakeregfile_64x64.sv"
       ]
     },
     {
-      "name": "lane_partition_deep"
+      "name": "lane_partition"
     }
   ],
   "platform": "asap7",
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/belluno_fec_deep_func.sdc"
+      "constraints/belluno_fec_func.sdc"
     ]
   },
   "goal": {

@@ -178,7 +178,7 @@ module am_lock
   end
 
   // marker_next_q is countdown_q < 25, decided a cycle early. With an
-  // interval of at least 20, a find or a reload leaves the counter far above
+  // interval of at least 10, a find or a reload leaves the counter far above
   // 25, and a count of 25 brings it below 25 only from below 50.
   always_ff @(posedge clk) begin
     marker_next_q <= !find && !marker_next_q && (countdown_q < 26'd50);

@@ -22,19 +22,12 @@ package belluno_pkg;
   localparam int LANE_DELAY_CYCLES      = 6;
 
   // Deskew
-  // Word w + DESKEW_WORDS overwrites word w 2 x DESKEW_WORDS cycles after its write. The skew
-  // limit stays one cycle inside that: 255 cycles or 6375 bits (240 ns) with 128 words. The
-  // window is the smallest whole number of superframes that holds the limit.
-  localparam int DESKEW_WORDS         = 128;
-  localparam int DESKEW_ADDRESS_BITS  = $clog2(DESKEW_WORDS);
-  localparam int SKEW_LIMIT_BITS      = LANE_WORD_BITS * (2 * DESKEW_WORDS - 1);
-  localparam int WINDOW_CYCLES        = SUPERFRAME_CYCLES * ((2 * DESKEW_WORDS + SUPERFRAME_CYCLES - 1) / SUPERFRAME_CYCLES);
-  localparam int SKEW_BITS_WIDTH      = $clog2(LANE_WORD_BITS * (WINDOW_CYCLES + 2));
+  localparam int SKEW_LIMIT_BITS = 3188;
+  localparam int WINDOW_CYCLES   = 136;
 
   // Marker interval in codeword pairs
-  // The marker period must exceed the skew limit plus the window, 20 pairs with 128 words.
   localparam logic [15:0] AM_INTERVAL_RESET = 16'd4096;
-  localparam logic [15:0] AM_INTERVAL_MIN   = 16'((SKEW_LIMIT_BITS + LANE_WORD_BITS * WINDOW_CYCLES) / PAIR_BITS + 1);
+  localparam logic [15:0] AM_INTERVAL_MIN   = 16'd10;
 
   // Superframe cycles whose lane word holds the last bit of a pair, indexed
   // by an 8-bit position

@@ -52,7 +52,7 @@ module deskew_buffer
   logic       start;
   logic       register_only;
   logic       write_enable_q;
-  logic [DESKEW_ADDRESS_BITS-1:0] write_address_q;
+  logic [5:0] write_address_q;
   logic [3:0] elapsed_q;
 
   // A marker word restarts the buffer at address 0 until reading begins, so
@@ -91,7 +91,7 @@ module deskew_buffer
 
   always_ff @(posedge clk) begin
     if (word_finish) begin
-      write_address_q <= start ? '0 : write_address_q + 1'b1;
+      write_address_q <= start ? 6'd0 : write_address_q + 6'd1;
     end
   end
 
@@ -115,7 +115,7 @@ module deskew_buffer
   source_t    source_start;
   logic       upper_q;
   logic       read_enable_q;
-  logic [DESKEW_ADDRESS_BITS-1:0] read_address_q;
+  logic [5:0] read_address_q;
   logic [49:0] read_data;
 
   always_comb begin
@@ -154,13 +154,13 @@ module deskew_buffer
 
   always_ff @(posedge clk) begin
     if (read_start) begin
-      read_address_q <= DESKEW_ADDRESS_BITS'(FIRST_WORD);
+      read_address_q <= 6'(FIRST_WORD);
     end else if (read_enable_q) begin
-      read_address_q <= read_address_q + 1'b1;
+      read_address_q <= read_address_q + 6'd1;
     end
   end
 
-  sram_128x64_2p u_sram (
+  sram_64x64_2p u_sram (
     .clk           (clk),
     .scan_en       (scan_en),
     .write_enable  (write_enable_q),

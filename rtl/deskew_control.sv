@@ -29,7 +29,7 @@ module deskew_control
   output logic         lanes_unique,
   output logic         aligned,
   output logic         skew_refused,
-  output logic [SKEW_BITS_WIDTH-1:0] skew_bits,
+  output logic [11:0]  skew_bits,
   output logic         align_lost
 );
 
@@ -44,9 +44,8 @@ module deskew_control
   localparam int          FIRST_WORD      = 4;
   localparam logic [7:0]  POSITION_START  = 8'(2 * FIRST_WORD - 6);
   localparam logic [7:0]  POSITION_LAST   = 8'(SUPERFRAME_CYCLES - 1);
-  localparam int          BITS            = SKEW_BITS_WIDTH;
-  localparam logic [BITS-1:0] WINDOW_END_BITS = BITS'(25 * WINDOW_CYCLES);
-  localparam logic [BITS-1:0] SKEW_LIMIT      = BITS'(SKEW_LIMIT_BITS);
+  localparam logic [11:0] WINDOW_END_BITS = 12'(25 * WINDOW_CYCLES);
+  localparam logic [11:0] SKEW_LIMIT      = 12'(SKEW_LIMIT_BITS);
 
   typedef enum logic [1:0] {
     IDLE    = 2'd0,
@@ -125,12 +124,12 @@ module deskew_control
   logic [24:0] pulse_phases;
   logic        any_pulse;
   logic        window_open_q;
-  logic [BITS-1:0] window_bits_q;
+  logic [11:0] window_bits_q;
   logic [15:0] arrived_q;
   logic [15:0] arrived_next;
   logic [24:0] first_phases_q;
   logic [24:0] last_phases_q;
-  logic [BITS-1:0] last_bits_q;
+  logic [11:0] last_bits_q;
   logic        complete_q;
 
   always_comb begin
@@ -167,12 +166,12 @@ module deskew_control
 
   always_ff @(posedge clk) begin
     if (!window_live) begin
-      window_bits_q  <= BITS'(25);
+      window_bits_q  <= 12'd25;
       first_phases_q <= pulse_phases;
       last_phases_q  <= pulse_phases;
-      last_bits_q    <= '0;
+      last_bits_q    <= 12'd0;
     end else begin
-      window_bits_q <= window_bits_q + BITS'(25);
+      window_bits_q <= window_bits_q + 12'd25;
       if (any_pulse) begin
         last_phases_q <= pulse_phases;
         last_bits_q   <= window_bits_q;
@@ -192,9 +191,9 @@ module deskew_control
   logic [4:0]  earliest_phase;
   logic [4:0]  latest_phase_q;
   logic [4:0]  earliest_phase_q;
-  logic [BITS-1:0] span_bits_q;
+  logic [11:0] span_bits_q;
   logic        measured_q;
-  logic [BITS-1:0] skew_q;
+  logic [11:0] skew_q;
   logic        decided_q;
 
   always_comb begin
@@ -216,7 +215,7 @@ module deskew_control
     latest_phase_q   <= latest_phase;
     earliest_phase_q <= earliest_phase;
     span_bits_q      <= last_bits_q;
-    skew_q           <= span_bits_q + BITS'(latest_phase_q) - BITS'(earliest_phase_q);
+    skew_q           <= span_bits_q + 12'(latest_phase_q) - 12'(earliest_phase_q);
   end
 
   always_ff @(posedge clk) begin
@@ -263,7 +262,7 @@ module deskew_control
       aligned      <= 1'b0;
       align_lost   <= 1'b0;
       skew_refused <= 1'b0;
-      skew_bits    <= '0;
+      skew_bits    <= 12'd0;
     end else begin
       deskew_arm <= 1'b0;
       read_start <= 1'b0;

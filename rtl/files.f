@@ -2,7 +2,7 @@ rtl/belluno_pkg.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
-rtl/sram_128x64_2p.sv
+rtl/sram_64x64_2p.sv
 rtl/event_counter.sv
 rtl/register_crossing.sv
 rtl/ring_node.sv
@@ -17,9 +17,9 @@ rtl/poison_mux.sv
 rtl/tx_gearbox.sv
 rtl/transmit_path.sv
 rtl/syndrome_engine.sv
-rtl/lane_partition_deep.sv
+rtl/lane_partition.sv
 rtl/deskew_control.sv
 rtl/reorder_crossbar.sv
 rtl/syndrome_combine.sv
 rtl/poison_broadcast.sv
-rtl/belluno_fec_deep.sv
+rtl/belluno_fec.sv

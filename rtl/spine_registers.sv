@@ -22,7 +22,7 @@ module spine_registers
   input  logic        lanes_unique,
   input  logic        aligned,
   input  logic        skew_refused,
-  input  logic [SKEW_BITS_WIDTH-1:0] skew_bits,
+  input  logic [11:0] skew_bits,
   input  logic        align_lost,
   input  logic [1:0]  codeword_error,
   input  logic        codeword_error_valid,
@@ -41,18 +41,14 @@ module spine_registers
   localparam logic [7:0]  ADDRESS_POISON_COUNT     = 8'h05;
   localparam logic [7:0]  ADDRESS_CODEWORD_COUNT   = 8'h06;
   localparam logic [7:0]  ADDRESS_ALIGN_LOSS_COUNT = 8'h07;
-  localparam logic [15:0] ID_VALUE                 = 16'hFEC8;
+  localparam logic [15:0] ID_VALUE                 = 16'hFEC4;
 
   // Configuration word: forced poison, counter clears, interval, poison enable
   localparam int          CONFIG_WIDTH = 21;
   localparam logic [20:0] CONFIG_RESET = {1'b0, 3'b000, AM_INTERVAL_RESET, 1'b1};
 
   // Status word: three counters, skew, five status bits
-  localparam int SKEW_FIRST               = 5;
-  localparam int POISON_COUNT_FIRST       = SKEW_FIRST + SKEW_BITS_WIDTH;
-  localparam int CODEWORD_COUNT_FIRST     = POISON_COUNT_FIRST + 16;
-  localparam int ALIGN_LOSS_COUNT_FIRST   = CODEWORD_COUNT_FIRST + 16;
-  localparam int STATUS_WIDTH             = ALIGN_LOSS_COUNT_FIRST + 16;
+  localparam int STATUS_WIDTH = 65;
 
   logic                    control_write;
   logic                    interval_write;
@@ -227,10 +223,10 @@ module spine_registers
       ADDRESS_CONTROL:          register_read_data = {14'h0000, poison_all_register, poison_enable_register};
       ADDRESS_AM_INTERVAL:      register_read_data = am_interval_register;
       ADDRESS_STATUS:           register_read_data = {11'h000, status_out[4:0]};
-      ADDRESS_SKEW:             register_read_data = 16'(status_out[SKEW_FIRST +: SKEW_BITS_WIDTH]);
-      ADDRESS_POISON_COUNT:     register_read_data = status_out[POISON_COUNT_FIRST +: 16];
-      ADDRESS_CODEWORD_COUNT:   register_read_data = status_out[CODEWORD_COUNT_FIRST +: 16];
-      ADDRESS_ALIGN_LOSS_COUNT: register_read_data = status_out[ALIGN_LOSS_COUNT_FIRST +: 16];
+      ADDRESS_SKEW:             register_read_data = {4'h0, status_out[16:5]};
+      ADDRESS_POISON_COUNT:     register_read_data = status_out[32:17];
+      ADDRESS_CODEWORD_COUNT:   register_read_data = status_out[48:33];
+      ADDRESS_ALIGN_LOSS_COUNT: register_read_data = status_out[64:49];
       default:                  register_read_data = 16'h0000;
     endcase
   end

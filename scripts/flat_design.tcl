@@ -9,8 +9,8 @@
 source [file join [file dirname [info script]] check_settings.tcl]
 
 # Levels, folders and inputs
-set top_module        [setting TOP_MODULE       belluno_fec_deep]
-set partition_module  [setting PARTITION_MODULE lane_partition_deep]
+set top_module        [setting TOP_MODULE       belluno_fec]
+set partition_module  [setting PARTITION_MODULE lane_partition]
 set platform_dir      [setting PLATFORM_DIR     [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set check_dir         [setting CHECK_DIR        build/checks]
 set thread_count      [setting CHECK_THREADS    4]

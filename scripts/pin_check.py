@@ -200,7 +200,7 @@ def compare(reference, found):
 def main():
     parser = argparse.ArgumentParser(description="Pin names, edges and order of an abstract against a reference.")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--macro", default="belluno_fec_deep")
+    parser.add_argument("--macro", default="belluno_fec")
     parser.add_argument("--reference", help="compare with this reference; exit 1 on any difference")
     parser.add_argument("--write", help="write the reference to this file")
     parser.add_argument("--header", default="", help="first line of the written reference")

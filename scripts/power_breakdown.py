@@ -210,10 +210,10 @@ def main():
         if "power_mw" not in figures:
             fail(f"no power_mw in {arguments.partition_report}")
         partition_mw = figures["power_mw"]
-        macro_mw["lane_partition_deep"] = partition_mw
+        macro_mw["lane_partition"] = partition_mw
 
     # A partition's own run gives its power; the top's report counts it only where that run passed.
-    macros = {"lane_partition_deep"}
+    macros = {"lane_partition"}
     classes = {instance: cell_class(instance, cells[instance], macros) for instance in power}
     for instance, cell in cells.items():
         if classes[instance] == "partition":

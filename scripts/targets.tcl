@@ -8,12 +8,12 @@
 
 source [file join [file dirname [info script]] check_settings.tcl]
 
-set top_module        [setting TOP_MODULE       belluno_fec_deep]
-set partition_module  [setting PARTITION_MODULE lane_partition_deep]
+set top_module        [setting TOP_MODULE       belluno_fec]
+set partition_module  [setting PARTITION_MODULE lane_partition]
 set platform_dir      [setting PLATFORM_DIR     [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 
 set tech_lef          [input_file TECH_LEF      $platform_dir/lef/asap7_tech_1x_201209.lef]
-set sram_lef          [input_file SRAM_LEF      $platform_dir/lef/fakeregfile_128x64.lef]
+set sram_lef          [input_file SRAM_LEF      $platform_dir/lef/fakeregfile_64x64.lef]
 set partition_lef     [input_file PARTITION_LEF build/$partition_module/9_final.lef]
 set partition_def     [input_file PARTITION_DEF build/$partition_module/9_final.def]
 set top_def           [input_file TOP_DEF       build/$top_module/9_final.def]

@@ -27,7 +27,7 @@ module scan_bench;
   // Functional inputs are held at 0 and resets inactive; in shift mode the
   // scan flops take SI alone, so none of them reaches a chain.
 `ifdef TOP_LEVEL
-  belluno_fec_deep dut (
+  belluno_fec dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .rx_data        ('0),
@@ -48,7 +48,7 @@ module scan_bench;
     .scan_out       (scan_out)
   );
 `else
-  lane_partition_deep dut (
+  lane_partition dut (
     .rx_data        ('0),
     .rx_valid       (1'b0),
     .tx_data        (),

@@ -5,7 +5,7 @@
 # The partition netlist is "-" at the partition level.
 lassign $argv level netlist partition_netlist plan_file
 
-set partition_module  lane_partition_deep
+set partition_module  lane_partition
 set output_pins       {Y QN Q GCLK H L CON SN rdata_out}
 set synchronizer_name {*reset_sync.*}
 set scan_enable_port  scan_en

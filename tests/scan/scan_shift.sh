@@ -20,12 +20,12 @@ seconds_since() {
 
 level=${1:-}
 case "$level" in
-    lane_partition_deep) chains=2 ;;
-    belluno_fec_deep)    chains=5 ;;
-    *)              fail "usage: $0 lane_partition_deep|belluno_fec_deep [NETLIST [PARTITION_NETLIST]]" ;;
+    lane_partition) chains=2 ;;
+    belluno_fec)    chains=5 ;;
+    *)              fail "usage: $0 lane_partition|belluno_fec [NETLIST [PARTITION_NETLIST]]" ;;
 esac
 netlist=$(realpath -ms "${2:-build/$level/9_final.v}")
-partition_netlist=$(realpath -ms "${3:-build/lane_partition_deep/9_final.v}")
+partition_netlist=$(realpath -ms "${3:-build/lane_partition/9_final.v}")
 cd "$(dirname "$0")/../.."
 
 work=${SCAN_SIM_DIR:-build/scan_sim}/$level
@@ -49,11 +49,11 @@ sources=(
     tests/scan/scan_cells.sv
     rtl/sim/ICGx1_ASAP7_75t_R.sv
     rtl/sim/ICGx4_ASAP7_75t_R.sv
-    rtl/sim/fakeregfile_128x64.sv
+    rtl/sim/fakeregfile_64x64.sv
     tests/scan/scan_bench.sv
 )
 netlists=("$netlist")
-if [[ $level == belluno_fec_deep ]]; then
+if [[ $level == belluno_fec ]]; then
     netlists+=("$partition_netlist")
 else
     partition_netlist=-
@@ -71,7 +71,7 @@ started=$EPOCHREALTIME
 # ----------------------------------------------------------------------------
 
 echo "netlist    $netlist"
-[[ $level == belluno_fec_deep ]] && echo "partition  $partition_netlist"
+[[ $level == belluno_fec ]] && echo "partition  $partition_netlist"
 tclsh tests/scan/scan_chains.tcl "$level" "$netlist" "$partition_netlist" "$work/run/plan.txt" \
     > "$work/run/trace.log" 2>&1
 trace_status=$?
@@ -96,7 +96,7 @@ for file in "${netlists[@]}"; do
 done
 
 defines=()
-[[ $level == belluno_fec_deep ]] && defines=(-DTOP_LEVEL)
+[[ $level == belluno_fec ]] && defines=(-DTOP_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Shift

@@ -1,35 +1,0 @@
-# ============================================================================
-# belluno_fec_deep_nominal_rate.toml: top-level power with the bench at 941 ps
-# ============================================================================
-# Run with --only power, beside the sign-off configuration, on the same
-# layouts: the design file and the constraints (nominal_rate) differ from the
-# sign-off ones in the clock period alone. The window holds the same cycles
-# as the sign-off configuration's.
-include = "signoff/belluno_fec_deep.limits.toml"
-design  = "designs/belluno_fec_deep_nominal_rate.json"
-
-[files]
-synth = "build/belluno_fec_deep/1_synth.v"
-def   = "build/belluno_fec_deep/9_final.def"
-gds   = "build/belluno_fec_deep/9_final.gds"
-
-# The workload aligns in cycle 2037 at 941 ps too and loses alignment in cycle
-# 6710, so cycles 2225 to 6476 are steady traffic at both rates.
-[power]
-from_ns = 2093.7
-to_ns   = 6093.9
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/belluno_fec_deep_func.sdc"]
-vars = { nominal_rate = "1" }
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["rtl/sim/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "lane_partition_deep"
-lef  = "build/lane_partition_deep/9_final.lef"
-gds  = "build/lane_partition_deep/9_final.gds"
-lib  = { slow = "build/lane_partition_deep/9_final_slow.lib", typical = "build/lane_partition_deep/9_final_typical.lib", fast = "build/lane_partition_deep/9_final_fast.lib" }
