@@ -355,6 +355,68 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),place,build/$
 $(foreach level,$(LEVELS),$(eval build/$(level)/5_1_global_place.v: build/$(level)/5_1_global_place.odb ; @test -s $$@))
 
 # ----------------------------------------------------------------------------
+# Equivalence with release 1.3's RTL
+# ----------------------------------------------------------------------------
+# Each level's synthesized netlist is proved equal to the RTL of release 1.3,
+# read from its commit. RELEASE13_SYNTH_LEVEL names the folder that holds a
+# level's netlist and synthesis stages.
+RELEASE13_COMMIT = be68026
+RELEASE13_DIR    = build/eq_release13
+RELEASE13_RTL    = $(RELEASE13_DIR)/release_1.3
+RELEASE13_BAD    = $(RELEASE13_DIR)/release_1.3_altered_id
+$(foreach level,$(LEVELS),$(eval RELEASE13_SYNTH_$(level) ?= build/$(level)))
+
+# $(1) folder: release 1.3's rtl/ and a source list that points into it
+define release13_sources
+rm -rf $(1)
+mkdir -p $(1)
+git archive $(RELEASE13_COMMIT) rtl/ | tar -x -C $(1)
+awk 'NF { print "$(1)/" $$1 }' $(1)/rtl/files.f > $(1)/files.f
+endef
+
+$(RELEASE13_RTL)/files.f: FORCE
+	@$(call release13_sources,$(@D))
+
+# The altered copy differs from release 1.3 in the ID register's value alone.
+$(RELEASE13_BAD)/files.f: FORCE
+	@$(call release13_sources,$(@D))
+	@sed -i "s/16'hFEC4;/16'hFEC5;/" $(@D)/rtl/spine_registers.sv
+	@grep -q "ID_VALUE *= 16'hFEC5;" $(@D)/rtl/spine_registers.sv
+
+# The reference is read from the list given as RTL_FILE_LIST, which is set for
+# these targets alone (private keeps it from the synthesis they depend on).
+# $(1) level, $(2) name, $(3) folder of the sources
+define release13_rules
+.PHONY: eq-release13-$(2)
+eq-release13-$(2): private RTL_FILE_LIST = $(3)/files.f
+eq-release13-$(2): $(RELEASE13_SYNTH_$(1))/1_synth.v $(3)/files.f
+	@echo "equivalence of $$< with the RTL in $(3)"
+	@$$(call equivalence_check,$(1),$$<,$(RELEASE13_DIR)/$(2),$(call cell_libs,SS,$(LAYOUT_VT_FLAVOURS)) $(SRAM_LIB),$(SYNTH_BLACKBOXES_$(1)),$(RELEASE13_SYNTH_$(1))/1_synth_stages,$(EQUIV_REMOVED),$(EQUIV_CLOCKS),$(EQUIV_HOLD))
+endef
+$(foreach level,$(LEVELS),$(eval $(call release13_rules,$(level),$(level),$(RELEASE13_RTL))))
+$(eval $(call release13_rules,$(TOP),altered_id,$(RELEASE13_BAD)))
+
+.PHONY: eq-release13 eq-release13-bad
+eq-release13: $(addprefix eq-release13-,$(LEVELS))
+
+# The top against the altered copy must fail with a difference, not for want of an answer.
+EQUIV_VERDICT    = tclsh tools/equivalence_verdict.tcl
+
+eq-release13-bad: $(RELEASE13_SYNTH_$(TOP))/1_synth.v
+	@mkdir -p $(RELEASE13_DIR)
+	@if $(MAKE) --no-print-directory eq-release13-altered_id > $(RELEASE13_DIR)/altered_id.log 2>&1; then \
+	    cat $(RELEASE13_DIR)/altered_id.log; echo "altered ID: passed the check"; exit 1; \
+	fi
+	@$(EQUIV_VERDICT) $(RELEASE13_DIR)/altered_id difference \
+	    || { tail -n 30 $(RELEASE13_DIR)/altered_id.log; echo "altered ID: failed the check, but not on a difference"; exit 1; }
+	@echo "altered ID: failed the check on a difference, as it must"
+
+.PHONY: clean-eq-release13
+clean-eq-release13:
+	rm -rf $(RELEASE13_DIR)
+clean: clean-eq-release13
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF        = signoff
