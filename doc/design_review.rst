@@ -2,20 +2,44 @@ Belluno-FEC design review
 =========================
 
 The table below records the findings of reading the architecture plan against
-the statement of work, by working concrete cases through it, the findings
-that closure runs and tests raised later, from row 28 on those of the
-review of the release 1.1 change (forced poison, specification section 13),
-from row 39 on those of the review of release 1.2's power changes
-(specification section 14), from row 58 on those of the release 1.3
-speed grade (specification section 15), from row 66 on those of the
-release 1.4 deep-deskew plan (specification section 16), from row 76 on
-those of the review of its RTL changes, each review held before its RTL was
-written, and from row 80 on those of the review of the release 1.5 plan for
-partition budgets that the top meets (partition constraints note, sections 4
-and 5), with the findings that its runs raised. Each keeps the failing case, its
-severity, the fix now in the Belluno-FEC specification or the layout flow (or
-the reason for none), and the test or run that covers it. Bench runs are named
-by their plusargs, as the testbench's run list gives them.
+the statement of work, by working concrete cases through it, and the findings
+that closure runs and tests raised later. Each later change was reviewed in
+the same way. Its findings start at the row given in the table below, and the
+findings that its runs raised follow them.
+
+.. list-table:: Reviews of later changes.
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - From row
+     - Review
+     - Where the change is specified
+   * - 28
+     - Release 1.1 change (forced poison)
+     - specification, section 13
+   * - 39
+     - Release 1.2 power changes
+     - specification, section 14
+   * - 58
+     - Release 1.3 speed grade
+     - specification, section 15
+   * - 66
+     - Release 1.4 deep-deskew plan
+     - specification of release 1.5, section 16
+   * - 76
+     - Release 1.4 RTL changes
+     - specification of release 1.5, section 16
+   * - 80
+     - Release 1.5 plan for partition budgets that the top meets
+     - partition constraints note, sections 4 and 5
+   * - 89
+     - Release 1.6 plan, the 64-word part under the partition contract
+     - specification, section 16
+
+Each finding keeps the failing case, its severity, the fix now in the
+Belluno-FEC specification or the layout flow (or the reason for none), and the
+test or run that covers it. Bench runs are named by their plusargs, as the
+testbench's run list gives them.
 
 1 Findings
 ----------
@@ -726,7 +750,8 @@ The findings are listed in the order in which they were raised.
        reset in two.
      - serious
      - The bound is P > D + 25W, not P > 2D. Window of two superframes and a
-       shortest interval of 20 pairs (specification, section 16.3).
+       shortest interval of 20 pairs (specification of release 1.5,
+       section 16.3).
      - Bench run ``test=skew_refused`` (two groups 6375 bits apart at 20
        pairs with three main resets released between their markers, each of
        which must align on the expected pair; a write of 19 is ignored and a
@@ -847,7 +872,7 @@ The findings are listed in the order in which they were raised.
        from release 1.3, and a driver that programs 16 pairs is refused
        silently and never locks.
      - minor
-     - The deep part's ``ID`` is 0xFEC8 (Belluno-FEC interface, section 3).
+     - The deep part's ``ID`` is 0xFEC8 (Belluno-FEC interface, section 3.3).
      - Bench runs that read ``ID`` (``test=ring`` and each run's start).
    * - 80
      - Release 1.5 plan: the receive maximum was to leave the partition about
@@ -934,3 +959,55 @@ The findings are listed in the order in which they were raised.
        partition draws at a time: seeds 1 to 16 at the top and 1 to 44 in
        the partition reached 148 of 162 and 26 of 27; the rest are listed.
      - The release record's drc section (``scripts/drc_windows.py``).
+   * - 89
+     - Release 1.6 plan: the deep part's rule of 2 x ``DESKEW_WORDS`` - 1
+       cycles gives 64 words a limit of 3175 bits (119.5 ns at 941 ps,
+       108.7 ns at 855.6 ps). Release 1.3 refuses only beyond 3188 bits, and
+       the locked 1.0 vector set carries 3188 bits of skew, so a 120 ns link
+       that release 1.3 aligns would be refused and the vector run would fail.
+       In the first draft bench, model and RTL shared the formula, so no run
+       would have shown it.
+     - serious
+     - The part states its own values as constants of the RTL, a limit of
+       3188 bits, a window of 136 cycles, a shortest interval of 10 pairs and
+       ``ID`` 0xFEC4 (specification, section 16.1). The RTL is release 1.3's,
+       and both levels' synthesized netlists are proved equal to it.
+     - Bench runs ``test=vectors`` (the locked 1.0 set), ``test=skew``
+       (3188 bits on every bit phase) and ``test=skew_refused`` (3189 and
+       3215 bits refused). ``make eq-release13``, and ``eq-release13-bad``,
+       which must fail on a copy with another ``ID``.
+   * - 90
+     - Release 1.6 plan: the first draft built both parts from one tree,
+       which reverses row 71 and makes the repository hold two designs.
+     - serious
+     - The tree moves back to the 64-word part, the design that the statement
+       of work describes. The deep part is built from the commit of release
+       1.5 (specification, section 16).
+     - The README and the release run rel16, of one design.
+   * - 91
+     - Release 1.6 plan, first draft: CI placed only the deep partition and
+       ran early sign-off on the deep levels, so a shared constraint that
+       matched nothing in a 64-word level would have landed unseen.
+     - serious
+     - With one design in the tree, CI runs on its levels. The limits and
+       vector sets of the 64-word part are locked again.
+     - CI's placement, early sign-off and floorplan check on
+       ``lane_partition`` and ``belluno_fec``, and the lock check.
+   * - 92
+     - Release 1.6 plan: the deep partition's sign-off configuration still
+       stated release 1.4's receive and transmit budgets, while its
+       constraints gave release 1.5's.
+     - minor
+     - The partition's sign-off configuration states the same port budgets as
+       its constraints (specification, section 16.2).
+     - The partition's sign-off port check in run rel16.
+   * - 93
+     - Release 1.6 plan, figures: the partitions of the two parts differ by
+       7.02 um in height, so their crossings over the other row differ by
+       about as much. Power goals of four partitions at 38.5 mW and a spine
+       at 12.1 mW add to 166.1 mW, above the block's 166.0 mW, so the
+       block's goal binds.
+     - minor
+     - Figures corrected in the plan. The budgets are derived from layouts of
+       the 64-word part, and each power goal is measured on its own.
+     - The power check of both levels in run rel16.

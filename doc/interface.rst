@@ -11,7 +11,7 @@ specification.
 1 Top-level ports
 -----------------
 
-The ports of ``belluno_fec_deep`` are listed below by interface. All data ports of
+The ports of ``belluno_fec`` are listed below by interface. All data ports of
 an interface are sampled or launched on the rising edge of its clock.
 
 .. list-table::
@@ -158,7 +158,8 @@ specification, section 13.2, gives the first codeword affected by a write.
 Release 1.2 is a new implementation of release 1.1 that draws less power.
 Everything that this document gives for the block's ports and registers is
 the same in both releases. Of the partition's ports, only ``syndrome``
-differs (section 6).
+differs (section 6). Releases 1.3 and 1.6 are the same as release 1.2 at every
+port and register.
 
 2.3 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +243,7 @@ registers read a snapshot of ``clk``-domain state.
    * - 0x00
      - ``ID``
      - RO
-     - 0xFEC8
+     - 0xFEC4
      - Constant
    * - 0x01
      - ``CONTROL``
@@ -253,7 +254,7 @@ registers read a snapshot of ``clk``-domain state.
      - ``AM_INTERVAL``
      - RW
      - 0x1000
-     - Alignment-marker interval in codeword pairs. A write below 20 is refused and leaves the value unchanged.
+     - Alignment-marker interval in codeword pairs. A write below 10 is refused and leaves the value unchanged.
    * - 0x03
      - ``STATUS``
      - RO
@@ -263,7 +264,7 @@ registers read a snapshot of ``clk``-domain state.
      - ``SKEW``
      - RO
      - 0x0000
-     - Bits 12:0: skew in bits measured at the last complete alignment attempt. Other bits read 0.
+     - Bits 11:0: skew in bits measured at the last complete alignment attempt. Other bits read 0.
    * - 0x05
      - ``POISON_COUNT``
      - RW1C
@@ -285,10 +286,9 @@ A write to ``CONTROL`` sets both bits from write data bits 0 and 1. In release
 
 The reset value of ``AM_INTERVAL`` is 4096 pairs, the interval of IEEE 802.3
 Clause 119 (one marker group every 8192 codewords). ``STATUS.skew_refused`` is
-set when an alignment attempt measured more than 6375 bits of skew, and is
-cleared when alignment is reached. Releases 1.0 to 1.3, with their 64-word
-deskew buffer, refuse intervals below 10, give the skew in bits 11:0 and
-refuse more than 3188 bits, and their ``ID`` reads 0xFEC4.
+set when an alignment attempt measured more than 3188 bits of skew, and is
+cleared when alignment is reached. The deep-deskew part of releases 1.4 and
+1.5, a separate release line, reads ``ID`` 0xFEC8 and has bounds of its own.
 
 3.4 Partition registers (nodes 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +399,7 @@ the pins drive the resets directly.
 6 Partition ports
 -----------------
 
-``lane_partition_deep`` is hardened once and placed four times. Its ports are
+``lane_partition`` is hardened once and placed four times. Its ports are
 listed below by edge. N is ``NUM_SYNDROMES``, and every output is driven by a
 flip-flop and every input goes to a flip-flop, clocks, resets and scan aside.
 

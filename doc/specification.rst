@@ -7,24 +7,23 @@ poisons every codeword that is not clean. It corrects nothing. Every cycle of a
 941 ps clock (855.6 ps in the speed grade of section 15) it takes four 100-bit
 lane words and sends four, and a symbol
 leaves at most 17 cycles after it arrived on the latest lane. The block is
-built in ASAP7 as four identical hardened partitions (``lane_partition_deep``)
-around the spine of the top level (``belluno_fec_deep``). This is the
-deep-deskew part of release 1.4 (section 16), which covers 240 ns of skew
-between PCS lanes. The ports and registers
-are given in the Belluno-FEC interface document.
+built in ASAP7 as four identical hardened partitions (``lane_partition``)
+around the spine of the top level (``belluno_fec``). This specification is
+that of release 1.6 (section 16). The ports and registers are given in the
+Belluno-FEC interface document.
 
 1 Function
 ----------
 
 The stream carries codeword pairs spread over 16 PCS lanes, which arrive bit
-interleaved four to a physical lane, in unknown order and with up to 240 ns of
-skew between PCS lanes (218 ns at the speed grade's rate, section 16.1). The block finds each PCS lane by its alignment marker,
-removes the skew, puts the lanes in logical order and sends them on. On the
-way it computes N syndromes of each codeword (N = ``NUM_SYNDROMES``, 20 to 30).
-A codeword with any nonzero syndrome leaves with all its parity symbols
-inverted, so that the host decoder rejects it. Release 1.1 adds a forced
-poison, which inverts the parity of every codeword while it is set (section
-13).
+interleaved four to a physical lane, in unknown order and with up to 120 ns of
+skew between PCS lanes (109 ns at the speed grade's rate, section 15.1). The
+block finds each PCS lane by its alignment marker, removes the skew, puts the
+lanes in logical order and sends them on. On the way it computes N syndromes
+of each codeword (N = ``NUM_SYNDROMES``, 20 to 30). A codeword with any
+nonzero syndrome leaves with all its parity symbols inverted, so that the host
+decoder rejects it. Release 1.1 adds a forced poison, which inverts the parity
+of every codeword while it is set (section 13).
 
 2 Data format
 -------------
@@ -101,9 +100,11 @@ alignment marker groups, whose bit patterns are not used.
    * - 36 to 39
      - complement of the PCS lane number
 
-``AM_INTERVAL`` is at least 20 pairs, because one marker period must exceed
-the skew limit plus the alignment window for the marker instance of every lane
-to be known (section 16.3).
+``AM_INTERVAL`` is at least 10 pairs (6800 bits). For the marker instance of
+every lane to be known, one marker period must exceed the skew limit plus the
+alignment window of section 5.1, 3188 + 25 x 136 = 6588 bits. Otherwise a
+window that a late group of lanes opens can also hold the early group's next
+instance.
 
 2.4 Superframe
 ~~~~~~~~~~~~~~
@@ -129,7 +130,7 @@ lane p, deskewed and aligned to the superframe grid.
 
 The table below lists the units of the partition in data-flow order.
 
-.. list-table:: Units of ``lane_partition_deep``.
+.. list-table:: Units of ``lane_partition``.
    :header-rows: 1
    :widths: 22 12 66
 
@@ -165,7 +166,7 @@ The spine holds ``deskew_control`` (lock collection, the permutation check,
 skew measurement, read start, superframe count), ``reorder_crossbar`` (16 x 16
 of 25-bit words), ``syndrome_combine`` (weights, sum of four, zero test),
 ``poison_broadcast``, its own ``ring_node`` with the global registers, and the
-reset synchronizers. The wrappers ``sram_128x64_2p``, ``clock_gate``,
+reset synchronizers. The wrappers ``sram_64x64_2p``, ``clock_gate``,
 ``sync_2ff`` and ``reset_sync`` hold every macro, clock gate and synchronizer.
 
 4 Receive path
@@ -203,13 +204,13 @@ gated while the slot is locked.
 ``deskew_control`` aligns when all 16 slots are locked and their lane numbers
 form a permutation of 0 to 15. It then arms every slot, and each slot writes
 from the next marker word on, word 0 at SRAM address 0. The first marker word
-seen on any slot opens a window of 272 cycles. A slot's arrival is taken in
+seen on any slot opens a window of 136 cycles. A slot's arrival is taken in
 bits, as 25 times its marker cycle plus its offset. At the window's end the
 attempt is refused when a slot is missing or when the latest and earliest
-arrivals differ by more than 6375 bits, and the next marker word opens a new
+arrivals differ by more than 3188 bits, and the next marker word opens a new
 window. A missing slot in the first window after arming means that the
 attempt started inside a marker instance, and the next instance succeeds. A
-skew above 6375 bits (240 ns at 1.0625 GHz, section 16.1) is refused at every attempt and
+skew above 3188 bits (120.0 ns is 3187.5 bits) is refused at every attempt and
 sets ``STATUS.skew_refused``, as does a missing slot in any later window. Skew
 is never wrapped. Until reading starts, each slot sets its word grid again at
 every expected marker, because later markers are off the 50-bit grid when
@@ -235,18 +236,18 @@ slot.
 ~~~~~~~~~~~~~~~~~
 
 A slot writes one word every two cycles. With skew D bits, a slot's word w is
-complete at most ceil(D/25) cycles before the latest slot's, or 255 cycles at
-6375 bits over all 25 bit phases. It is written to the SRAM on the edge after
-it is complete, and word w+128 overwrites it 256 cycles later, two edges after
-the read of word w at the largest skew (section 16.4). A slot with a read offset of 0 takes
+complete at most ceil(D/25) cycles before the latest slot's, or 128 cycles at
+3188 bits over all 25 bit phases. It is written to the SRAM on the edge after
+it is complete, and word w+64 overwrites it 128 cycles later, one edge after
+the read of word w at the largest skew. A slot with a read offset of 0 takes
 the word from its write register, and a slot with an offset of 1 takes the
 first half from it. The SRAM is therefore never read at an address that is
-written on the same edge, and a skew of 6375 bits fits on every bit phase.
+written on the same edge, and a skew of 3188 bits fits on every bit phase.
 
 5.3 Memory word
 ~~~~~~~~~~~~~~~
 
-Each slot has one ``fakeregfile_128x64`` behind ``sram_128x64_2p``, read and
+Each slot has one ``fakeregfile_64x64`` behind ``sram_64x64_2p``, read and
 written on ``clk``, each port through a clock gate of its own from release 1.2
 on (section 14.1). Bits 49:0 of a word hold five symbols, symbol 0 in bits
 9:0. Bits 63:50 are masked off on write and never read.
@@ -471,66 +472,53 @@ port's link-training controller. Receive pins are on the south edge, transmit
 pins on the north edge, and ring, clock, reset and test pins on the west edge.
 The partitions stand in two mirrored rows around the spine.
 
-.. list-table:: Floorplan as first planned, as built for the 64-word part and for the deep part (um).
+.. list-table:: Floorplan as first planned and as built (um).
    :header-rows: 1
-   :widths: 20 22 26 24 8
+   :widths: 24 30 36 10
 
    * - Object
      - First plan
-     - 64-word part (runs pd8 and pd9)
-     - Deep part (runs dp11 and dt4)
+     - As built (runs pd8 and pd9)
      - Orientation
    * - Die
      - 0 to 296 by 0 to 310, less the notch 200 to 296 by 186 to 310
      - 0 to 281.124 by 0 to 291.870, less the notch 189.918 to 281.124 by
        175.230 to 291.870
-     - 0 to 281.124 by 0 to 307.530, less the notch 189.918 to 281.124 by
-       184.680 to 307.530
      -
    * - Partition
      - 72 by 144
      - 66.906 by 134.460
-     - 66.906 by 141.480
      -
    * - ``u_part0`` (south-west), ``u_part2`` (north-west)
      - x 6 to 78, y 6 to 150 and 160 to 304
      - x 6.048 to 72.954, y 6.480 to 140.940 and 151.200 to 285.660
-     - x 6.048 to 72.954, y 6.480 to 147.960 and 159.840 to 301.320
      - R0
    * - Spine
      - x 78 to 122, full height
      - x 72.954 to 116.964, full height
-     - the same
      -
    * - ``u_part1`` (south-east), ``u_part3`` (north-east)
      - x 122 to 194, y 6 to 150 and 160 to 304
      - x 116.964 to 183.870, y as the west partitions
-     - the same
      - MY
    * - Row channel
      - y 150 to 160
      - y 140.940 to 151.200
-     - y 147.960 to 159.840
      -
    * - Annex under the notch
      - x 200 to 296, y 0 to 186
      - x 189.918 to 281.124, y 0 to 174.960
-     - x 189.918 to 281.124, y 0 to 184.410
      -
 
 The built outline follows from the partition's synthesized area at 46%
-utilization, which gave a smaller partition than the first plan. The deep
-part's partition is 7.02 um taller, for its 128-word SRAMs, on the top's
-2.16 um partition grid, and its row channel is 11.88 um. Each outline is held
-by the outline goal of its levels' limits (9,000 um2 and 82,100 um2 for the
-64-word part, 9,520 um2 and 86,500 um2 for the deep part's partition and the
-top's bounding box).
+utilization, which gave a smaller partition than the first plan. The
+partition is 8,996 um2, the L's bounding box is 281.124 by 291.870 um
+(82,050 um2), and the row channel is 10.26 um wide. The outline goals of the
+levels' limits are 9,000 um2 for the partition and 82,100 um2 for the top's
+bounding box.
 
 Each partition holds its four SRAMs as two columns of two against its west
-edge, pins facing east, with an 8 um channel on the pin side. In the deep
-part each column is 68.16 um tall and stands from 8.64 to 76.80 um, 6.06 um
-above the partition's middle, so that the receive gearbox and marker logic
-keep the rows under the columns.
+edge, pins facing east, with an 8 um channel on the pin side.
 
 The clock enters on the west edge at the row channel, runs to the centre of
 the spine and branches to the four partition clock pins and to the spine's
@@ -694,7 +682,7 @@ records, measured over the bench's steady traffic.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM's energy is charged on each edge of each clock pin, whatever its
-enables. ``sram_128x64_2p`` therefore gives each port a clock gate of its own,
+enables. ``sram_64x64_2p`` therefore gives each port a clock gate of its own,
 ``rclk`` opened by the read enable and ``wclk`` by the write enable, so that a
 port's clock pin pulses only in a cycle in which the port reads or writes.
 Both enables are flip-flop outputs of ``deskew_buffer``. The gate latches its
@@ -770,11 +758,10 @@ as 170 ps to the partition's clock pin and 230 ps inside (section 11).
 The forcing gate of section 14.2 stands between the accumulator flip-flop
 and the ``syndrome`` pin, the one exception to section 9's rule that a
 flip-flop drives every partition port. (Release 1.3 adds one on the input
-side, section 15.2.) The partition therefore keeps 185 ps
-of the cycle for those ports instead of 140 ps, and the spine 726 ps instead
-of 771 ps, which the spine's weighting, sum and zero test meet (Belluno-FEC
-partition constraints, section 4). At the speed grade's 855.6 ps the spine
-keeps 640 ps (section 15).
+side, section 15.2.) The partition therefore keeps a larger share of the
+cycle for those ports than for its other outputs, and the spine's weighting,
+sum and zero test meet the rest. The shares are given in the Belluno-FEC
+partition constraints, section 4.
 
 14.6 Delay line
 ~~~~~~~~~~~~~~~
@@ -806,11 +793,11 @@ cycles (12.8 ns at the grade's clock) and throughput 400 bits a cycle.
 15.1 Skew coverage
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.3's 64-word buffer covers 3188 bits a PCS lane, which is 120.0 ns
-at 941 ps and 109.1 ns at 855.6 ps, so that grade is for links with at most
-109 ns of skew between PCS lanes. A larger skew is refused, as at the nominal
-rate, and sets ``STATUS.skew_refused``. The deep part of release 1.4 covers
-6375 bits, 240 ns at the nominal rate and 218 ns at the grade's (section 16.1).
+The deskew buffer covers 3188 bits a PCS lane (section 5.2), which is
+120.0 ns at 941 ps and 109.1 ns at 855.6 ps. The grade is therefore for links
+with at most 109 ns of skew between PCS lanes. A larger skew is refused, as
+at the nominal rate, and sets ``STATUS.skew_refused``. Covering 120 ns at the
+grade needs a deeper memory and a taller partition than this outline holds.
 
 15.2 Changes for the shorter cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,121 +813,70 @@ decode from other registers. Nothing seen at a port or register changes.
 - Each marker lock decides ``countdown < 25`` a cycle early, as a register
   that is set after a count from below 50 and cleared by a find or a reload,
   both of which leave the counter far above 25 because ``AM_INTERVAL`` is
-  at least 10 in release 1.3 and 20 in release 1.4 (section 16.3).
+  at least 10.
 
 The line input and host output budgets are absolute figures of the SerDes,
 425 ps and 380 ps, at both rates. The partition's receive inputs take a
-minimum input delay of 60 ps, which the top provides at FF: the north row's
-lanes cross the south row, and the top pads the south row's short lanes for
-hold. The partition thus no longer pads every receive bit for hold, which cost
-the north row's lanes about 180 ps at SS (Belluno-FEC partition constraints,
-section 4).
+minimum input delay, which the top provides at FF for every copy. The north
+row's lanes cross the south row, and the top pads the south row's short lanes
+for hold. The partition thus no longer pads every receive bit for hold, which
+cost the north row's lanes about 180 ps at SS (Belluno-FEC partition
+constraints, section 4).
 
-16 Deep deskew (release 1.4)
-----------------------------
+16 The 64-word part (release 1.6)
+---------------------------------
 
-Release 1.4 is a derivative for links whose PCS lanes arrive up to 240 ns
-apart, such as longer line cards and chains of retimers. Its deskew buffer is
-twice as deep: each slot holds one ``fakeregfile_128x64`` (128 words of 64
-bits) behind ``sram_128x64_2p``. The levels are ``lane_partition_deep`` and
-``belluno_fec_deep``. Function, pipeline, latency, throughput, modes, port
-names and every target are those of release 1.3, signed off at the grade's
-855.6 ps with the nominal 941 ps recorded beside. The depth is the RTL
-constant ``DESKEW_WORDS`` (128), and every bound that follows from it is
-stated again below. Where an earlier section gives a figure of the 64-word
-buffer, this section's figure holds for the block.
+Release 1.6 is the 64-word part of releases 1.0 to 1.3, which the chip
+carries in its 16 instances. Its RTL is release 1.3's, and both levels'
+synthesized netlists are proved equal to release 1.3's RTL by equivalence
+(``make eq-release13``). Function, pins and their order, outline, floorplan,
+pipeline, latency (15 cycles), throughput and targets are those of release
+1.3. The timing targets apply at the grade's 855.6 ps, and figures at the
+nominal 941 ps are recorded beside them. The deep-deskew part of releases
+1.4 and 1.5 (``lane_partition_deep`` and ``belluno_fec_deep``, 240 ns of skew
+at 1.0625 GHz) is a separate release line, built and specified from the
+commit of release 1.5.
 
-16.1 Skew range
-~~~~~~~~~~~~~~~
+16.1 Stated bounds
+~~~~~~~~~~~~~~~~~~
 
-A PCS lane carries 25 bits a cycle, so 240 ns at 1.0625 GHz is 6375 bits or
-255 cycles. The skew limit is therefore 25 x (2 x ``DESKEW_WORDS`` - 1) =
-6375 bits. At the grade's 855.6 ps the same 6375 bits are 218.2 ns, so the
-block covers 240 ns at the nominal rate and 218 ns at the grade's.
+The part states its bounds as constants of the RTL, rather than deriving them
+from the depth of its memory. Their values are given in the table below.
 
-An attempt whose latest and earliest arrivals differ by more than 6375 bits is
-refused and sets ``STATUS.skew_refused``, at every attempt, as in section 5.1.
-One bit more (6376 bits) is refused, and so is 241 ns (6403 bits at 941 ps).
-
-16.2 Alignment window
-~~~~~~~~~~~~~~~~~~~~~
-
-The first marker word seen after arming opens a window of two superframes,
-272 cycles or 6800 bits, which holds every arrival up to the skew limit of
-255 cycles and its bit phase. The rules of section 5.1 for a slot missing from
-the window, the retry and the refusal are unchanged.
-
-16.3 Shortest marker interval
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With a window of W cycles and a skew limit of D bits, the marker period P in
-bits must exceed D + 25W. Otherwise a window that a late group of lanes opens
-can also catch the early group's next instance. A period of twice the skew is
-not enough. With D = 6375 and W = 272 the period must exceed 13,175 bits, so
-``AM_INTERVAL`` is at least 20 pairs (13,600 bits), and a write below 20 is
-refused and leaves the register unchanged.
-
-.. list-table:: The two intervals around the bound behave as follows, for a group of lanes 6375 bits behind the rest.
+.. list-table:: Bounds of the 64-word part.
    :header-rows: 1
-   :widths: 14 16 20 50
+   :widths: 34 66
 
-   * - Interval
-     - Period
-     - Early group's next instance after the late group's
-     - Outcome
-   * - 19 pairs
-     - 12,920 bits
-     - 6545 bits, inside the 6800-bit window
-     - a window opened by the late group is refused, at every marker instance
-   * - 20 pairs
-     - 13,600 bits
-     - 7225 bits, after the window
-     - aligns
+   * - Bound
+     - Value
+   * - Skew limit
+     - 3188 bits (127.5 cycles), 120.0 ns at 1.0625 GHz, 109.1 ns at 855.6 ps
+   * - Alignment window
+     - 136 cycles, one superframe
+   * - Shortest marker interval
+     - 10 pairs
+   * - ``ID``
+     - 0xFEC4
+   * - ``SKEW`` width
+     - 12 bits (bits 11:0)
+   * - SRAM addresses
+     - 6 bits
 
-20 pairs are also 544 lane words, so every marker instance of a lane starts at
-the same bit of its lane word. The reset value stays 4096 pairs.
+A spread of one bit more than the limit (3189 bits) is refused, and so is
+121 ns (3215 bits at 941 ps).
 
-The marker lock reloads its countdown with 680 x ``AM_INTERVAL`` - 25 bits,
-which leaves it at least 13,450 bits above zero after a find or a reload at
-the shortest interval. A count of 25 a cycle therefore brings it below 25 only
-from below 50, which the early compare of section 15.2 needs.
+The deep part derives its limit as 2 x ``DESKEW_WORDS`` - 1 cycles. For 64
+words that rule gives 127 cycles, or 3175 bits (119.5 ns), so it would refuse
+a 120 ns link that release 1.3 aligns. The vector set of release 1.0 carries
+3188 bits of skew and would fail too. The 64-word part therefore keeps release
+1.3's limit, which section 5.2 shows to fit on every bit phase.
 
-16.4 Addresses and overwrite margin
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+16.2 Partition budgets
+~~~~~~~~~~~~~~~~~~~~~~
 
-Write and read addresses are 7 bits wide and wrap at 128 words. A slot writes
-word 0 at address 0, starting with its marker word, and reading starts with
-word 4, as in section 5.1. A slot's read offset, the number of cycles by which
-its word w is complete before the latest slot's, lies between 0 and 255.
-
-A slot's word w is written to the SRAM on the edge after it is complete, and
-word w+128 overwrites it 256 cycles later. The read of word w comes at most 255
-cycles after the word is complete, two edges before the overwrite, at every
-bit phase. The latest slot reads its write register and a slot with an offset
-of one cycle reads the first half from it, as in section 5.1, because a read
-of the word being written would meet the write on one edge. The worst
-latency therefore stays 15 cycles (section 9).
-
-16.5 Registers
-~~~~~~~~~~~~~~
-
-``SKEW`` gives the measured skew in bits 12:0, because 6375 bits and the
-window's 6800 bits need 13 bits. ``AM_INTERVAL`` refuses writes below 20.
-``ID`` reads 0xFEC8, so that software can tell the deep part from releases 1.0
-to 1.3, whose ``ID`` is 0xFEC4 and whose shortest interval is 10 pairs. Every
-other register is that of release 1.3 (Belluno-FEC interface, section 3).
-
-The window, the shortest interval and the widths of the addresses and of
-``SKEW`` are derived from ``DESKEW_WORDS`` in the RTL. The memory itself holds
-50 x ``DESKEW_WORDS`` bits of skew (6400 bits), and the stated limit of
-6375 bits stays one cycle inside it. Only 128 words is built and verified.
-
-16.6 Alignment time
-~~~~~~~~~~~~~~~~~~~
-
-After a main reset the slots find a marker, lock on the next instance and the
-block aligns on the instance after that (section 10). At the shortest interval
-of 544 cycles the testbench's workload aligns in cycle 2,037 of its run,
-against cycle 1,087 at release 1.3's 10 pairs. Power is measured in a
-steady window that starts after the workload's own alignment print (section
-14).
+The top's layout is held to the port budgets of the partition constraints at
+the pins of every copy, and the boundary report checks them at SS and FF in
+both modes, as in release 1.5. The budgets are derived again from layouts of
+the 64-word part (Belluno-FEC partition constraints, sections 4 and 5), and
+the partition's sign-off configuration states the same budgets as its
+constraints.
