@@ -144,7 +144,7 @@ layout_env = DESIGN=$(1) \
              SDC_SHIFT=constraints/$(1)_shift.sdc \
              PARTITION_CLOCK=$(PARTITION_CLOCK) \
              PARTITION_CLOCKS="$(PARTITION_CLOCKS)" \
-             PARTITION_SDC_FUNC=$(PARTITION_BUDGETS) \
+             $(if $(filter $(TOP),$(1)),PARTITION_SDC_FUNC=$(PARTITION_BUDGETS)) \
              TECH_LEF="$(TECH_LEF)" \
              SC_LEF="$(SC_LEF)" \
              MACRO_LEF="$(strip $(MACRO_LEF_$(1)))" \
