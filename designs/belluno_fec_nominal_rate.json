@@ -59,9 +59,6 @@
       "tb/belluno_tb.sv"
     ],
     "inc": [],
-    "defines": {
-      "DESKEW_WORDS": 64
-    },
     "data": [
       "tests/cases/codeword_pairs.hex",
       "tests/cases/rx_words.hex"

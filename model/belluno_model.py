@@ -38,29 +38,15 @@ AM_INTERVAL_RESET  = 4096
 BITS_PER_NS        = Fraction(425, 16)
 NOMINAL_PERIOD_PS  = 941
 DESKEW_WORD_BITS   = 50
-DESKEW_WORDS       = 128
+DESKEW_WORDS       = 64
 
-
-def skew_limit_bits(depth=DESKEW_WORDS):
-    # The earliest slot leads the latest by at most 2 x depth - 1 cycles
-    return LANE_WORD_BITS * (2 * depth - 1)
-
-
-def window_cycles(depth=DESKEW_WORDS):
-    # Whole superframes that hold the skew limit
-    limit_cycles = 2 * depth - 1
-    return SUPERFRAME_CYCLES * -(-limit_cycles // SUPERFRAME_CYCLES)
-
-
-def interval_min(depth=DESKEW_WORDS):
-    # Shortest marker period P in whole pairs with P > D + 25W
-    return (skew_limit_bits(depth) + LANE_WORD_BITS * window_cycles(depth)) // PAIR_BITS + 1
-
-
-SKEW_LIMIT_BITS    = skew_limit_bits()
-WINDOW_CYCLES      = window_cycles()
+# Deskew bounds, stated by the specification rather than derived from the
+# depth. The limit is 120 ns at 1.0625 GHz rounded up to whole bits, and the
+# shortest interval holds P > D + 25W and P > 2D.
+SKEW_LIMIT_BITS    = 3188
+WINDOW_CYCLES      = 136
 WINDOW_BITS        = LANE_WORD_BITS * WINDOW_CYCLES
-AM_INTERVAL_MIN    = interval_min()
+AM_INTERVAL_MIN    = 10
 
 # Main reset release in rising edges of clk, edge 1 being the first that
 # samples rst_n high; ring write timing in ring_clk cycles
@@ -633,13 +619,13 @@ def buffer_timing(offset, depth=DESKEW_WORDS):
             "collision": collision}
 
 
-def deskew_margin(skew_bits, depth=DESKEW_WORDS):
+def deskew_margin(skew_bits, depth=DESKEW_WORDS, skew_limit=SKEW_LIMIT_BITS):
     # One row per bit phase of the earliest slot
     rows = []
     for phase in range(LANE_WORD_BITS):
         offset = read_offset(skew_bits, phase)
         timing = buffer_timing(offset, depth)
-        fits = (skew_bits <= skew_limit_bits(depth) and timing["overwrite_margin"] >= 1
+        fits = (skew_bits <= skew_limit and timing["overwrite_margin"] >= 1
                 and not timing["collision"])
         rows.append({"phase": phase, "read_offset": offset,
                      "source": timing["source"],

@@ -405,13 +405,13 @@ class PhysicalTest(unittest.TestCase):
     def test_marker_search_recovers_order_and_skew(self):
         rng = random.Random(16)
         pairs = []
-        for n in range(40):
+        for n in range(20):
             message_a = [rng.randrange(1024) for _ in range(514)]
             message_b = [rng.randrange(1024) for _ in range(514)]
-            pairs.append(model.encode_pair(message_a, message_b, marker=n % 20 == 0))
+            pairs.append(model.encode_pair(message_a, message_b, marker=n % 10 == 0))
         streams = model.concatenate_pairs(pairs)
-        stream_bits = 40 * 680
-        for largest in (6375, 1, 0):
+        stream_bits = 20 * 680
+        for largest in (3188, 1, 0):
             slot_lanes = list(range(16))
             rng.shuffle(slot_lanes)
             skews = [rng.randrange(largest + 1) for _ in range(16)]
@@ -420,16 +420,16 @@ class PhysicalTest(unittest.TestCase):
             if largest == 0:
                 skews = [0] * 16
             words = model.rx_words(streams, stream_bits, slot_lanes, skews, stream_bits // 25)
-            found = model.recover_lanes(words, 20)
+            found = model.recover_lanes(words, 10)
             self.assertEqual(found["slot_lanes"], slot_lanes)
             self.assertEqual(found["skew_bits"], largest)
-            mask = (1 << 13600) - 1
+            mask = (1 << 6800) - 1
             self.assertEqual(found["streams"], [stream & mask for stream in streams])
         skews = [0] * 16
-        skews[3] = 6376
+        skews[3] = 3189
         words = model.rx_words(streams, stream_bits, list(range(16)), skews, stream_bits // 25)
         with self.assertRaises(ValueError):
-            model.recover_lanes(words, 20)
+            model.recover_lanes(words, 10)
 
     def test_transmit_word_layout(self):
         rng = random.Random(17)
@@ -454,63 +454,68 @@ class PhysicalTest(unittest.TestCase):
 
 class DeskewTest(unittest.TestCase):
 
-    def test_bounds_follow_the_depth(self):
-        self.assertEqual(model.DESKEW_WORDS, 128)
-        self.assertEqual((model.SKEW_LIMIT_BITS, model.WINDOW_CYCLES, model.AM_INTERVAL_MIN), (6375, 272, 20))
-        self.assertEqual((model.skew_limit_bits(64), model.window_cycles(64), model.interval_min(64)),
-                         (3175, 136, 10))
-        for depth in (64, 96, 128, 200):
-            limit = model.skew_limit_bits(depth)
-            window = 25 * model.window_cycles(depth)
-            shortest = model.interval_min(depth)
-            self.assertGreaterEqual(window, limit)
-            self.assertGreater(680 * shortest, limit + window)
-            self.assertLessEqual(680 * (shortest - 1), limit + window)
-        self.assertEqual(680 * 20 % 25, 0)
+    # The part's bounds are stated; the deep part's rule of 2 x depth - 1
+    # cycles would give 3175 bits for 64 words.
+    def test_stated_bounds(self):
+        self.assertEqual(model.DESKEW_WORDS, 64)
+        self.assertEqual((model.SKEW_LIMIT_BITS, model.WINDOW_CYCLES, model.AM_INTERVAL_MIN), (3188, 136, 10))
+        self.assertNotEqual(model.SKEW_LIMIT_BITS, 25 * (2 * model.DESKEW_WORDS - 1))
+        limit = model.SKEW_LIMIT_BITS
+        window = model.WINDOW_BITS
+        shortest = 680 * model.AM_INTERVAL_MIN
+        self.assertGreaterEqual(window, limit)
+        self.assertGreater(shortest, limit + window)
+        self.assertGreater(shortest, 2 * limit)
+        self.assertLessEqual(shortest - 680, 2 * limit)
+        self.assertEqual(shortest % 25, 0)
 
     def test_limit_fits_on_every_bit_phase(self):
-        self.assertEqual(model.skew_bits_from_ns(240), 6375)
-        rows = model.deskew_margin(6375)
+        self.assertEqual(model.skew_bits_from_ns(120), 3188)
+        rows = model.deskew_margin(3188)
         self.assertEqual(len(rows), 25)
-        self.assertEqual({row["read_offset"] for row in rows}, {255})
+        self.assertEqual(max(row["read_offset"] for row in rows), 128)
+        self.assertEqual(min(row["read_offset"] for row in rows), 127)
         self.assertEqual({row["source"] for row in rows}, {"sram"})
         self.assertTrue(all(row["fits"] for row in rows))
-        self.assertEqual(min(row["overwrite_margin"] for row in rows), 2)
+        self.assertEqual(min(row["overwrite_margin"] for row in rows), 1)
 
+    # 3189 bits still fit the buffer at every phase; the stated limit
+    # refuses them.
     def test_one_bit_beyond_is_refused(self):
-        rows = model.deskew_margin(6376)
-        self.assertEqual(max(row["read_offset"] for row in rows), 256)
+        rows = model.deskew_margin(3189)
+        self.assertEqual(max(row["read_offset"] for row in rows), 128)
         self.assertFalse(any(row["fits"] for row in rows))
         self.assertFalse(any(row["collision"] for row in rows))
+        self.assertTrue(all(row["fits"] for row in model.deskew_margin(3189, skew_limit=3189)))
 
-    def test_241_ns_exceeds_the_buffer(self):
-        skew = model.skew_bits_at_period(241, model.NOMINAL_PERIOD_PS)
-        self.assertEqual(skew, 6403)
+    def test_121_ns_exceeds_the_buffer(self):
+        skew = model.skew_bits_from_ns(121)
+        self.assertEqual(skew, 3215)
+        self.assertEqual(model.skew_bits_at_period(121, model.NOMINAL_PERIOD_PS), skew)
         rows = model.deskew_margin(skew)
-        self.assertEqual(max(row["read_offset"] for row in rows), 257)
+        self.assertEqual(max(row["read_offset"] for row in rows), 129)
         self.assertFalse(any(row["fits"] for row in rows))
         self.assertTrue(any(row["collision"] for row in rows))
 
     def test_skew_in_ns_at_the_grade(self):
-        self.assertLessEqual(model.skew_bits_at_period(218, 855.6), model.SKEW_LIMIT_BITS)
-        self.assertGreater(model.skew_bits_at_period(219, 855.6), model.SKEW_LIMIT_BITS)
+        self.assertLessEqual(model.skew_bits_at_period(109, 855.6), model.SKEW_LIMIT_BITS)
+        self.assertGreater(model.skew_bits_at_period(110, 855.6), model.SKEW_LIMIT_BITS)
 
     def test_read_offset_is_ceiling_of_skew(self):
-        for skew in range(0, 6500):
+        for skew in range(0, 3300):
             offsets = [model.read_offset(skew, phase) for phase in range(25)]
             self.assertEqual(max(offsets), math.ceil(skew / 25))
             self.assertEqual(min(offsets), skew // 25)
 
     def test_read_source_and_collisions(self):
-        for depth in (64, 128):
-            for offset in range(0, 2 * depth + 3):
-                timing = model.buffer_timing(offset, depth)
-                self.assertEqual(timing["source"], "register" if offset <= 1 else "sram")
-                self.assertEqual(timing["collision"], offset == 2 * depth + 1)
-                if offset >= 2:
-                    self.assertEqual(timing["overwrite_margin"], 2 * depth + 1 - offset)
-                else:
-                    self.assertEqual(timing["overwrite_margin"], 2 - offset)
+        for offset in range(0, 131):
+            timing = model.buffer_timing(offset)
+            self.assertEqual(timing["source"], "register" if offset <= 1 else "sram")
+            self.assertEqual(timing["collision"], offset == 129)
+            if offset >= 2:
+                self.assertEqual(timing["overwrite_margin"], 129 - offset)
+            else:
+                self.assertEqual(timing["overwrite_margin"], 2 - offset)
 
 
 class WindowTest(unittest.TestCase):
@@ -527,21 +532,23 @@ class WindowTest(unittest.TestCase):
         pairs = model.AM_INTERVAL_MIN
         results = self.outcomes(pairs, True)
         self.assertEqual([outcome for _, outcome, _ in results], ["retry", "aligned"])
-        self.assertEqual(results[-1], (3 * 680 * pairs, "aligned", 6375))
-        self.assertEqual(self.outcomes(pairs, False), [(2 * 680 * pairs, "aligned", 6375)])
+        self.assertEqual(results[-1], (3 * 680 * pairs, "aligned", 3188))
+        self.assertEqual(self.outcomes(pairs, False), [(2 * 680 * pairs, "aligned", 3188)])
 
-    def test_one_pair_less_is_refused_at_every_marker(self):
+    # At 9 pairs the late group's window also holds the early group's next
+    # marker, inside the skew limit, so the lanes would align one interval
+    # apart. The register refuses the value.
+    def test_one_pair_less_aligns_on_two_instances(self):
         pairs = model.AM_INTERVAL_MIN - 1
         results = self.outcomes(pairs, True)
-        self.assertEqual(len(results), 8)
-        self.assertEqual({(outcome, skew) for _, outcome, skew in results}, {("refused", 680 * pairs - 6375)})
-        self.assertEqual(self.outcomes(pairs, False)[-1][1], "aligned")
+        self.assertEqual(results, [(2 * 680 * pairs + 3188, "aligned", 680 * pairs - 3188)])
+        self.assertEqual(self.outcomes(pairs, False)[-1], (2 * 680 * pairs, "aligned", 3188))
 
     def test_skew_beyond_the_limit_is_refused(self):
-        for skew in (6376, 6403):
+        for skew in (3189, 3215):
             arrivals = [0] * 15 + [skew]
             for arm in (100, 1000):
-                results = model.window_outcomes(13600, arrivals, arm, 6)
+                results = model.window_outcomes(680 * model.AM_INTERVAL_MIN, arrivals, arm, 6)
                 self.assertNotIn("aligned", [outcome for _, outcome, _ in results])
                 self.assertIn(("refused", skew), [(outcome, value) for _, outcome, value in results])
 
@@ -573,28 +580,22 @@ class SuperframeTest(unittest.TestCase):
 # ============================================================================
 
 
-class VectorTest:
-
-    # Each set is tested with the window and skew limit of its own part
-    vector_set = None
-    window_bits = None
-    skew_limit = None
+class VectorTest(unittest.TestCase):
 
     @classmethod
     def setUpClass(cls):
-        cls.files = gen_vectors.VECTOR_SETS[cls.vector_set]
-        cls.pair_comments, cls.pair_words = read_hex_file(cls.files["pair_file"])
-        cls.rx_comments, cls.rx_words = read_hex_file(cls.files["rx_file"])
+        cls.pair_comments, cls.pair_words = read_hex_file(gen_vectors.PAIR_FILE)
+        cls.rx_comments, cls.rx_words = read_hex_file(gen_vectors.RX_FILE)
         settings = cls.pair_comments[1].split()[1:]
         cls.settings = dict(zip(settings[0::2], (int(v) for v in settings[1::2])))
-        texts = gen_vectors.file_texts(cls.settings["num_syndromes"])
-        cls.texts = {name: texts[name] for name in (cls.files["pair_file"], cls.files["rx_file"])}
+        cls.texts = gen_vectors.file_texts(cls.settings["num_syndromes"])
 
     def recover(self, words, pair_count, first_word=0):
-        return model.recover_lanes(words, pair_count, first_word, self.window_bits, self.skew_limit)
+        return model.recover_lanes(words, pair_count, first_word)
 
     def test_files_match_the_generator(self):
-        self.assertEqual(self.settings["am_interval"], self.files["am_interval"])
+        self.assertEqual(self.settings["am_interval"], gen_vectors.AM_INTERVAL)
+        self.assertGreaterEqual(self.settings["am_interval"], model.AM_INTERVAL_MIN)
         for name, text in self.texts.items():
             path = os.path.join(CASES, name)
             with open(path) as handle:
@@ -652,7 +653,7 @@ class VectorTest:
             self.assertEqual(tag, first)
 
     def test_case_coverage(self):
-        records = gen_vectors.build_pairs(settings=self.files)
+        records = gen_vectors.build_pairs()
         single_lanes = set()
         targets = set()
         places = {key: set() for key in ("clean", "a", "b")}
@@ -688,8 +689,8 @@ class VectorTest:
         slot_lanes = [int(v) for v in self.rx_comments[2].split()[2:]]
         skews = [int(v) for v in self.rx_comments[3].split()[2:]]
         spread = max(skews) - min(skews)
-        self.assertEqual(slot_lanes, self.files["slot_lanes"])
-        self.assertEqual(spread, self.skew_limit)
+        self.assertEqual(slot_lanes, gen_vectors.SLOT_LANES)
+        self.assertEqual(spread, model.SKEW_LIMIT_BITS)
         self.assertGreaterEqual(len({skew % 25 for skew in skews}), 12)
         interval = self.settings["am_interval"]
         pairs = [received for _, received, _, _ in self.pairs()]
@@ -722,24 +723,6 @@ class VectorTest:
             found = self.recover(self.rx_words, count, first)
             self.assertEqual(found["streams"],
                              [model.cyclic_bits(stream, stream_bits, start, count * 680) for stream in streams])
-
-
-class BaseVectorTest(VectorTest, unittest.TestCase):
-
-    # Release 1.3's files, at its one-superframe window and 3188-bit limit
-    vector_set = "base"
-    window_bits = 3400
-    skew_limit = 3188
-
-
-class DeepVectorTest(VectorTest, unittest.TestCase):
-
-    vector_set = "deep"
-    window_bits = model.WINDOW_BITS
-    skew_limit = model.SKEW_LIMIT_BITS
-
-    def test_interval_is_the_shortest(self):
-        self.assertEqual(self.settings["am_interval"], model.AM_INTERVAL_MIN)
 
 
 class TimingTest(unittest.TestCase):
