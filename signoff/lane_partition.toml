@@ -12,14 +12,14 @@ gds   = "build/lane_partition/9_final.gds"
 # ============================================================================
 # Power
 # ============================================================================
-# Steady traffic only. The workload prints "[2037] aligned" and then
-# "[6774] alignment lost (main reset)", 1,742.9 and 5,795.8 ns at 0.8556 ns a
+# Steady traffic only. The workload prints "[1094] aligned" and then
+# "[5830] alignment lost (main reset)", 936.0 and 4,988.1 ns at 0.8556 ns a
 # cycle; the resets and relocks that follow measure latency, not load. The
-# window runs from cycle 2225, 188 cycles after alignment, once the first
-# pairs are out, for 4251 cycles to cycle 6476, as long as release 1.3's.
+# window runs from cycle 1282, 188 cycles after alignment, once the first
+# pairs are out, for 4251 cycles to cycle 5533, as long as release 1.3's.
 [power]
-from_ns = 1903.7
-to_ns   = 5540.9
+from_ns = 1096.9
+to_ns   = 4734.0
 
 # Release 1.3's targets, release 1.2's scaled by the clock (35.0 and 15.9 mW at 941 ps).
 [[goal]]

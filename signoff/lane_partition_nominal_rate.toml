@@ -13,11 +13,11 @@ synth = "build/lane_partition/1_synth.v"
 def   = "build/lane_partition/9_final.def"
 gds   = "build/lane_partition/9_final.gds"
 
-# The workload aligns in cycle 2037 at 941 ps too and loses alignment in cycle
-# 6710, so cycles 2225 to 6476 are steady traffic at both rates.
+# The workload aligns in cycle 1094 at 941 ps too and loses alignment in cycle
+# 5766, so cycles 1282 to 5533 are steady traffic at both rates.
 [power]
-from_ns = 2093.7
-to_ns   = 6093.9
+from_ns = 1206.4
+to_ns   = 5206.6
 
 [[mode]]
 name = "func"
