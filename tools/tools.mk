@@ -37,6 +37,9 @@ space            := $(subst ,, )
 LAYOUT_COMMAND    = laypnr -exit -no_init -no_splash
 LAYOUT_STAMP      = $(LAYOUT_VERSION) $(LAYOUT_COMMAND)
 
+# Options of the layout tool that the flow scripts take from a hooks file
+LAYOUT_HOOKS      = tools/layout_hooks.tcl
+
 # $(1) log, $(2) script, $(3) threads
 LAYOUT_RUN        = nice -n 10 $(LAYOUT_COMMAND) -threads $(3) -log $(1) $(2)
 
