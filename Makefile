@@ -153,11 +153,12 @@ layout_env = DESIGN=$(1) \
              LIB_FAST="$(strip $(LIB_FAST_$(1)))" \
              DONT_USE_CELLS="$(DONT_USE_CELLS)" \
              HOLD_CELLS="$(HOLD_CELLS)" \
+             LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
              NUM_CORES=$(LAYOUT_THREADS) \
              $(foreach name,$(LAYOUT_OVERRIDES),$(if $($(name)),$(name)=$($(name))))
 
 # Files a layout stage of a level reads beside its script and input
-layout_files = $(FLOW_SHARED) $(sort $(wildcard flow/$(1)/*)) \
+layout_files = $(FLOW_SHARED) $(LAYOUT_HOOKS) $(sort $(wildcard flow/$(1)/*)) \
                constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS_$(1))
 
 # ============================================================================

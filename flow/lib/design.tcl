@@ -21,6 +21,16 @@ proc env_value {name {default ""}} {
     return $default
 }
 
+# Options of the layout tool that the flow names nowhere else come from its hooks file.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+if {[info commands hold_repair_options] eq ""} {
+    proc hold_repair_options {} {
+        return {}
+    }
+}
+
 proc stage_setup {} {
     set ::design       [env_value DESIGN]
     set ::platform_dir [env_value PLATFORM_DIR]
@@ -148,7 +158,7 @@ proc set_level_padding {} {
 proc repair_hold {margin} {
     set cells [env_value HOLD_CELLS]
     unset_dont_use $cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
     set_dont_use $cells
 }
 
