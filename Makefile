@@ -471,6 +471,12 @@ scan-shift: layout
 x-check:
 	tools/x_check.sh
 
+# The reference model's own tests, and the vector sets against the generator that wrote them
+.PHONY: model-tests
+model-tests:
+	python3 tests/model/test_model.py
+	python3 tests/cases/gen_vectors.py --check
+
 # The top's pins against release 1.3's: names, directions, layers, edges and order along each edge, so
 # that the chip's routing to the block keeps its order; positions follow the outline.
 PIN_REFERENCE     = tests/cases/belluno_fec_pins_release_1.3.txt
@@ -558,7 +564,7 @@ include mk/handoff.mk
 # ============================================================================
 # Steps run in this order; each failure is counted, and the run goes on so
 # that one report shows every step.
-CI_STEPS = tools \
+CI_STEPS = tools model-tests \
            bench-$(PARTITION) bench-$(TOP) \
            $(PARTITION)-global_place place-checks equivalence-$(PARTITION)-place \
            $(TOP)-synth early-$(PARTITION) early-$(TOP) \
