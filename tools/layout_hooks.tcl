@@ -9,3 +9,13 @@
 proc hold_repair_options {} {
     return {-hold_missed_only}
 }
+
+# Area for slack in setup repair
+# The tool's setup repair stops where a further step costs more area than the slack it gains is
+# worth. A level that sets repair_area_per_period lets it give that many percent of area for one
+# percent of the period.
+proc apply_tool_settings {} {
+    if {[info exists ::repair_area_per_period]} {
+        set_opt_config -area_per_period $::repair_area_per_period
+    }
+}
