@@ -128,6 +128,11 @@ set hold_margin            15
 # repair aims this far inside each budget, late at SS and early at FF.
 set budget_margins         {late 20 early 5}
 
+# The partial syndromes cross the spine on repeaters that repair leaves weak once a step costs more
+# area than the slack it gains is worth, though the top has room to spare; the top gives up to 10%
+# of area for 1% of the period.
+set repair_area_per_period 10
+
 # Setup slack reported on both sides of hold repair
 set watched_paths {
     {syndrome -through pins u_part*/syndrome*}

@@ -30,6 +30,9 @@ if {[info commands hold_repair_options] eq ""} {
         return {}
     }
 }
+if {[info commands apply_tool_settings] eq ""} {
+    proc apply_tool_settings {} {}
+}
 
 proc stage_setup {} {
     set ::design       [env_value DESIGN]
@@ -78,6 +81,7 @@ proc read_netlist {} {
 proc read_stage_db {} {
     read_timing_libraries
     read_db [env_value IN_DB]
+    apply_tool_settings
 }
 
 # ----------------------------------------------------------------------------
