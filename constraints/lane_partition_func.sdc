@@ -99,7 +99,7 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 # these budgets, and the boundary report measures what it takes of each (the partition constraints note
 # derives each figure from the runs). Receive and transmit add a share to the top's 425 and 380 ps for
 # the repeated M7 wires that cross the other row and, on the receive side, the delay cells that hold
-# the short lanes at FF: 125 ps each. Spine inputs come from spine flops
+# the short lanes at FF: 225 ps and 200 ps. Spine inputs come from spine flops
 # (clock to output and 230 ps of wire). Spine outputs leave this block 250 ps for its flop and the path
 # to the pin, and the partial syndromes 185 ps, because the spine weighs, sums and tests them in the
 # same cycle (the scan flop has only an inverted output, so an inverter and the gate that forces the
@@ -108,11 +108,12 @@ set ring_outputs        [get_ports {ring_in_ready ring_out_valid ring_out_data[*
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The top delivers at least 60 ps to the receive inputs at FF: the north row's lanes cross the south
-# row, and the top pads the south row's short lanes for hold.
-set_input_delay  {*}$outside -max 550 $receive_inputs
-set_input_delay  {*}$outside -min 60  $receive_inputs
-set_output_delay {*}$outside -max 505 $transmit_outputs
+# The top delivers at least 45 ps to the receive inputs at FF: this block's receive registers need
+# about 37 ps there, counted from the mean, and its flow keeps 8 ps of hold margin. The top's lanes
+# reach that minimum at no cost in setup.
+set_input_delay  {*}$outside -max 650 $receive_inputs
+set_input_delay  {*}$outside -min 45  $receive_inputs
+set_output_delay {*}$outside -max 580 $transmit_outputs
 set_output_delay {*}$outside -min 0   $transmit_outputs
 
 set_input_delay  {*}$outside -max 300 $spine_inputs

@@ -76,7 +76,7 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # The receive inputs keep the minimum that the top delivers in every mode (functional constraints).
 set_input_delay  {*}$outside      -max 5500 $receive_inputs
-set_input_delay  {*}$outside      -min 60   $receive_inputs
+set_input_delay  {*}$outside      -min 45   $receive_inputs
 set_input_delay  {*}$outside      -max 5500 $clock_inputs
 set_input_delay  {*}$outside      -min 0    $clock_inputs
 

@@ -67,11 +67,11 @@ sdc  = ["constraints/lane_partition_shift.sdc"]
 # ============================================================================
 # The top's share of each cycle, as the partition constraints give it; every
 # copy of the partition meets the same budgets.
-# The top delivers the receive inputs 60 ps after the mean arrival in every mode.
+# The top delivers the receive inputs 45 ps after the mean arrival in every mode.
 [[timing.port]]
 name     = "rx_*"
 modes    = ["shift"]
-input_ns = [0.06, 5.5]
+input_ns = [0.045, 5.5]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -86,13 +86,13 @@ load_ff   = 5.0
 [[timing.port]]
 name     = "rx_*"
 modes    = ["func"]
-input_ns = [0.06, 0.55]
+input_ns = [0.045, 0.65]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "tx_*"
 modes     = ["func"]
-output_ns = [0.0, 0.505]
+output_ns = [0.0, 0.58]
 load_ff   = 5.0
 
 # Spine, clk
