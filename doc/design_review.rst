@@ -1011,3 +1011,54 @@ The findings are listed in the order in which they were raised.
      - Figures corrected in the plan. The budgets are derived from layouts of
        the 64-word part, and each power goal is measured on its own.
      - The power check of both levels in run rel16.
+   * - 94
+     - Release 1.5's partition carried 93 delay cells on receive chains that
+       its 40 ps minimum did not call for, and a budget change moved 200 to
+       400 delay cells on groups that had not changed. On the 64-word part
+       (run pc0) 1,549 delay cells took the partition to 47.5% utilization,
+       over the targets check's tolerance. The layout tool's hold repair also
+       padded ends that already met the 8 ps margin, about 440 delay cells at
+       each of the route and ECO stages for 5 to 17 ends under it, most on
+       scan-in pins.
+     - serious
+     - Hold repair pads only the ends that miss the margin (the layout tool's
+       hooks file). The receive registers are not late in the tree; the hold
+       check's late-against-early clock edges make them need 35 to 37 ps at
+       FF at a 650 ps maximum, so the minimum is 45 ps (partition
+       constraints note, section 4).
+     - Runs hd and pc0 to pc4 (``runs/c16.rst``: 534 delay cells at 550 /
+       60, 505, 46.9%), the targets check (utilization) and the delay cells by
+       port group of the release run.
+   * - 95
+     - The top's mutant 19 (``pair_last_word`` held at 0 in the poison mux)
+       survived a clean run of release 1.5 while the README counted it caught
+       or set aside.
+     - minor
+     - On the 64-word part the mutants check sets it aside, since it changes
+       scan mode alone. No input within the specification shows it: every
+       pair whose lanes stay valid gets a decision, which reaches the mux
+       with the pair's first parity word, and when ``lane_valid`` falls the
+       delay line, the held decision and the transmit gearbox all clear.
+       Only with ``scan_en`` at 1, whose clock gates collapse the delay line,
+       would the held value leak.
+     - The top's mutants check in run rel16, whose figures the README names.
+   * - 96
+     - The top timed by the partition's views (run tc0) took more than release
+       1.3's receive, transmit and spine-input budgets and delivered less
+       than the receive and slot-output minimums, 24 misses in the
+       functional mode; held to those budgets (run tc1) its receive and
+       transmit crossings could not be met and routing failed.
+     - serious
+     - Receive 650 ps with a 45 ps minimum and transmit 580 ps, derived from
+       64-word runs of both levels; the top's layout is held to every budget.
+     - The boundary report in ``make signoff``, both modes, every copy, SS and
+       FF (run rel16).
+   * - 97
+     - Held to 650 / 45, 580 (run pc4a), the top took 647.0 ps of the partial
+       syndromes' 640 ps budget on ``u_part0``: its ECO stage left three LVT
+       repeaters across the spine, since the layout tool's setup repair
+       weighed a further step as costing more area than its slack was worth.
+     - minor
+     - The top lets setup repair give up to 10% of area for 1% of the
+       period; the same partition views then gave 607.6 ps.
+     - Run pc4 and the boundary report in run rel16.

@@ -1,13 +1,13 @@
 Belluno-FEC partition constraints
 =================================
 
-``lane_partition_deep`` is hardened once and placed four times in
-``belluno_fec_deep``: ``u_part0`` (south-west) and ``u_part2`` (north-west)
+``lane_partition`` is hardened once and placed four times in
+``belluno_fec``: ``u_part0`` (south-west) and ``u_part2`` (north-west)
 in R0, ``u_part1`` (south-east) and ``u_part3`` (north-east) mirrored about
-the spine (MY). Its outline is 66.906 by 141.48 um. One set of constraints
+the spine (MY). Its outline is 66.906 by 134.46 um. One set of constraints
 holds in all four placements. It stands in
-``constraints/lane_partition_deep_func.sdc`` and
-``constraints/lane_partition_deep_shift.sdc``, one file for each mode, in ps
+``constraints/lane_partition_func.sdc`` and
+``constraints/lane_partition_shift.sdc``, one file for each mode, in ps
 and fF. This note gives where each number comes from and how the four copies
 meet them in the flat timing of the layout.
 
@@ -35,7 +35,7 @@ the spine edge.
      - asynchronous to ``clk``
 
 The functional period is the speed grade's (Belluno-FEC specification,
-sections 15 and 16). A layout that meets it also meets the nominal 941 ps,
+section 15). A layout that meets it also meets the nominal 941 ps,
 since every port budget below is either absolute or the top's share of a
 longer cycle.
 
@@ -43,20 +43,15 @@ The clock latency budget follows the clock plan of the Belluno-FEC
 specification, section 11: 170 ps from the clock root to the partition's
 clock pin and 230 ps from the pin to the partition's registers, against the
 specification's 600 ps of insertion delay. The partition's tree, with the
-clock gates of the SRAM ports, the gearbox words and the delay line, has a
-mean of 205 ps from the pin to the registers at SS on extracted wires, so
-25 ps of its share are spare. The clock pin sits at half the partition's
-height, and the 141.48 um outline puts it 4.3 um farther from the spine
-centre than the 134.46 um outline of the 64-word part did. At the repeated
-wire's delay of section 4 that adds about 3 ps to the top's path to each
-pin, which reached it 25 ps within its budget, so the split stands. On
-release 1.5's layouts the boundary report found the clock pins reached in
-111.6 to 113.7 ps at SS against 170 ps, and the registers 204.7 to 206.3 ps
-behind them against 230 ps, in both modes (run rel15), so the split was
-checked again and stands. The
-constraints state the first value as a source latency of ``clk`` and, before
-the partition's tree is built, the second as its ideal latency. After the
-tree the partition's own latency is propagated.
+clock gates of the SRAM ports, the gearbox words and the delay line, is built
+with seven or eight levels of buffers depending on the layout. In the layouts
+that chose the budgets (runs tc0 and pc4, ``runs/c16.rst``) the boundary report
+found the clock pins reached in 100.2 to 118.8 ps and 135.4 to 156.8 ps at
+SS against 170 ps, and the registers 201.1 and 219.3 ps behind them against
+230 ps, so the split stands. The constraints state the first value as a
+source latency of ``clk`` and, before the partition's tree is built, the
+second as its ideal latency. After the tree the partition's own latency is
+propagated.
 
 Every port budget counts from the mean arrival of the clock at the
 partition's registers (the sign-off helper's ``at_mean_arrival``), and the
@@ -71,7 +66,7 @@ report.
 
 Both modes carry the specification's uncertainty of 30 ps for setup and 10 ps
 for hold on both clocks. Cell and wire delays are derated by 5% early and late
-for on-chip variation. The SRAM (``fakeregfile_128x64``) has a typical view
+for on-chip variation. The SRAM (``fakeregfile_64x64``) has a typical view
 only, so it takes twice that derate, 10%. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, as at the block's own pins.
 The timing views are written without the input driver, because the top's own
@@ -113,13 +108,20 @@ A budget is the part of the cycle that lies outside the partition, given as
 the input delay of an input or the output delay of an output and counted from
 the mean register arrival. The partition keeps the rest, less the uncertainty.
 
-Each budget is derived from what a named run measured, with a margin for the
-spread between runs. The top's layout holds its paths to every copy to
-these budgets, aiming 20 ps inside each at SS and 5 ps at FF, so that the
-top no longer fills whatever its real paths leave; the boundary report
-(section 5) measures what it takes. Before that hold, four runs of the same
-top spread by up to 62 ps on one group (runs dt1 to dt4); held, the flat
-figures of runs bb7 to bb11 lay within a few picoseconds of the flow's aim.
+Each budget is derived from what a named run of the 64-word part measured,
+with a margin for the spread between runs. The top's layout holds its paths
+to every copy to these budgets, aiming 20 ps inside each at SS and 5 ps at
+FF, so that the top no longer fills whatever its real paths leave, and the
+boundary report (section 5) measures what it takes. The runs are recorded in
+``runs/c16.rst``. Before any change, a top timed by the views alone (run
+tc0, release 1.3's budgets) took more than the budget on the receive inputs
+(601.2 ps of 550), the transmit outputs (579.1 of 505), the spine inputs
+(416.8 of 300) and ``u_part3``'s ring outputs (2256.4 of 2250), and
+delivered less than the minimum on the receive inputs (36.8 ps against 60 at
+FF) and the slot outputs (-19.3 ps against 0 at SS): 24 misses in the
+functional mode over the four copies. Held to release 1.3's budgets (run
+tc1), the top padded the receive lanes and missed setup by 61.6 ps after the
+clock tree, and its routing ended with 1,352 violations.
 
 The line and host budgets are absolute. The block's own 425 ps of input delay
 and 380 ps of output delay are the SerDes figures, and the top adds the wire
@@ -128,47 +130,48 @@ them at FF. The north row's receive lanes cross the south row, and the south
 row's transmit lanes the north row, on M7 above the partitions with their
 repeaters in the row channel.
 
-The receive group couples its two bounds. The south row's lanes are a few um
-long and meet the minimum at FF with delay cells, each picosecond of which
-costs about two at SS. The partition's receive registers need about 31 ps at
-FF (release 1.4's layout alone: worst receive hold slack 28.7 ps at a 60 ps
-minimum), and its flow keeps 8 ps of hold margin, so the minimum is 40 ps.
-At that minimum the top takes up to 624.1 ps at SS (run bb11, the south
-row), and the maximum is 650 ps, 26 ps above it. The partition's own receive
-paths, with its receive registers clocked 24 ps after the mean, take
-148.4 ps with setup and uncertainty, so it closes any maximum up to about
-677 ps and keeps 27 ps at 650. A 60 ps minimum was laid out too: the top then
-took 654.8 ps (run bb7) and could be given at most 670, 15 ps of margin on
-both sides, for about 1,100 more top cells (runs/bb.rst, section 4).
+The receive group couples its two bounds. The partition's receive registers
+are compared at FF on their clock's late edge with the reference register's
+early edge, and the derates over the 200 ps of the partition's tree make them
+need about 22 to 25 ps there in layouts with a 550 ps maximum and 35 to 37 ps
+in layouts with 650 ps, whose tree has one more level. With the flow's 8 ps
+hold margin the minimum is 45 ps. At SS the same minimum binds with about
+8 ps more, and the partition pads 39 receive pins for it (run pc4). The top
+delivers 53.1 ps or more at FF at that minimum without padding its lanes
+further (45.2 ps at a 25 ps minimum, run tc2), so the minimum costs it no
+setup. The top takes 554.8 to 593.2 ps at SS in the held runs tc2, pc3 and
+pc4 (589.7 ps in pc4), and the maximum is 650 ps, 57 ps above the worst of
+them. The partition's own receive paths take up to 138.8 ps of the cycle
+(pc4, flat), so it keeps 37 ps of the 175.6 ps that 650 leaves it.
 
-The transmit crossing takes 534 to 544 ps at SS with seven SLVT ``BUFx12f``
-repeaters over the 150 um of M7 from the south row's pins to the die's north
-edge (run bb5, held to 511 ps); the top cannot meet the 131 ps share of
-release 1.4. The budget is 580 ps: the top takes up to 535.6 ps (bb11), and
-the partition keeps 245.6 ps of the cycle for its own transmit paths, which
-take 119 to 137 ps.
+The transmit crossing takes 512.5 to 570.3 ps at SS in the held runs (542.6
+ps in pc4, where the top's setup repair may trade area for slack; 570.3 ps
+in pc3, where it could not), against release 1.3's 505 ps. The budget is 580
+ps, which leaves the partition 245.6 ps for its own transmit paths; they take
+up to 125.4 ps.
 
 The spine's budgets are the top's shares of the cycle, unchanged from release
-1.4, which the top now meets. The spine inputs give the spine 300 ps for a
+1.3, which the top now meets. The spine inputs give the spine 300 ps for a
 flip-flop's clock to output and its wire; held to it, the top takes up to
-251.1 ps (bb11, 403.2 ps in rel14), and ``node_id``, which the top ties and
-the partition times into ``ring_clk`` under a one-cycle crossing bound that
-allows about 339 ps, stays in the group. The slot outputs leave the partition
-250 ps for its flip-flop and the path to the pin (the top takes up to 292.2
-ps), and the syndrome outputs 185 ps, because the spine weighs, sums and tests
-the partial syndromes in the same cycle (Belluno-FEC specification, section
-14.5; the top takes up to 624.8 ps of 640). The spine's wires from the
-partition's edge to its centre grow by 4.3 um with the taller outline, about
-3 ps, which the spine's shares hold.
+209.4 ps (pc4, 416.8 ps in tc0), and ``node_id``, which the top ties and the
+partition times into ``ring_clk`` under a one-cycle crossing bound, stays in
+the group. The slot outputs leave the partition 250 ps for its flip-flop and
+the path to the pin (the top takes up to 274.7 ps), and the syndrome outputs
+185 ps, because the spine weighs, sums and tests the partial syndromes in the
+same cycle (Belluno-FEC specification, section 14.5). The top takes up to
+607.6 ps of 640 there in pc4. Without the top's trade of area for slack it
+took 628.4 ps (pc3) and 647.0 ps (pc4a), so this group has the least margin
+on both sides: the partition's own syndrome paths take up to 161.2 ps of
+185.6.
 
 Every minimum delay is 0 but the receive inputs', so that hold is met with no
-delay outside the partition. The receive inputs take 40 ps: the top must
-deliver every receive pin of every copy no earlier than 40 ps after the
-copy's mean register clock arrival at FF (55.1 ps or later in bb11). The north
-row's lanes cross the south row and carry that delay in their wire, and the
-top pads the south row's short lanes. The top also holds the slot outputs at
-the spine's registers, whose clock arrives later than the copies' mean
-(46.8 ps or more in bb11, -1.4 ps in rel14).
+delay outside the partition. The receive inputs take 45 ps: the top must
+deliver every receive pin of every copy no earlier than 45 ps after the
+copy's mean register clock arrival at FF. The north row's lanes cross the
+south row and carry that delay in their wire, and the top pads the south
+row's short lanes. The top also holds the slot outputs at the spine's
+registers, whose clock arrives later than the copies' mean (15.5 ps or more
+at FF in pc4, -19.3 ps at SS in tc0).
 
 The groups below are the variables of the functional constraints.
 
@@ -184,16 +187,17 @@ The groups below are the variables of the functional constraints.
    * - ``receive_inputs``
      - ``rx_data[99:0]``, ``rx_valid``
      - ``clk``
-     - 650 in, 40 min
-     - The top's 624.1 ps in run bb11 (the block's input delay of 425 ps,
-       the crossing and the hold cells) and 26 ps of margin; the minimum is
-       the partition's need of about 31 ps and its 8 ps hold margin
+     - 650 in, 45 min
+     - The top's 554.8 to 593.2 ps in runs tc2, pc3 and pc4 (the block's
+       input delay of 425 ps, the crossing and the hold cells) and 57 ps of
+       margin over the worst; the minimum is the partition's need of about
+       37 ps at FF and its 8 ps hold margin
    * - ``transmit_outputs``
      - ``tx_data[99:0]``, ``tx_valid``
      - ``clk``
      - 580 out
-     - The top's 535.6 ps in bb11 (544 ps at most when held to 511, bb5) and
-       about 40 ps of margin; the partition's own paths take up to 137 ps
+     - The top's 542.6 ps in pc4 (570.3 ps in pc3) and 37 ps of margin; the
+       partition's own paths take up to 125.4 ps
    * - ``spine_inputs``
      - ``deskew_arm``, ``read_start``, ``lane_data``, ``lane_valid``,
        ``lane_pos``, ``poison``, ``poison_valid``, ``am_interval``,
@@ -243,7 +247,7 @@ The groups below are the variables of the functional constraints.
      - As for the ring inputs
 
 In the shift mode every port has 5500 ps in and out, and the receive inputs
-keep their minimum of 40 ps, which the top's wires and hold cells deliver in
+keep their minimum of 45 ps, which the top's wires and hold cells deliver in
 every mode. The ring's chain runs from partition to partition, so an input and
 an output budget together cover the 10 ns shift period and 1 ns of wire,
 leaving each partition 4470 ps. The scan enable reaches flip-flops of both

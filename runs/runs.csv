@@ -98,3 +98,13 @@ rel15,2026-12-26,e54adea,lane_partition_deep,release sign-off PASS at 855.6 ps,+
 rel15,2026-12-26,e54adea,belluno_fec_deep,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +36.3 / +10.0",+36.6,0,+16.7,0,0,2878.1,25036,11.95 / 9.78 own cells; block 164.62 / 97.20,6.61,rel15.rst
 drc7,2026-12-26,e54adea,lane_partition_deep,"sign-off drc draws seeds 1-44 on rel15 (26 of 27 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.59,rel15.rst
 drc7,2026-12-26,e54adea,belluno_fec_deep,"sign-off drc draws seeds 1-16 on rel15 (148 of 162 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,6.61,rel15.rst
+pc0,2026-12-26,1e90c1d (tree),lane_partition,"final, views; release 1.3's budgets 550 / 60, 505: 47.5% (1,549 delay cells)",0.0,0,,0,0,3317.0,28636,,,c16.rst
+tc0,2026-12-26,1e90c1d (tree),belluno_fec,"final, views, GDS on pc0, timed by the views (before); boundary report 24 misses in func (receive 601.2 / 550, FF 36.8 / 60; transmit 579.1 / 505; spine inputs 416.8 / 300)",0.0,0,,0,0,3075.6,30706,,,c16.rst
+tc1,2026-12-26,1e90c1d (tree),belluno_fec,"route on pc0, held to release 1.3's budgets: -61.6 ps after the tree, 1,352 routing violations (stopped)",-61.6 (cts),-4.4 (cts),,,1352,2977.0 (cts),31140 (cts),,,c16.rst
+tc2,2026-12-26,1e90c1d (tree),belluno_fec,"final, views, GDS on pc0, held to a copy at 650 / 25, 580; boundary report func PASS (receive 574.2, FF 44.7; transmit 533.0; syndromes 613.7)",0.0,0,,0,0,3134.9,32664,,,c16.rst
+pc1,2026-12-26,1e90c1d (tree),lane_partition,"final, views; 650 / 25, 580: 47.2% (144 receive delay cells)",0.0,0,,0,0,3292.2,28739,,,c16.rst
+hd,2026-12-26,1e90c1d (tree),lane_partition,"final at six budget sets, default hold repair against missed ends only: 1,549 to 534 delay cells, 47.5% to 46.9% at 550 / 60, 505",0.0,0,,0,0,3262.0,27687,,,c16.rst
+pc2,2026-12-26,100f226 (tree),lane_partition,"final, views; 650 / 25, 580, missed ends only: 46.6% (83 receive delay cells)",0.0,0,,0,0,3240.6,27818,,,c16.rst
+pc3,2026-12-26,100f226 (tree),both levels,"final, views, GDS; 650 / 40, 580: partition 46.8%; boundary report PASS (transmit 570.3 / 580, syndromes 628.4 / 640)",0.0,0,,0,0,3258.2 / 2959.4,27652 / 30463,,,c16.rst
+pc4a,2026-12-26,100f226 (tree),both levels,"final, views, GDS; 650 / 45, 580: boundary report 1 miss (syndromes 647.0 / 640 on u_part0)",0.0,0,,0,0,3235.7 / 3104.1,27693 / 32146,,,c16.rst
+pc4,2026-12-26,0634866 (tree),both levels,"final, views, GDS; 650 / 45, 580 and the top's area trade: partition 46.6%; boundary report PASS in both modes (adopted)",0.0,0,,0,0,3235.7 / 3026.8,27693 / 30939,,,c16.rst
