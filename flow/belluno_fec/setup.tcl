@@ -117,11 +117,11 @@ set synchronizer_first     {first_stage}
 set port_buffer            BUFx2_ASAP7_75t_R
 set place_density          0.50
 set place_seed             1
-# Repair aims 80 ps above zero, so that the syndrome crossing's combine and zero test take faster
-# cells and the crossing keeps the partial syndromes' budget. At 10 ps that crossing ended between
-# +18 and +53 ps flat from run to run, taking up to 47 ps more than the budget leaves the top; at
-# 80 ps it keeps over 100 ps for 2% more cell area.
-set setup_margin           80
+# Repair aims 30 ps above zero on the spine's own paths. The syndrome crossing, for which release 1.3
+# aimed 80 ps, is held by the partition budgets' arcs below. At 80 ps the spine's own cells drew
+# 12.28 mW against their goal of 12.1 mW (run rel16a), at 30 ps 11.93 mW (run tc3), with the
+# boundary report passing in both.
+set setup_margin           30
 set hold_margin            15
 
 # Paths to and from the partition copies are held to the partition budgets (flow/lib/budgets.tcl), and
