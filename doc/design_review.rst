@@ -1062,3 +1062,12 @@ The findings are listed in the order in which they were raised.
      - The top lets setup repair give up to 10% of area for 1% of the
        period; the same partition views then gave 607.6 ps.
      - Run pc4 and the boundary report in run rel16.
+   * - 98
+     - The first release attempt (rel16a) failed the goal of the spine's own
+       cells, 12.275 mW against 12.1 mW: the top still repaired its own
+       paths to 80 ps above zero, a margin taken in release 1.3 for the
+       syndrome crossing, which the budgets' arcs now hold.
+     - minor
+     - The top's setup margin is 30 ps; its cells drew 11.93 mW on the same
+       partition with every budget met (run tc3, ``runs/c16.rst``, section 4).
+     - The top's power goals in run rel16.

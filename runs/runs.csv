@@ -108,3 +108,7 @@ pc2,2026-12-26,100f226 (tree),lane_partition,"final, views; 650 / 25, 580, misse
 pc3,2026-12-26,100f226 (tree),both levels,"final, views, GDS; 650 / 40, 580: partition 46.8%; boundary report PASS (transmit 570.3 / 580, syndromes 628.4 / 640)",0.0,0,,0,0,3258.2 / 2959.4,27652 / 30463,,,c16.rst
 pc4a,2026-12-26,100f226 (tree),both levels,"final, views, GDS; 650 / 45, 580: boundary report 1 miss (syndromes 647.0 / 640 on u_part0)",0.0,0,,0,0,3235.7 / 3104.1,27693 / 32146,,,c16.rst
 pc4,2026-12-26,0634866 (tree),both levels,"final, views, GDS; 650 / 45, 580 and the top's area trade: partition 46.6%; boundary report PASS in both modes (adopted)",0.0,0,,0,0,3235.7 / 3026.8,27693 / 30939,,,c16.rst
+tc3,2026-12-26,4e92985 (tree),belluno_fec,"final, views, GDS on pc4's partition, setup margin 30 ps; spine cells 11.93 mW; boundary report PASS (transmit 572.0 / 580, syndromes 621.5 / 640) (adopted)",0.0,0,,0,0,3108.1,31333,11.93 (spine cells),,c16.rst
+tc4,2026-12-26,4e92985 (tree),belluno_fec,"final on pc4's partition, area trade in the ECO stage alone; spine cells 11.98 mW; boundary report 1 miss (syndromes 647.1 / 640)",0.0,0,,0,0,3104.2,32146,11.98 (spine cells),,c16.rst
+tc5,2026-12-26,4e92985 (tree),belluno_fec,"final on pc4's partition, setup margin 30 ps, area trade in the ECO stage alone; spine cells 11.74 mW; boundary report PASS (syndromes 631.5 / 640)",0.0,0,,0,0,3028.3,31209,11.74 (spine cells),,c16.rst
+pc5,2026-12-26,4e92985 (tree),both levels,"final, views, GDS; 650 / 45, 600 and setup margin 30 ps: partition 46.5%, 38.247 mW; spine cells 12.02 mW",0.0,0,,0,0,3227.0 / 3003.9,27342 / 30946,38.25 / 12.02 (steady),,c16.rst
