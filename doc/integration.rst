@@ -1,15 +1,15 @@
 Belluno-FEC integration notes
 =============================
 
-Belluno-FEC is delivered as one hardened block, ``belluno_fec_deep``, which
-holds its four partitions (``lane_partition_deep``) and the spine. The chip
-carries 16 instances, one for each direction of each port. These notes give
-what chip integration needs beside the ports and registers of the
-Belluno-FEC interface document. This is release 1.5 of the deep-deskew part,
-which covers 240 ns of skew between PCS lanes (section 7). Sizes and pin
-positions are read from the committed abstracts in ``views/``, which the
-release run of release 1.5 rebuilt byte for byte. Section 10 gives what
-differs from releases 1.0 to 1.4.
+Belluno-FEC is delivered as one hardened block, ``belluno_fec``, which holds
+its four partitions (``lane_partition``) and the spine. The chip carries 16
+instances, one for each direction of each port. These notes give what chip
+integration needs beside the ports and registers of the Belluno-FEC
+interface document. This is release 1.6, the 64-word part of releases 1.0 to
+1.3, which covers 120 ns of skew between PCS lanes (section 7). Sizes and pin
+positions are read from the committed abstracts in ``views/``, which release
+run rel16 made. Both LEF files are byte for byte release 1.3's. Section 10
+gives what differs from releases 1.0 to 1.5.
 
 1 Hand-off views
 ----------------
@@ -18,7 +18,7 @@ differs from releases 1.0 to 1.4.
 them in ``build/handoff/``, with a manifest (``MANIFEST.txt``) that gives each
 file's size, its SHA-256 checksum, the run that made the layouts and the
 commit of the checkout. The files of each level are listed below. Views of
-``lane_partition_deep`` are needed only to time or check the top in a
+``lane_partition`` are needed only to time or check the top in a
 hierarchical flow.
 
 .. list-table:: Files of each level in the hand-off folder.
@@ -57,11 +57,11 @@ up to 23.2 ps pessimistic on hold and early clock to output.
 2 Outline and pins
 ------------------
 
-The block is an L of 281.124 x 307.530 um, less a notch above y = 184.680 um
-and east of x = 189.918 um. The bounding box is 86,454 um2. The notch is left free for the neighbouring
-port's link-training controller, and only filler, decap and tap cells lie in
-the annex under it. The partitions stand at the places below, in um from the
-block's origin.
+The block is an L of 281.124 x 291.870 um, less a notch above y = 175.230 um
+and east of x = 189.918 um. The bounding box is 82,052 um2. The notch is left
+free for the neighbouring port's link-training controller, and only filler,
+decap and tap cells lie in the annex under it. The partitions stand at the
+places below, in um from the block's origin.
 
 .. list-table:: Partition placements.
    :header-rows: 1
@@ -80,11 +80,11 @@ block's origin.
      - MY
      - south-east
    * - ``u_part2``
-     - 6.048, 159.840
+     - 6.048, 151.200
      - R0
      - north-west
    * - ``u_part3``
-     - 116.964, 159.840
+     - 116.964, 151.200
      - MY
      - north-east
 
@@ -112,21 +112,21 @@ their bits interleaved), and lanes 1 and 3 the span of the east column
    * - ``scan_in[4:0]``, ``scan_out[4:0]``, ``scan_en``, ``test_mode``
      - west
      - M6
-     - y 115.54 to 145.81
+     - y 107.73 to 138.00
    * - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``
      - west
      - M6
-     - y 148.56 to 155.98
+     - y 140.75 to 148.18
    * - ``ring_in_*``, ``ring_out_*``
      - west
      - M6
-     - y 157.01 to 192.85
+     - y 149.20 to 185.04
 
-``clk`` (y = 153.42 um) and ``ring_clk`` (y = 151.31 um) enter at the row
-channel (y 147.96 to 159.84 um), between the two rows of partitions. Every
-pin keeps the name, edge, layer and order along its edge of releases 1.0 to
-1.3, and only the positions on the west edge have moved with the taller
-outline (``make pin-check``).
+``clk`` (y = 145.62 um) and ``ring_clk`` (y = 143.50 um) enter at the row
+channel (y 140.94 to 151.20 um), between the two rows of partitions. Every
+pin has the name, edge, layer, position and order along its edge of releases
+1.0 to 1.3, and ``make pin-check`` holds the names, edges and order to
+release 1.3's.
 
 2.1 Annex under the notch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +148,7 @@ capacitances but without the supply rails and the grid above them.
 The supply pins are ``VDD`` and ``VSS``. They are carried on upright M9
 straps, 1.6 um wide at a 20 um pitch (``VDD`` at x = 4.4 + 20k um, ``VSS``
 at x = 1.2 + 20k um), over the full height west of the notch and up to
-y = 183.68 um under it, and the chip's bumps or its top mesh connect to these
+y = 174.23 um under it, and the chip's bumps or its top mesh connect to these
 straps. The M8 straps of the block's mesh run across at the same pitch and
 reach the east and west edges, where the abstract shows their ends. The partitions bring their
 supplies out on M5 straps, which the top's grid joins. The block routes
@@ -230,18 +230,19 @@ of its input.
 7 Clocks and timing
 -------------------
 
-``clk`` must come from the same source as the SerDes lane words. Release 1.5
-is signed off at 855.6 ps (1.16875 GHz), the speed grade of release 1.3, and
-its layout also serves the nominal 941 ps (1.0625 GHz), at which every target
-of the specification holds. Its deskew buffer covers 6375 bits a PCS lane,
-240 ns of skew between PCS lanes at the nominal rate and 218 ns at the
-grade's (Belluno-FEC specification, section 16.1). A larger skew is refused
-and sets ``STATUS.skew_refused``. The marker interval must be at least
-20 pairs, and the block refuses a shorter ``AM_INTERVAL``, so a link that
-sends markers more often than every 20 pairs never aligns on this part
-(section 16.3 of the specification). Its ``ID`` reads 0xFEC8. Latency is
-15 cycles at either rate, 14.1 ns at 941 ps and 12.8 ns at 855.6 ps. The line input and host output budgets, 425 ps and
-380 ps, are the same at both rates.
+``clk`` must come from the same source as the SerDes lane words. Release 1.6
+is closed at 855.6 ps (1.16875 GHz), the speed grade of release 1.3
+(Belluno-FEC specification, section 15), and its layout also serves the
+nominal 941 ps (1.0625 GHz), at which every target of the specification
+holds. Its deskew buffer covers 3188 bits a PCS lane, 120 ns of skew between
+PCS lanes at the nominal rate and 109 ns at the grade's, so the grade is for
+links with at most 109 ns of skew (Belluno-FEC specification, sections 15.1
+and 16.1). A larger skew is refused and sets ``STATUS.skew_refused``. The
+marker interval must be at least 10 pairs, and the block refuses a shorter
+``AM_INTERVAL`` (section 16.1 of the specification). Its ``ID`` reads 0xFEC4.
+Latency is 15 cycles at either rate, 14.1 ns at 941 ps and 12.8 ns at
+855.6 ps. The line input and host output budgets, 425 ps and 380 ps, are the
+same at both rates.
 The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, as the constraints state with the sign-off helper's
 ``at_mean_arrival``, so the chip's tree must deliver ``clk`` to the pin with
@@ -251,22 +252,24 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 
 Inside the block the clock budget gives the top 170 ps from the ``clk`` pin
 to each partition's clock pin and the partition 230 ps from there to its
-registers. In release run rel15 the partitions' clock pins were reached by
-111.6 to 113.7 ps at SS and their registers 204.7 to 206.3 ps after that, and
-the block's insertion delay was 347.0 ps at SS and 216.8 ps at FF (Belluno-FEC
-partition constraints, section 5, and the clock report).
+registers. In release run rel16 the partitions' clock pins were reached by
+155.8 to 156.8 ps at SS, against 170 ps, and their registers 219.2 to
+219.3 ps after that, against 230 ps. The block's insertion delay was
+405.0 ps at SS and 248.0 ps at FF (Belluno-FEC partition constraints,
+section 5, and the clock report).
 
 8 Power
 -------
 
-The block draws 164.6 mW at TT on the bench's sustained workload at
-855.6 ps, over its steady traffic (152.8 mW at 941 ps), of which each
-partition takes 38.2 mW and the spine's own cells 11.9 mW (release run
-rel15; the README gives the whole-run figures). Each of the 16 SRAMs, one
-``fakeregfile_128x64`` (128 words of 64 bits, 8.36 x 33.6 um) for each PCS
-lane, counts with its Liberty's typical-only figure, an energy on every edge
-of each clock pin, plus the 2 mW that the specification assumes for it, so
-the figures are estimates. The static IR-drop budget is 2.0% at the top and
+The block draws 163.97 mW at TT on the bench's sustained workload at
+855.6 ps, over its steady traffic (152.21 mW at 941 ps), of which each
+partition takes 38.01 mW and the spine's own cells 11.93 mW (release run
+rel16; the README gives the whole-run figures). Each of the 16 SRAMs, one
+``fakeregfile_64x64`` (64 words of 64 bits,
+8.36 x 28.0 um) for each PCS lane, counts in the block's power with its
+Liberty's typical-only figure, an energy on every edge of each clock pin,
+plus the 2 mW that the specification assumes for it, so the block's power
+figures are estimates. The static IR-drop budget is 2.0% at the top and
 1.0% in each partition, against the bump pattern assumed by the sign-off
 configuration of the top.
 
@@ -315,10 +318,10 @@ evenly. The groups stay fixed through an incremental placement of the logic
 around them, and detailed placement then legalizes them. In a partition the
 groups avoid the SRAMs and their pin channels. At the top, the groups lie in the
 spine, the row channel and the margins, and none lie in the annex, which is
-blocked for placement. The table gives the population of release run rel15,
+blocked for placement. The table gives the population of release run rel16,
 as the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
 The count follows the placement's blockages, so it moves a little from
-layout to layout (release 1.4 had 32 groups in the partition and 29 at the
+layout to layout (release 1.3 had 31 groups in the partition and 29 at the
 top).
 
 .. list-table:: Spare cells of each level.
@@ -332,20 +335,20 @@ top).
      - Share of cells
      - Grid pitch
      - Area
-   * - ``lane_partition_deep``
+   * - ``lane_partition``
      - 33
      - 264
      - 33
-     - 1.00%
-     - 14.1 um
-     - 42.0 um2
-   * - ``belluno_fec_deep``
-     - 29
-     - 232
-     - 29
-     - 0.93%
-     - 24.0 um
-     - 36.8 um2
+     - 1.02%
+     - 14.2 um
+     - 41.9 um2
+   * - ``belluno_fec``
+     - 28
+     - 224
+     - 28
+     - 0.98%
+     - 23.1 um
+     - 35.5 um2
 
 The share is that of the spare cells among the final cells, with taps, fill
 and decap left out, and each partition instance holds its own population.
@@ -365,18 +368,20 @@ that no tie drives, or when an output is on a net. This was seen to fail once
 on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
 input untied): the report read 278 of 279 cells with two faults, and the
-run stopped. The whole sign-off of release runs rel1, rel12, rel13, rel14 and rel15, structure,
-LVS, electrical limits and equivalence among its checks, passed at both
-levels with no entry for the spare cells, but for the top's drop.
+run stopped. The whole sign-off of release runs rel1, rel12, rel13, rel14,
+rel15 and rel16, structure, LVS, electrical limits and equivalence among its
+checks, passed at both levels with no entry for the spare cells, but for the
+top's drop.
 
 10 Releases
 -----------
 
-Releases 1.0 to 1.3 share one outline and abstract (281.124 x 291.870 um,
-block ``belluno_fec``) and the register map. Release 1.4 is the deep-deskew
-part ``belluno_fec_deep``, 15.66 um taller, with the same pins in the same
-order on the same edges, so it takes the same place in the chip's floorplan
-with more height.
+Releases 1.0 to 1.3 and release 1.6 share one outline and abstract
+(281.124 x 291.870 um, block ``belluno_fec``) and the register map, so each
+drops into the chip's floorplan in the same place. Releases 1.4 and 1.5 are
+the deep-deskew part ``belluno_fec_deep``, 15.66 um taller, with the same
+pins in the same order on the same edges, so they take the same place in the
+chip's floorplan with more height.
 
 .. list-table:: Releases of the block.
    :header-rows: 1
@@ -410,16 +415,23 @@ with more height.
        signoff`` from that commit.
    * - 1.4
      - 30c1186
-     - The deep-deskew part: 128-word SRAMs, 240 ns of skew at 1.0625 GHz
-       and 218 ns at 855.6 ps, a shortest marker interval of 20 pairs, signed
-       off at 855.6 ps and serving 941 ps (Belluno-FEC specification,
-       section 16). Its spare cells are all free. Built by ``make signoff``
-       from that commit.
+     - The deep-deskew part, with 128-word SRAMs and a shortest marker
+       interval of 20 pairs, covering 240 ns of skew at 1.0625 GHz and
+       218 ns at 855.6 ps, signed off at 855.6 ps and serving 941 ps
+       (section 16 of the Belluno-FEC specification at that commit). Its
+       spare cells are all free. Built by ``make signoff`` from that commit.
    * - 1.5
-     - this checkout
+     - 47d4d0d
      - Release 1.4's RTL, pins and outline, with partition constraints that
        the top meets in all four placements (receive inputs 650 ps with a
        40 ps minimum, transmit outputs 580 ps). Its spare cells are all
+       free. Built by ``make signoff`` from that commit.
+   * - 1.6
+     - this checkout
+     - The 64-word part again, with release 1.3's RTL (proved equal to it by
+       ``make eq-release13``), pins and outline, and with partition
+       constraints that the top meets in all four placements, as in release
+       1.5 (Belluno-FEC specification, section 16). Its spare cells are all
        free.
 
 Release 1.2 changes two things that the chip team sees. The clock budget
@@ -434,18 +446,89 @@ at up to 1.16875 GHz, the skew between PCS lanes that the block covers is
 the slacks of the faster clock. Everything else at the pins is release
 1.2's.
 
-Release 1.5 changes one thing that the chip team sees: the partition
-constraints handed off with the hardened partition. Their receive inputs
-take 650 ps with a 40 ps minimum (556 ps and 60 ps in release 1.4) and their
-transmit outputs 580 ps (511 ps); the other groups, the clock latency budget
-and every pin, view format and figure at the block's pins are release 1.4's.
-The top now meets every budget of every copy at SS and FF in both modes
-(Belluno-FEC partition constraints, section 5), so the constraints describe
-all four placements as the requirements ask.
-
 Release 1.4 changes what the chip team sees in five things: the block's name
 and height (307.530 um, with the notch above y = 184.680 um), the positions of
 the west pins, the skew range (240 ns at the nominal rate, 218 ns at the
 grade's), the shortest marker interval (20 pairs, against 10) and the ``ID``
 value (0xFEC8) with the 13-bit ``SKEW`` field. Clocks, budgets at the block's
 pins, resets, test and the ring are release 1.3's.
+
+Release 1.5 changes one thing that the chip team sees, the partition
+constraints handed off with the hardened partition. Their receive inputs
+take 650 ps with a 40 ps minimum (556 ps and 60 ps in release 1.4) and their
+transmit outputs 580 ps (511 ps). The other groups, the clock latency budget
+and every pin, view format and figure at the block's pins are release 1.4's.
+In release run rel15 the top met every budget of every copy at SS and FF in
+both modes, so the constraints describe all four placements as the
+requirements ask.
+
+Release 1.6 returns to the 64-word part, and the deep part remains buildable
+from the commit of release 1.5. The table gives what the chip team sees of
+release 1.6 beside releases 1.3 and 1.5.
+
+.. list-table:: Release 1.6 against releases 1.3 and 1.5.
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - Release 1.3
+     - Release 1.5
+     - Release 1.6
+   * - Block and partition
+     - ``belluno_fec``, ``lane_partition``
+     - ``belluno_fec_deep``, ``lane_partition_deep``
+     - ``belluno_fec``, ``lane_partition``
+   * - Outline
+     - 281.124 x 291.870 um, notch above y = 175.230 um
+     - 281.124 x 307.530 um, notch above y = 184.680 um
+     - 281.124 x 291.870 um, notch above y = 175.230 um
+   * - SRAMs
+     - 16 x ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - 16 x ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 16 x ``fakeregfile_64x64``, 8.36 x 28.0 um
+   * - Skew covered at 1.0625 GHz and at 855.6 ps
+     - 120 ns and 109 ns (3188 bits)
+     - 240 ns and 218 ns (6375 bits)
+     - 120 ns and 109 ns (3188 bits)
+   * - Shortest marker interval
+     - 10 pairs
+     - 20 pairs
+     - 10 pairs
+   * - ``ID`` and ``SKEW`` field
+     - 0xFEC4, bits 11:0
+     - 0xFEC8, bits 12:0
+     - 0xFEC4, bits 11:0
+   * - Partition's receive inputs
+     - 550 ps, minimum 60 ps
+     - 650 ps, minimum 40 ps
+     - 650 ps, minimum 45 ps
+   * - Partition's transmit outputs
+     - 505 ps
+     - 580 ps
+     - 580 ps
+   * - Top held to the partition budgets
+     - no
+     - yes
+     - yes
+
+Against release 1.3, release 1.6 changes only the budgets of two groups in
+the partition constraints, the receive inputs and the transmit outputs. The
+receive minimum also holds in the shift mode. The spine inputs (300 ps), slot
+outputs (575 ps with a minimum of 0), partial syndromes (640 ps), test ports
+(600 ps) and ring ports (2250 ps) keep their budgets, and so does the clock
+latency budget of 170 ps to the partition's clock pin and 230 ps inside it.
+Nothing changes at the block's pins. The layout is new, so the timing views
+give its own slacks. A top timed by the partition's views alone, as release
+1.3's was, took more than release 1.3's budgets or delivered less than its
+minimums 24 times over the four copies in the functional mode (run tc0). The
+top's layout is now held to the budgets at every copy's pins, and in release
+run rel16 it met every budget and minimum of every copy at SS and FF in both
+modes (Belluno-FEC partition constraints, section 5).
+
+Against release 1.5, release 1.6 changes the block's name and height
+(291.870 um, 15.66 um less, which lowers the notch and returns the west pins
+to release 1.3's positions), the SRAMs, the skew range, the shortest marker
+interval, the ``ID`` value and the width of ``SKEW``. The receive minimum of
+the partition constraints is 45 ps, against 40 ps. Clocks, the other
+partition budgets, budgets at the block's pins, resets, test and the ring
+are release 1.5's.

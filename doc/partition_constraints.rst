@@ -273,16 +273,16 @@ for the release run that the generated text names.
 In that run every group of every copy had positive slack at both corners in
 both modes, and every clock pin was reached within its budget. The top took
 no more than any budget and delivered no less than any minimum, on every
-copy, at SS and FF, in both modes. The closest figures at SS are the partial
-syndromes (624.8 ps of 640 on ``u_part1``), the receive inputs (624.1 ps of
-650 on ``u_part0``) and the transmit outputs (535.6 ps of 580 on
-``u_part3``); at FF the receive inputs are reached 55.1 ps after the
-registers against the 40 ps minimum. In release 1.4 (run rel14) the top took
-more than four budgets, 17 misses over the four copies, because its layout
-timed each copy by its views; it is now held to the budgets (section 4).
-The mirrored copies differ little. ``u_part3``'s ring groups show less setup
+copy, at SS and FF, in both modes. The closest figures at SS are the
+transmit outputs (572.0 ps of 580 on ``u_part0``), the partial syndromes
+(621.5 ps of 640 on ``u_part1``) and the receive inputs (613.8 ps of 650 on
+``u_part0``); at FF the receive inputs are reached 53.1 ps after the
+registers against the 45 ps minimum. With release 1.3's budgets and the top
+timed by the views (run tc0) the top took more than four budgets and
+delivered less than two minimums, 24 misses over the four copies. The
+mirrored copies differ little. ``u_part3``'s ring groups show less setup
 margin than the others, because its ``ring_out_*`` and ``ring_out_ready`` are
 the block's own ring ports, with the top's budget of 2000 ps. The test
 controls are constant in the functional mode and have no timed path. In the
 shift mode every budget is 5500 ps and the top takes at most about
-4,700 ps of the scan inputs' budget.
+4,730 ps of the scan inputs' budget.
