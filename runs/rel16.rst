@@ -317,7 +317,20 @@ set aside by the command as a change of scan mode alone); release 1.3 had
 the partition, 99.69% and 99.59% at the top; the counter saturation is the
 one branch not reached.
 
-8 Not run or not met
+8 Hand-off
+----------
+
+After the run, ``make handoff RUN=rel16`` in the same clone wrote both
+levels' GDS, LEF, Liberty at three corners, netlists, SPEF at three corners
+and the constraints of both modes into ``build/handoff`` with its manifest.
+The manifest names commit 4e92985 as modified, because ``--record`` had
+written ``runs/signoff.csv`` in the clone; no input of the layouts differs.
+The committed views are rel16's (``rebuilt`` passed at both levels), and
+``make boundary-report``, ``make clock-report``, ``make annex-report`` and
+``make picture`` wrote the generated documents and pictures from its
+layouts.
+
+9 Not run or not met
 --------------------
 
 The view check fails as listed. The top's ``ir`` stays open on the
