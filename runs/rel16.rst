@@ -223,6 +223,118 @@ reach. The release run's own draws (seed 0) passed: the partition's drew 36
 of its 98 windows and reached 3 of its windows of interest, and the top's
 drew 174 of its 870 windows and reached 24 of its 136.
 
+Further draws ran on rel16's final layouts in its own build folder, each in a
+folder of its own: partition seeds 1 to 26 and 31 to 36 with ``-j 2``, two and
+later three at a time (about 10 minutes a draw), and top seeds 1 to 7 with ``-j 3``, two at
+a time (26 to 29 minutes a draw), beside the runs after the release. Draws
+still running when the time set aside for them ended (top seed 8 and
+others) were stopped and are not counted. Every counted draw passed, with no
+violation and every marker in a rule that stock blocks break too: 11,939 to
+13,453 stock markers a partition draw and 91,916 to 98,588 a top draw.
+
+.. list-table:: Partition draws on rel16 that reached a window of interest (column, row); the other seeds added none.
+   :header-rows: 1
+   :widths: 12 16 56 16
+
+   * - Seed
+     - Stock markers
+     - Windows of interest added
+     - Covered
+   * - 0 (rel16)
+     - 12,119
+     - (0, 5), (2, 0), (2, 6)
+     - 3 of 21
+   * - 2
+     - 12,304
+     - (1, 1), (1, 2)
+     - 5 of 21
+   * - 3
+     - 13,071
+     - (1, 0), (2, 4)
+     - 7 of 21
+   * - 4
+     - 13,453
+     - (0, 0)
+     - 8 of 21
+   * - 8
+     - 12,740
+     - (2, 5)
+     - 9 of 21
+   * - 9
+     - 12,403
+     - (0, 3)
+     - 10 of 21
+   * - 13
+     - 12,686
+     - (1, 6)
+     - 11 of 21
+   * - 16
+     - 12,694
+     - (1, 3)
+     - 12 of 21
+   * - 18
+     - 11,939
+     - (0, 4), (1, 5)
+     - 14 of 21
+   * - 23
+     - 12,903
+     - (2, 1)
+     - 15 of 21
+   * - 32
+     - 12,106
+     - (0, 1), (1, 4)
+     - 17 of 21
+   * - 33
+     - 12,492
+     - (2, 3)
+     - 18 of 21
+
+The partition's draws reached 18 of its 21 windows of interest; (0, 2), (0, 6), (2, 2) were
+not reached.
+
+.. list-table:: Top-level draws on rel16 (column, row).
+   :header-rows: 1
+   :widths: 12 16 56 16
+
+   * - Seed
+     - Stock markers
+     - Windows of interest added
+     - Covered
+   * - 0 (rel16)
+     - 100,480
+     - (0, 6), (0, 19), (0, 20), (1, 5), (1, 15), (2, 5), (3, 16), (4, 15), (6, 14), (7, 15), (8, 14), (8, 15), (9, 14), (9, 15), (10, 14), (10, 15), (11, 14), (11, 15), (13, 15), (16, 1), (16, 20), (17, 14), (17, 18), (17, 20)
+     - 24 of 136
+   * - 1
+     - 95,489
+     - (0, 4), (0, 7), (0, 18), (0, 22), (1, 4), (1, 17), (3, 20), (3, 21), (5, 14), (7, 14), (12, 14), (16, 16), (17, 5), (17, 15), (18, 18)
+     - 39 of 136
+   * - 2
+     - 92,332
+     - (0, 5), (1, 2), (1, 14), (1, 22), (3, 4), (5, 15), (14, 14), (16, 4), (16, 7), (16, 18), (16, 22), (17, 4), (18, 3), (18, 4), (18, 6), (18, 14), (18, 16), (18, 20), (18, 21)
+     - 58 of 136
+   * - 3
+     - 93,291
+     - (1, 1), (2, 17), (3, 14), (3, 15), (4, 14), (15, 15), (16, 6), (16, 14), (16, 19)
+     - 67 of 136
+   * - 4
+     - 91,916
+     - (0, 3), (0, 15), (1, 6), (2, 20), (2, 22), (3, 2), (3, 17), (18, 1), (18, 19)
+     - 76 of 136
+   * - 5
+     - 93,920
+     - (0, 2), (0, 21), (1, 19), (1, 20), (16, 2), (16, 17), (16, 21), (17, 2), (18, 7), (18, 15)
+     - 86 of 136
+   * - 6
+     - 98,588
+     - (0, 16), (2, 14), (3, 1), (3, 18), (12, 15), (13, 14), (17, 1)
+     - 93 of 136
+   * - 7
+     - 93,850
+     - (3, 3), (14, 15), (17, 17)
+     - 96 of 136
+
+The top's draws reached 96 of its 136 windows of interest. Not reached: (0, 1), (0, 14), (0, 17), (1, 3), (1, 7), (1, 16), (1, 18), (1, 21), (2, 1), (2, 2), (2, 3), (2, 4), (2, 6), (2, 7), (2, 15), (2, 16), (2, 18), (2, 19), (2, 21), (3, 5), (3, 6), (3, 7), (3, 19), (3, 22), (6, 15), (15, 14), (16, 3), (16, 5), (16, 15), (17, 3), (17, 6), (17, 7), (17, 16), (17, 19), (17, 21), (17, 22), (18, 2), (18, 5), (18, 17), (18, 22).
+
 6 Budgets before and after
 --------------------------
 
@@ -335,5 +447,6 @@ layouts.
 
 The view check fails as listed. The top's ``ir`` stays open on the
 command's fault, with the stand-in of section 4. DRC is judged on drawn
-windows (section 5). The deep part's files left the tree; release 1.5 is
+windows: 18 of the partition's 21 and 96 of the top's 136 windows of
+interest were drawn (section 5). The deep part's files left the tree; release 1.5 is
 built from its own commit, and was not built again here.

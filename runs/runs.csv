@@ -112,3 +112,8 @@ tc3,2026-12-26,4e92985 (tree),belluno_fec,"final, views, GDS on pc4's partition,
 tc4,2026-12-26,4e92985 (tree),belluno_fec,"final on pc4's partition, area trade in the ECO stage alone; spine cells 11.98 mW; boundary report 1 miss (syndromes 647.1 / 640)",0.0,0,,0,0,3104.2,32146,11.98 (spine cells),,c16.rst
 tc5,2026-12-26,4e92985 (tree),belluno_fec,"final on pc4's partition, setup margin 30 ps, area trade in the ECO stage alone; spine cells 11.74 mW; boundary report PASS (syndromes 631.5 / 640)",0.0,0,,0,0,3028.3,31209,11.74 (spine cells),,c16.rst
 pc5,2026-12-26,4e92985 (tree),both levels,"final, views, GDS; 650 / 45, 600 and setup margin 30 ps: partition 46.5%, 38.247 mW; spine cells 12.02 mW",0.0,0,,0,0,3227.0 / 3003.9,27342 / 30946,38.25 / 12.02 (steady),,c16.rst
+rel16a,2026-12-26,b1c7c96,both levels,"release attempt: partition SIGNOFF PASS; top SIGNOFF FAIL on the spine cells' goal (12.275 / 12.1 mW), open on ir",+10.9 / +69.3,0,+5.9 / +14.0,0,0,3182.4 / 2794.0,25865 / 22954,38.01 / 12.28 (spine cells),11.72 / 9.29,rel16.rst
+rel16,2026-12-26,4e92985,lane_partition,release sign-off PASS at 855.6 ps,+10.9,0,+5.9,0,0,3182.4,25865,38.01 / 23.91,11.72,rel16.rst
+rel16,2026-12-26,4e92985,belluno_fec,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +44.5 / +8.1",+65.6,0,+14.4,0,0,2875.2,23348,11.93 / 9.75 own cells; block 163.97 / 105.37,8.65,rel16.rst
+drc8,2026-12-27,4e92985,lane_partition,"sign-off drc draws seeds 1-26, 31-36 on rel16 (18 of 21 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.72,rel16.rst
+drc8,2026-12-27,4e92985,belluno_fec,"sign-off drc draws seeds 1-7 on rel16 (96 of 136 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,8.65,rel16.rst
