@@ -394,9 +394,10 @@ at FF for the minimums.
      - 149.8; 219.2
 
 Run tc0 missed the contract 24 times in the functional mode; rel16 met every
-budget and minimum of every copy at SS and FF in both modes. The partition
-keeps 37 ps of margin on its receive paths at 650 ps, and takes up to about
-161 ps of the 185.6 ps that the partial syndromes' budget leaves it.
+budget and minimum of every copy at SS and FF in both modes. Counted from the
+flat slack, the partition's own receive paths take up to about 142 ps of the
+175.6 ps that 650 ps leaves them, and its own sign-off leaves its partial
+syndromes 22.4 ps at SS against the 640 ps budget.
 
 7 Function and equivalence
 --------------------------
