@@ -38,6 +38,11 @@ module register_crossing #(
   logic                    status_out_clock;
   logic                    config_out_clock;
   logic                    status_held_clock;
+  logic                    transfer_stage;
+  logic                    release_pending;
+  logic                    release_load;
+  logic [CONFIG_WIDTH-1:0] config_copy;
+  logic                    config_copy_clock;
 
   // ==========================================================================
   // Ring side
@@ -103,29 +108,45 @@ module register_crossing #(
     .data_out (request_sync)
   );
 
-  // Shadows load on the request's rising edge, the update pulse follows
-  // them, and the status is held one cycle later, so that it already shows
-  // the clears that the update applies. Acknowledge then rises.
-  assign capture = reset_n && request_sync && !request_seen;
+  // The handshake runs through a main reset, so that snapshots go on and no
+  // acknowledge that the ring side may have seen is withdrawn. On the
+  // request's rising edge the held configuration is copied; the status is
+  // held two cycles later, so that it already shows the clears that the
+  // copy applies, and acknowledge then rises.
+  assign capture = request_sync && !request_seen;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      request_seen  <= 1'b0;
-      config_update <= 1'b0;
-      status_load   <= 1'b0;
-      acknowledge   <= 1'b0;
-    end else begin
-      request_seen  <= request_sync;
-      config_update <= capture;
-      status_load   <= config_update;
-      acknowledge   <= request_sync && (acknowledge || status_load);
-    end
+    request_seen   <= request_sync;
+    transfer_stage <= capture;
+    status_load    <= transfer_stage;
+    acknowledge    <= request_sync && (acknowledge || status_load);
   end
 
-  // Shadows
+  // Last configuration that a handshake brought, during a main reset too
+  clock_gate u_config_copy_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (config_copy_clock)
+  );
+
+  always_ff @(posedge config_copy_clock) begin
+    config_copy <= config_held;
+  end
+
+  // Shadows hold their reset value during a main reset. In the first cycle
+  // after it they take the last copy, unless a request is captured in that
+  // cycle; afterwards each captured request loads them. Every load is
+  // followed by the update pulse.
+  always_ff @(posedge clk) begin
+    release_pending <= !reset_n;
+  end
+
+  assign release_load = reset_n && release_pending && !capture;
+
   clock_gate u_config_out_gate (
     .clk         (clk),
-    .enable      (capture || !reset_n),
+    .enable      (capture || release_load || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (config_out_clock)
   );
@@ -133,8 +154,18 @@ module register_crossing #(
   always_ff @(posedge config_out_clock) begin
     if (!reset_n) begin
       config_out <= CONFIG_RESET;
-    end else begin
+    end else if (capture) begin
       config_out <= config_held;
+    end else begin
+      config_out <= config_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_update <= 1'b0;
+    end else begin
+      config_update <= capture || release_load;
     end
   end
 

@@ -289,8 +289,8 @@ reason = "request and acknowledge of the register crossing's four-phase handshak
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.u_crossing.config_held"]
-to     = ["u_registers.u_crossing.config_out"]
-reason = "configuration held in the ring_clk domain, loaded into clk only by a clock gate that the synchronised request opens"
+to     = ["u_registers.u_crossing.config_out", "u_registers.u_crossing.config_copy"]
+reason = "configuration held in the ring_clk domain, loaded into clk only by clock gates that the synchronised request opens"
 
 [[crossing]]
 scheme = "qualified"
