@@ -359,19 +359,22 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/5_1_global_place.v: build/$(leve
 # Equivalence with release 1.3's RTL
 # ----------------------------------------------------------------------------
 # Each level's synthesized netlist is proved equal to the RTL of release 1.3,
-# read from its commit. RELEASE13_SYNTH_LEVEL names the folder that holds a
-# level's netlist and synthesis stages.
+# read from its commit, with this tree's register crossing in place of its
+# own, the one unit changed since. RELEASE13_SYNTH_LEVEL names the folder that
+# holds a level's netlist and synthesis stages.
 RELEASE13_COMMIT = be68026
 RELEASE13_DIR    = build/eq_release13
 RELEASE13_RTL    = $(RELEASE13_DIR)/release_1.3
 RELEASE13_BAD    = $(RELEASE13_DIR)/release_1.3_altered_id
 $(foreach level,$(LEVELS),$(eval RELEASE13_SYNTH_$(level) ?= build/$(level)))
 
-# $(1) folder: release 1.3's rtl/ and a source list that points into it
+# $(1) folder: release 1.3's rtl/ with this tree's register crossing, and a
+# source list that points into it
 define release13_sources
 rm -rf $(1)
 mkdir -p $(1)
 git archive $(RELEASE13_COMMIT) rtl/ | tar -x -C $(1)
+cp rtl/register_crossing.sv $(1)/rtl/register_crossing.sv
 awk 'NF { print "$(1)/" $$1 }' $(1)/rtl/files.f > $(1)/files.f
 endef
 
@@ -477,6 +480,14 @@ model-tests:
 	python3 tests/model/test_model.py
 	python3 tests/cases/gen_vectors.py --check
 
+# Register crossing handshake at real clock periods, under minimum and long resets.
+# CROSSING_OPTIONS passes options to the runner, such as --rtl FILE or --out DIR.
+CROSSING_OPTIONS ?=
+
+.PHONY: crossing-tests
+crossing-tests:
+	CROSSING_SIM='$(CROSSING_SIM)' tests/crossing/run.sh $(CROSSING_OPTIONS)
+
 # The top's pins against release 1.3's: names, directions, layers, edges and order along each edge, so
 # that the chip's routing to the block keeps its order; positions follow the outline.
 PIN_REFERENCE     = tests/cases/belluno_fec_pins_release_1.3.txt
@@ -564,7 +575,7 @@ include mk/handoff.mk
 # ============================================================================
 # Steps run in this order; each failure is counted, and the run goes on so
 # that one report shows every step.
-CI_STEPS = tools model-tests \
+CI_STEPS = tools model-tests crossing-tests \
            bench-$(PARTITION) bench-$(TOP) \
            $(PARTITION)-global_place place-checks equivalence-$(PARTITION)-place \
            $(TOP)-synth early-$(PARTITION) early-$(TOP) \
