@@ -71,6 +71,15 @@ grep -h 'Verdict' $(3)/eqcheck.out
 endef
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Register crossing run, given the source list, the seed and the plusargs as
+# arguments. Every flop of the harness starts from a random two-state value
+# drawn from the seed.
+CROSSING_SIM      = nice -n 10 poppy sim --timescale 1ns/1ps --threads 1 -f "$$1" --top register_crossing_tb \
+                    --two-state=random:$$2 --two-state-module register_crossing_harness --seed $$2 +seed=$$2 "$${@:3}"
+
+# ----------------------------------------------------------------------------
 # Tool check
 # ----------------------------------------------------------------------------
 define tool_check
