@@ -207,9 +207,13 @@ at any time. Each is synchronized once in the spine and reaches every
 partition as a registered synchronous reset, so the spine and the four
 partitions leave reset in the same cycle. Each must stay low for its minimum
 length: 16 ``clk`` cycles and 8 ``ring_clk`` cycles. Either may be applied
-alone. Release ``ring_rst_n`` first at power-up, so that the configuration is
-in place before marker search starts, or program ``AM_INTERVAL`` afterwards,
-which makes every slot search again. The constraints bound each reset pin to
+alone. When both are low, at power-up in particular, release ``ring_rst_n``
+first and ``rst_n`` at least 8 ``ring_clk`` cycles later, so that the
+crossings' shadows take the ring registers' values and never their undefined
+power-up contents. Registers written at least 16 ``ring_clk`` cycles before
+``rst_n`` rises are in place when marker search starts. A later write of a new
+``AM_INTERVAL`` makes every slot search again, and a write of the value
+already held changes nothing. The constraints bound each reset pin to
 its synchronizer by one period of its clock and give it no hold check.
 
 6 Test
@@ -237,9 +241,11 @@ nominal 941 ps (1.0625 GHz), at which every target of the specification
 holds. Its deskew buffer covers 3188 bits a PCS lane, 120 ns of skew between
 PCS lanes at the nominal rate and 109 ns at the grade's, so the grade is for
 links with at most 109 ns of skew (Belluno-FEC specification, sections 15.1
-and 16.1). A larger skew is refused and sets ``STATUS.skew_refused``. The
-marker interval must be at least 10 pairs, and the block refuses a shorter
-``AM_INTERVAL`` (section 16.1 of the specification). Its ``ID`` reads 0xFEC4.
+and 16.1). A larger skew is refused up to a bound that depends on
+``AM_INTERVAL`` and lies far above any link's skew at the reset value
+(Belluno-FEC specification, section 5.1). The marker interval must be at
+least 10 pairs, and the block refuses a shorter ``AM_INTERVAL`` (section 16.1
+of the specification). Its ``ID`` reads 0xFEC4.
 Latency is 15 cycles at either rate, 14.1 ns at 941 ps and 12.8 ns at
 855.6 ps. The line input and host output budgets, 425 ps and 380 ps, are the
 same at both rates.
@@ -252,11 +258,11 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 
 Inside the block the clock budget gives the top 170 ps from the ``clk`` pin
 to each partition's clock pin and the partition 230 ps from there to its
-registers. In release run rel16 the partitions' clock pins were reached by
-155.8 to 156.8 ps at SS, against 170 ps, and their registers 219.2 to
-219.3 ps after that, against 230 ps. The block's insertion delay was
-405.0 ps at SS and 248.0 ps at FF (Belluno-FEC partition constraints,
-section 5, and the clock report).
+registers. In release run rel16 the partitions' clock pins were reached in
+128.3 to 149.8 ps at SS, against 170 ps, and their registers 219.2 ps after
+that on average, against 230 ps. The block's insertion delay was 398.0 ps at
+SS and 244.9 ps at FF (Belluno-FEC partition constraints, section 5, and the
+clock report).
 
 8 Power
 -------

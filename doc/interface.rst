@@ -146,10 +146,12 @@ grid. The word sent in cycle q of a superframe (see the specification, section
 
 ``tx_valid`` rises on all four lanes together, on the first word of the first
 superframe after alignment, and falls on all four lanes together when
-alignment is lost. Words that are inside the block when alignment is lost
-are not sent. While ``tx_valid`` is low, ``tx_data`` is all zeros (idle).
-Bits of a codeword that the block found in error leave with the codeword's
-parity symbols inverted. No other bit is changed.
+alignment is lost. After a loss of alignment other than a main reset it falls
+within 12 cycles of the ``rx_data`` word that ends alignment. Words that are
+inside the block when alignment is lost are not sent. While ``tx_valid`` is
+low, ``tx_data`` is all zeros (idle). Bits of a codeword that the block found
+in error leave with the codeword's parity symbols inverted. No other bit is
+changed.
 
 Release 1.1 adds forced poison. While ``CONTROL.poison_all`` is set, every
 codeword leaves with its parity symbols inverted, found in error or not. The
@@ -259,12 +261,12 @@ registers read a snapshot of ``clk``-domain state.
      - ``STATUS``
      - RO
      - 0x0000
-     - Bit 0 ``all_locked``, bit 1 ``lanes_unique``, bit 2 ``aligned``, bit 3 ``skew_refused``, bit 4 ``config_valid``
+     - Bit 0 ``all_locked``, bit 1 ``lanes_unique``, bit 2 ``aligned``, bit 3 ``skew_refused``, bit 4 ``config_valid``. Other bits read 0.
    * - 0x04
      - ``SKEW``
      - RO
      - 0x0000
-     - Bits 11:0: skew in bits measured at the last complete alignment attempt. Other bits read 0.
+     - Bits 11:0: spread of arrivals in bits in the last window in which all 16 slots arrived. Other bits read 0.
    * - 0x05
      - ``POISON_COUNT``
      - RW1C
@@ -285,10 +287,20 @@ A write to ``CONTROL`` sets both bits from write data bits 0 and 1. In release
 1.0, bit 1 reads 0 and a write to it has no effect.
 
 The reset value of ``AM_INTERVAL`` is 4096 pairs, the interval of IEEE 802.3
-Clause 119 (one marker group every 8192 codewords). ``STATUS.skew_refused`` is
-set when an alignment attempt measured more than 3188 bits of skew, and is
-cleared when alignment is reached. The deep-deskew part of releases 1.4 and
-1.5, a separate release line, reads ``ID`` 0xFEC8 and has bounds of its own.
+Clause 119 (one marker group every 8192 codewords). The deep-deskew part of
+releases 1.4 and 1.5, a separate release line, reads ``ID`` 0xFEC8 and has
+bounds of its own.
+
+``STATUS.aligned`` is set when an alignment attempt succeeds and cleared when
+alignment ends. ``STATUS.skew_refused`` is set when an attempt is refused for
+its skew, which includes a slot missing from any window but the first after
+arming (specification, section 5.1). It is cleared when an attempt succeeds,
+not when the slots are armed.
+
+Only codeword pairs sent with ``tx_valid`` high are checked and counted, so
+``POISON_COUNT`` and ``CODEWORD_COUNT`` leave out the five pairs of the
+superframe at which the block aligns and a pair cut short by a loss of
+alignment.
 
 3.4 Partition registers (nodes 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +321,7 @@ partition's receive lane.
      - ``LOCK``
      - RO
      - 0x0000
-     - Bit s: slot s is locked
+     - Bit s: slot s is locked. Other bits read 0.
    * - 0x01
      - ``LANE_NUMBERS``
      - RO
@@ -324,23 +336,31 @@ partition's receive lane.
 3.5 Meeting requests
 ~~~~~~~~~~~~~~~~~~~~
 
-Where two requests meet on one register, the outcome is as follows.
+The timing of register requests, and the outcome where two of them meet, are
+as follows.
 
+- A counter clear reaches the ``clk`` domain within 16 ``ring_clk`` cycles
+  after its node performs the write.
 - A clear of a counter and an increment that reach the counter in the same
-  ``clk`` cycle leave it at the increment (1, or 2 for ``CODEWORD_COUNT``):
-  the events are counted after the clear.
+  ``clk`` cycle leave it at the events of that cycle, which are counted after
+  the clear.
+- A write of the value that ``AM_INTERVAL`` already holds is no change.
+- A change of ``AM_INTERVAL`` reaches the ``clk`` domain within 16
+  ``ring_clk`` cycles. Every slot then returns to search at once, and each
+  slot that was locked counts one loss of lock.
+- A counter clear and a change of ``AM_INTERVAL`` performed by different
+  nodes reach ``clk`` in either order, so a partition's ``LOCK_LOSS_COUNT``
+  may or may not keep the losses of lock that the change causes.
 - Two writes to ``AM_INTERVAL`` or ``CONTROL`` less than one handshake apart
   both take effect in the ``ring_clk`` domain. The ``clk`` domain may see only
   the last, and never sees a value that was not written.
 - A read returns the last snapshot of the ``clk`` domain, taken at most 24
   ``ring_clk`` cycles before the read.
-- A change of ``AM_INTERVAL`` reaches the ``clk`` domain within 16
-  ``ring_clk`` cycles. Every slot then returns to search at once, and each
-  slot that was locked counts one loss of lock.
 - Release 1.1: a change of ``CONTROL`` reaches the ``clk`` domain within 16
   ``ring_clk`` cycles after the spine performs the write, and both bits of
   one write arrive together. A ``CONTROL`` write and an ``AM_INTERVAL`` write
-  or counter clear carried by one handshake reach ``clk`` at the same edge.
+  or a clear of a spine counter carried by one handshake reach ``clk`` at the
+  same edge.
 - Release 1.1: a change of ``poison_all`` that meets a codeword pair's
   decision applies to the whole pair or not at all. A pair decided in the
   cycle that starts at the load edge or later uses the new value
@@ -360,11 +380,15 @@ in the spine, and held by the logic for the minimum length below.
      - Minimum low time
      - Effect when applied alone
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles, and when both resets are low, until 8 ``ring_clk``
+       cycles after ``ring_rst_n`` rises
      - Lock and alignment are dropped, ``tx_valid`` falls within 4 cycles and
-       idle words are sent. Counters clear. Ring registers keep their values.
-       When the reset ends, every node copies its ``ring_clk`` registers to
-       the ``clk`` domain before the marker search starts. Release 1.1: the
+       idle words are sent. Counters clear. Ring registers keep their values,
+       and the handshakes go on, so a read during the reset returns a
+       snapshot taken during it. In the first cycle after the reset, every
+       node's shadows take the configuration of its last handshake, which
+       holds each write performed at least 16 ``ring_clk`` cycles before
+       ``rst_n`` rose, and the marker search starts. Release 1.1: the
        ``clk`` copy of ``poison_all`` is 0 during the reset, and no codeword
        is decided before the copy, so forced poison resumes with the first
        codeword after realignment.

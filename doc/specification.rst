@@ -19,8 +19,8 @@ The stream carries codeword pairs spread over 16 PCS lanes, which arrive bit
 interleaved four to a physical lane, in unknown order and with up to 120 ns of
 skew between PCS lanes (109 ns at the speed grade's rate, section 15.1). The
 block finds each PCS lane by its alignment marker, removes the skew, puts the
-lanes in logical order and sends them on. On the way it computes N syndromes
-of each codeword (N = ``NUM_SYNDROMES``, 20 to 30). A codeword with any
+lanes in logical order and sends them on. On the way it computes N = 30
+syndromes of each codeword (``NUM_SYNDROMES``). A codeword with any
 nonzero syndrome leaves with all its parity symbols inverted, so that the host
 decoder rejects it. Release 1.1 adds a forced poison, which inverts the parity
 of every codeword while it is set (section 13).
@@ -51,7 +51,7 @@ which Clause 119 uses.
    * - Symbol order
      - symbol i (i = 0 to 543) is the coefficient of x^(543-i); symbol 0 is sent first
    * - Syndromes checked
-     - S_j = c(alpha^j) for j = 0 to N-1
+     - S_j = c(alpha^j) for j = 0 to N-1, where N = 30
 
 Any nonzero error pattern of at most N symbols gives a nonzero syndrome,
 because the N checked roots are consecutive.
@@ -100,11 +100,12 @@ alignment marker groups, whose bit patterns are not used.
    * - 36 to 39
      - complement of the PCS lane number
 
-``AM_INTERVAL`` is at least 10 pairs (6800 bits). For the marker instance of
-every lane to be known, one marker period must exceed the skew limit plus the
-alignment window of section 5.1, 3188 + 25 x 136 = 6588 bits. Otherwise a
-window that a late group of lanes opens can also hold the early group's next
-instance.
+``AM_INTERVAL`` is at least 10 pairs (6800 bits). For the lanes of a link
+within the skew limit to align on one marker instance, one marker period must
+exceed the skew limit plus the alignment window of section 5.1,
+3188 + 25 x 136 = 6588 bits. Otherwise a window that a late group of lanes
+opens can also hold the early group's next instance. Section 5.1 gives which
+larger skews are refused.
 
 2.4 Superframe
 ~~~~~~~~~~~~~~
@@ -191,9 +192,10 @@ bits. The slot locks when the marker is found again at the expected place,
 ``AM_INTERVAL`` x 680 bits later, with the same lane number. A locked slot
 loses lock when the marker is missing, or carries another lane number, at
 three expected places in a row. A find that fails at its first expected place
-returns the slot to search. Lock is also lost while ``rx_valid`` is low, in
-main reset and while ``config_valid`` is low. The search registers are clock
-gated while the slot is locked.
+returns the slot to search. A marker that begins less than three lane words
+after a failed expected place may or may not be found. Lock is also lost while
+``rx_valid`` is low, in main reset and while ``config_valid`` is low. The
+search registers are clock gated while the slot is locked.
 
 5 Deskew
 --------
@@ -203,18 +205,29 @@ gated while the slot is locked.
 
 ``deskew_control`` aligns when all 16 slots are locked and their lane numbers
 form a permutation of 0 to 15. It then arms every slot, and each slot writes
-from the next marker word on, word 0 at SRAM address 0. The first marker word
-seen on any slot opens a window of 136 cycles. A slot's arrival is taken in
-bits, as 25 times its marker cycle plus its offset. At the window's end the
-attempt is refused when a slot is missing or when the latest and earliest
-arrivals differ by more than 3188 bits, and the next marker word opens a new
-window. A missing slot in the first window after arming means that the
-attempt started inside a marker instance, and the next instance succeeds. A
-skew above 3188 bits (120.0 ns is 3187.5 bits) is refused at every attempt and
-sets ``STATUS.skew_refused``, as does a missing slot in any later window. Skew
-is never wrapped. Until reading starts, each slot sets its word grid again at
-every expected marker, because later markers are off the 50-bit grid when
-``AM_INTERVAL`` is not a multiple of five.
+from the next marker word on, word 0 at SRAM address 0. A locked slot's
+marker word is the word at its expected place, whether or not the marker is
+found there. The first marker word seen on any slot opens a window of 136
+cycles. A slot's arrival is taken in bits, as 25 times its marker cycle plus
+its offset. At the window's end the attempt is refused when a slot is missing
+or when the latest and earliest arrivals differ by more than 3188 bits
+(120.0 ns is 3187.5 bits), and the next marker word opens a new window. A
+missing slot in the first window after arming means that the attempt started
+inside a marker instance, and the next instance succeeds. A slot missing from
+a later window lies more than a window behind, and that attempt is refused
+for its skew, as a spread above 3188 bits is. Until reading starts, each slot
+sets its word grid again at every expected marker, because later markers are
+off the 50-bit grid when ``AM_INTERVAL`` is not a multiple of five.
+
+Markers carry no instance number and repeat every ``AM_INTERVAL`` x 680 bits,
+so arrivals are known only modulo that period, and a skew S cannot be told
+from the period less S. A skew above 3188 bits is refused at every attempt
+when it is less than ``AM_INTERVAL`` x 680 - 3188 bits. That bound is
+3612 bits (136.0 ns at 941 ps) at 10 pairs, and at the reset value it lies far
+beyond any real link. A larger skew can align lanes of different marker
+instances. At 10 pairs, for example, six lanes that arrive 4681 to 4781 bits
+after the other ten are aligned 2019 to 2119 bits ahead of the ten's next
+marker instance, and every codeword that spans both groups leaves poisoned.
 
 Once an attempt succeeds, all 16 slots read word w in the same cycle, the
 cycle in which the latest slot's word w is complete in its write register.
@@ -418,7 +431,10 @@ reset in the same cycle. Functional flip-flops use synchronous reset, because
 the scan flip-flops of the library have no asynchronous reset. The minimum
 reset lengths are given in the interface document, section 4, and follow from
 the two synchronizer stages, the registered copy, one clock-gate latch cycle
-and, for ``ring_rst_n``, one handshake (about 6 ``ring_clk`` cycles).
+and, for ``ring_rst_n``, one handshake (about 6 ``ring_clk`` cycles). When
+both resets are low, ``rst_n`` must also outlast the ring side's reset and its
+first handshake, so it rises at least 8 ``ring_clk`` cycles after
+``ring_rst_n``.
 
 With ``test_mode`` at 0, the release of ``rst_n`` takes a fixed number of
 ``clk`` edges, counted in the table below from edge 1, the first rising edge
@@ -441,21 +457,21 @@ A marker that begins in a word sampled before edge 4 is not found. The slots
 therefore find the first marker instance that begins in the word of edge 4
 or later and lock on the next one, and the block aligns on the instance
 after that and sends from the superframe that begins five pairs later. This
-needs the shadows loaded at edge 4, which they are when ``rst_n`` was low for
-at least 32 ``clk`` cycles with ``ring_clk`` running and ``ring_rst_n`` high,
-because every node's handshake request is then waiting when the reset ends.
-After a shorter main reset the search can start up to one handshake later.
+needs the shadows loaded at edge 4. The register crossings run their
+handshakes through a main reset, and in the cycle after edge 3 every node's
+shadows take the configuration that its last handshake brought. The condition
+therefore holds after every main reset of the minimum length, at every
+``ring_clk`` period allowed, when ``ring_rst_n`` has been high for at least
+8 ``ring_clk`` cycles as ``rst_n`` rises. The shadows then hold every write
+that a node performed at least 16 ``ring_clk`` cycles before ``rst_n`` rose.
 
-The five register crossings leave reset in the same cycles and then run their
-handshakes in step, so writes that two nodes perform in the same ``ring_clk``
-cycle reach the ``clk`` domain in the same ``clk`` cycle. While the ring does
-not stall, a node passes each word on two ``ring_clk`` cycles after it takes
-it, and performs a write two cycles after it takes the message's data word.
-The spine therefore performs a write two cycles after the data word is taken
-on ``ring_in``, and partition p 2p + 4 cycles after. A clear of
-``LOCK_LOSS_COUNT`` that a partition performs in the same cycle as the spine
-performs a change of ``AM_INTERVAL`` is applied before the losses of lock that
-the change causes, and these are counted.
+Each node's register crossing has synchronizers of its own in both clock
+domains, so one node's handshake can fall a ``ring_clk`` cycle or more behind
+another's (interface, section 3.5). While the ring does not stall, a node
+passes each word on two ``ring_clk`` cycles after it takes it, and performs a
+write two cycles after it takes the message's data word. The spine therefore
+performs a write two cycles after the data word is taken on ``ring_in``, and
+partition p 2p + 4 cycles after.
 
 Clock gates are ``ICGx*_ASAP7_75t_R`` behind ``clock_gate``, with their test
 enable on ``scan_en``. They gate the marker search registers while locked, the
@@ -657,9 +673,10 @@ began can still complete during the reset, and it loads the values that the
 bank held before the reset.
 
 A main reset returns the ``clk`` shadow of ``poison_all`` to 0 and leaves the
-ring register as it is. Marker search starts only when ``config_valid`` is set,
-after every node has copied its ``ring_clk`` registers to ``clk``, and no
-codeword is decided before the block has realigned. No codeword is therefore
+ring register as it is. The handshakes go on during the reset, and in the
+first cycle after it every node's shadows take the values that its last
+handshake brought and ``config_valid`` is set. Marker search starts only then,
+and no codeword is decided before the block has realigned. No codeword is therefore
 decided with the reset value, and forced poisoning resumes with the first
 codeword decided after realignment.
 
@@ -795,9 +812,10 @@ cycles (12.8 ns at the grade's clock) and throughput 400 bits a cycle.
 
 The deskew buffer covers 3188 bits a PCS lane (section 5.2), which is
 120.0 ns at 941 ps and 109.1 ns at 855.6 ps. The grade is therefore for links
-with at most 109 ns of skew between PCS lanes. A larger skew is refused, as
-at the nominal rate, and sets ``STATUS.skew_refused``. Covering 120 ns at the
-grade needs a deeper memory and a taller partition than this outline holds.
+with at most 109 ns of skew between PCS lanes. A larger skew is refused up to
+the bound of section 5.1, which at 10 pairs is 3612 bits, or 123.6 ns at
+855.6 ps. Covering 120 ns at the grade needs a deeper memory and a taller
+partition than this outline holds.
 
 15.2 Changes for the shorter cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
