@@ -35,6 +35,21 @@ foreach sram $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Register gates
+# ----------------------------------------------------------------------------
+
+# The registers behind the RTL's ICGx1 gates were the partition's latest sinks after routing, about
+# 30 ps after the free ones, because the gate drives its leaf buffer slowly. A stronger gate shortens
+# those branches, which the top's tree balances the spine against.
+set register_gate_cell [[ord::get_db] findMaster $register_gate_master]
+set register_gates 0
+foreach inst [instances_of_master ICGx1_ASAP7_75t_R] {
+    $inst swapMaster $register_gate_cell
+    incr register_gates
+}
+puts "register gates sized up to $register_gate_master: $register_gates"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 

@@ -160,6 +160,7 @@ set sram_clock_pin_names   {rclk wclk}
 # The SRAM port gates drive a 25 fF clock pin each, which the RTL's ICGx1 does slowly.
 set sram_gate_master       ICGx4_ASAP7_75t_R
 set sram_clock_port        clk
+set register_gate_master   ICGx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Spare cells

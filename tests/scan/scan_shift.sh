@@ -48,6 +48,7 @@ sources=(
     "$cell_models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
     tests/scan/scan_cells.sv
     rtl/sim/ICGx1_ASAP7_75t_R.sv
+    rtl/sim/ICGx2_ASAP7_75t_R.sv
     rtl/sim/ICGx4_ASAP7_75t_R.sv
     rtl/sim/fakeregfile_64x64.sv
     tests/scan/scan_bench.sv
