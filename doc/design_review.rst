@@ -35,6 +35,11 @@ findings that its runs raised follow them.
    * - 89
      - Release 1.6 plan, the 64-word part under the partition contract
      - specification, section 16
+   * - 99
+     - Release 1.7 register crossing, resets and the statements at the ports
+       and registers
+     - specification, sections 5.1, 10 and 13.3; interface, sections 3.3 to
+       4; integration notes, section 5
 
 Each finding keeps the failing case, its severity, the fix now in the
 Belluno-FEC specification or the layout flow (or the reason for none), and the
@@ -1071,3 +1076,87 @@ The findings are listed in the order in which they were raised.
      - The top's setup margin is 30 ps; its cells drew 11.93 mW on the same
        partition with every budget met (run tc3, ``runs/c16.rst``, section 4).
      - The top's power goals in run rel16.
+   * - 99
+     - A main reset cleared the ``clk`` half of every register crossing's
+       handshake and held acknowledge low, so the ring side waited with its
+       request up. ``AM_INTERVAL`` written 60 cycles into a long main reset
+       reached the shadows only with the handshake after the release: the
+       slots searched with the old interval and ``tx_valid`` rose one marker
+       period late (544 cycles at 20 pairs; 272 after the power-up order of
+       the integration notes).
+     - serious
+     - The handshake runs through a main reset, every captured request is
+       also copied into a register without reset, and the shadows take that
+       copy in the first cycle after the reset, with the update pulse.
+     - Bench ``+test=reset_release`` (the write in a reset and the power-up
+       order, alignment instance checked); the crossing testbench's copy
+       case (``make crossing-tests``, writes 16 ``ring_clk`` cycles before
+       the release in place).
+   * - 100
+     - Reads 60 ``ring_clk`` cycles into a main reset returned the state from
+       before it (``STATUS`` 0x0017, the counters and ``LOCK`` 0x000F),
+       because no snapshot is taken while the handshake waits.
+     - serious
+     - As row 99: snapshots go on during the reset.
+     - Bench ``+test=resets`` (reads 24 and 60 ``ring_clk`` cycles into a
+       reset); the crossing testbench's refresh case (at most 24
+       ``ring_clk`` cycles between snapshots during a reset).
+   * - 101
+     - A main reset of the minimum length withdrew acknowledge for 16 to 19
+       ``clk`` cycles, which can fall between two samples of the ring side's
+       synchronizer at a 10 ns ``ring_clk``. The ``clk`` side captured the
+       same request again and reloaded ``status_held`` while the ring side
+       took its snapshot on the first acknowledge, so a snapshot edge could
+       fall within one ``clk`` period of a reload, and the snapshot hold bits
+       of two words.
+     - serious
+     - As row 99: no main reset touches acknowledge.
+     - The crossing testbench at real clock periods (1,001 minimum-length
+       resets a run at ``ring_clk`` 4, 8 and 10 ns, five seeds): release
+       1.6's crossing gave 10 to 26 snapshot edges within a ``clk`` period of
+       a reload at 10 ns, the mended one none (closest 25.7 ns).
+   * - 102
+     - Both resets falling together from a state with the request up and
+       ``config_held`` never written: at a 20 ns ``ring_clk`` a 16-cycle main
+       reset ends before the ring side has cleared its request, and the
+       shadows take the unwritten value.
+     - serious
+     - No logic on the ``clk`` side can tell that value from a written one
+       before the ring reset has acted, so when both resets are low
+       ``rst_n`` rises at least 8 ``ring_clk`` cycles after ``ring_rst_n``
+       (interface, section 4; integration notes, section 5).
+     - The crossing testbench from that start state at 4, 10 and 20 ns (no
+       unwritten value); the order broken at 20 ns must fail there, and does.
+   * - 103
+     - The edge-4 condition of specification section 10 rested on a request
+       waiting when the reset ends, which a count of ``clk`` cycles cannot
+       guarantee at a slow ``ring_clk``: at 40 to 60 ns and resets of 64 to
+       100 cycles the block aligned one marker period late.
+     - serious
+     - As row 99: the shadows load from the copy whatever the handshake's
+       phase, so the condition holds after every main reset of the minimum
+       length at every ``ring_clk`` period allowed.
+     - Bench ``+test=reset_release`` at ``ring_clk`` 4, 40, 50 and 60 ns,
+       resets of 1 to 2 ``ring_clk`` cycles and of 16 ``clk`` cycles.
+   * - 104
+     - In the first layout of the mended crossing (run x0) the partition's
+       registers behind its ICGx1 gates came about 30 ps after its free
+       registers, and the top's tree, which balances the spine against the
+       partition's latest path, clocked the spine 31.2 ps after the
+       partitions (limit 20 ps), with late against early skew 102.5 ps
+       (limit 100 ps) and four receive pins under their 45 ps minimum.
+     - minor
+     - The partition's clock step sizes its 42 register clock gates up to
+       ICGx2.
+     - Clock report and boundary report of run x1 and of the release run.
+   * - 105
+     - The documents said that a skew above the limit is always refused,
+       that the five crossings run in step, and that a clear meeting an
+       increment leaves 1 (or 2). Markers carry no instance number, so a
+       skew of at least ``AM_INTERVAL`` x 680 - 3188 bits can align lanes of
+       different instances, each node's synchronizers take edges on their
+       own, and the counters count up to 2 or 4 events a cycle.
+     - minor
+     - Specification, sections 5.1 and 10, and interface, section 3.5, give
+       what the design does.
+     - Reading of the RTL; no test.

@@ -841,19 +841,21 @@ for hold. The partition thus no longer pads every receive bit for hold, which
 cost the north row's lanes about 180 ps at SS (Belluno-FEC partition
 constraints, section 4).
 
-16 The 64-word part (release 1.6)
----------------------------------
+16 The 64-word part (releases 1.6 and 1.7)
+------------------------------------------
 
-Release 1.6 is the 64-word part of releases 1.0 to 1.3, which the chip
-carries in its 16 instances. Its RTL is release 1.3's, and both levels'
-synthesized netlists are proved equal to release 1.3's RTL by equivalence
-(``make eq-release13``). Function, pins and their order, outline, floorplan,
-pipeline, latency (15 cycles), throughput and targets are those of release
-1.3. The timing targets apply at the grade's 855.6 ps, and figures at the
-nominal 941 ps are recorded beside them. The deep-deskew part of releases
-1.4 and 1.5 (``lane_partition_deep`` and ``belluno_fec_deep``, 240 ns of skew
-at 1.0625 GHz) is a separate release line, built and specified from the
-commit of release 1.5.
+Releases 1.6 and 1.7 are the 64-word part of releases 1.0 to 1.3, which the
+chip carries in its 16 instances. Their RTL is release 1.3's but for the
+register crossing of release 1.7, whose handshake runs through a main reset
+(sections 10 and 13.3). Both levels' synthesized netlists are proved equal to
+release 1.3's RTL with that unit in place of its own (``make eq-release13``).
+Function, pins and their order, outline, floorplan, pipeline, latency (15
+cycles), throughput and targets are those of release 1.3. The timing targets
+apply at the grade's 855.6 ps, and figures at the nominal 941 ps are
+recorded beside them. The deep-deskew part of releases 1.4 and 1.5
+(``lane_partition_deep`` and ``belluno_fec_deep``, 240 ns of skew at
+1.0625 GHz) is a separate release line, built and specified from the commit
+of release 1.5.
 
 16.1 Stated bounds
 ~~~~~~~~~~~~~~~~~~

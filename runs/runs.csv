@@ -117,3 +117,6 @@ rel16,2026-12-26,4e92985,lane_partition,release sign-off PASS at 855.6 ps,+10.9,
 rel16,2026-12-26,4e92985,belluno_fec,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +44.5 / +8.1",+65.6,0,+14.4,0,0,2875.2,23348,11.93 / 9.75 own cells; block 163.97 / 105.37,8.65,rel16.rst
 drc8,2026-12-27,4e92985,lane_partition,"sign-off drc draws seeds 1-26, 31-36 on rel16 (18 of 21 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.72,rel16.rst
 drc8,2026-12-27,4e92985,belluno_fec,"sign-off drc draws seeds 1-7 on rel16 (96 of 136 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,8.65,rel16.rst
+x0,2026-12-27,3f93baa (tree),both levels,"final, views, GDS of the mended crossing; flat +22.7 / +3.3; clock report 2 misses (spine +31.2 ps, late against early 102.5 ps); boundary report 9 misses",,,,0,0,3214.4 / 3448.0,27294 / 37677,,11.61 (both),x.rst
+x1b,2026-12-27,3f93baa (tree),belluno_fec,"tree step with a BUFx2 pin buffer: pins 177.7 ps against 170; stopped",,,,,,,,,,x.rst
+x1,2026-12-27,e7fe581,both levels,"final, views, GDS; register gates ICGx2; flat +31.1 / +8.1; clock report PASS (spine -14.3 ps); boundary report PASS",,,,0,0,3222.7 / 3004.8,27226 / 30764,,10.95 (both),x.rst
