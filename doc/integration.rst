@@ -5,11 +5,11 @@ Belluno-FEC is delivered as one hardened block, ``belluno_fec``, which holds
 its four partitions (``lane_partition``) and the spine. The chip carries 16
 instances, one for each direction of each port. These notes give what chip
 integration needs beside the ports and registers of the Belluno-FEC
-interface document. This is release 1.6, the 64-word part of releases 1.0 to
+interface document. This is release 1.7, the 64-word part of releases 1.0 to
 1.3, which covers 120 ns of skew between PCS lanes (section 7). Sizes and pin
 positions are read from the committed abstracts in ``views/``, which release
-run rel16 made. Both LEF files are byte for byte release 1.3's. Section 10
-gives what differs from releases 1.0 to 1.5.
+run rel17 made. Both LEF files are byte for byte release 1.3's. Section 10
+gives what differs from releases 1.0 to 1.6.
 
 1 Hand-off views
 ----------------
@@ -234,7 +234,7 @@ of its input.
 7 Clocks and timing
 -------------------
 
-``clk`` must come from the same source as the SerDes lane words. Release 1.6
+``clk`` must come from the same source as the SerDes lane words. Release 1.7
 is closed at 855.6 ps (1.16875 GHz), the speed grade of release 1.3
 (Belluno-FEC specification, section 15), and its layout also serves the
 nominal 941 ps (1.0625 GHz), at which every target of the specification
@@ -258,19 +258,19 @@ the latency that the timing views assume. ``ring_clk`` is asynchronous to
 
 Inside the block the clock budget gives the top 170 ps from the ``clk`` pin
 to each partition's clock pin and the partition 230 ps from there to its
-registers. In release run rel16 the partitions' clock pins were reached in
-128.3 to 149.8 ps at SS, against 170 ps, and their registers 219.2 ps after
-that on average, against 230 ps. The block's insertion delay was 398.0 ps at
-SS and 244.9 ps at FF (Belluno-FEC partition constraints, section 5, and the
+registers. In release run rel17 the partitions' clock pins were reached in
+118.5 to 138.1 ps at SS, against 170 ps, and their registers 181.1 ps after
+that on average, against 230 ps. The block's insertion delay was 345.9 ps at
+SS and 213.0 ps at FF (Belluno-FEC partition constraints, section 5, and the
 clock report).
 
 8 Power
 -------
 
-The block draws 163.97 mW at TT on the bench's sustained workload at
-855.6 ps, over its steady traffic (152.21 mW at 941 ps), of which each
-partition takes 38.01 mW and the spine's own cells 11.93 mW (release run
-rel16; the README gives the whole-run figures). Each of the 16 SRAMs, one
+The block draws 163.94 mW at TT on the bench's sustained workload at
+855.6 ps, over its steady traffic (152.19 mW at 941 ps), of which each
+partition takes 38.07 mW and the spine's own cells 11.67 mW (release run
+rel17; the README gives the whole-run figures). Each of the 16 SRAMs, one
 ``fakeregfile_64x64`` (64 words of 64 bits,
 8.36 x 28.0 um) for each PCS lane, counts in the block's power with its
 Liberty's typical-only figure, an energy on every edge of each clock pin,
@@ -324,7 +324,7 @@ evenly. The groups stay fixed through an incremental placement of the logic
 around them, and detailed placement then legalizes them. In a partition the
 groups avoid the SRAMs and their pin channels. At the top, the groups lie in the
 spine, the row channel and the margins, and none lie in the annex, which is
-blocked for placement. The table gives the population of release run rel16,
+blocked for placement. The table gives the population of release run rel17,
 as the final stage's report (``build/LEVEL/reports/spares.txt``) counts it.
 The count follows the placement's blockages, so it moves a little from
 layout to layout (release 1.3 had 31 groups in the partition and 29 at the
@@ -342,12 +342,12 @@ top).
      - Grid pitch
      - Area
    * - ``lane_partition``
-     - 33
-     - 264
-     - 33
-     - 1.02%
-     - 14.2 um
-     - 41.9 um2
+     - 32
+     - 256
+     - 32
+     - 1.01%
+     - 13.9 um
+     - 40.6 um2
    * - ``belluno_fec``
      - 28
      - 224
@@ -375,14 +375,14 @@ on a damaged copy of the partition's final database of commit a53c19c
 (``flow/check/bad_spares.tcl``, one spare flip-flop removed and one NAND2
 input untied): the report read 278 of 279 cells with two faults, and the
 run stopped. The whole sign-off of release runs rel1, rel12, rel13, rel14,
-rel15 and rel16, structure, LVS, electrical limits and equivalence among its
+rel15, rel16 and rel17, structure, LVS, electrical limits and equivalence among its
 checks, passed at both levels with no entry for the spare cells, but for the
 top's drop.
 
 10 Releases
 -----------
 
-Releases 1.0 to 1.3 and release 1.6 share one outline and abstract
+Releases 1.0 to 1.3, 1.6 and 1.7 share one outline and abstract
 (281.124 x 291.870 um, block ``belluno_fec``) and the register map, so each
 drops into the chip's floorplan in the same place. Releases 1.4 and 1.5 are
 the deep-deskew part ``belluno_fec_deep``, 15.66 um taller, with the same
@@ -433,12 +433,17 @@ chip's floorplan with more height.
        40 ps minimum, transmit outputs 580 ps). Its spare cells are all
        free. Built by ``make signoff`` from that commit.
    * - 1.6
+     - 4e92985
+     - The 64-word part again, with release 1.3's RTL, pins and outline, and
+       with partition constraints that the top meets in all four placements,
+       as in release 1.5 (Belluno-FEC specification, section 16). Its spare
+       cells are all free. Built by ``make signoff`` from that commit.
+   * - 1.7
      - this checkout
-     - The 64-word part again, with release 1.3's RTL (proved equal to it by
-       ``make eq-release13``), pins and outline, and with partition
-       constraints that the top meets in all four placements, as in release
-       1.5 (Belluno-FEC specification, section 16). Its spare cells are all
-       free.
+     - Release 1.6 with the register crossings mended, so that a main reset
+       no longer stops their handshake (Belluno-FEC specification, sections
+       10 and 13.3), laid out again. Its RTL is release 1.3's but for the
+       crossing (``make eq-release13``). Its spare cells are all free.
 
 Release 1.2 changes two things that the chip team sees. The clock budget
 gives the top 170 ps to each partition's clock pin and the partition 230 ps
@@ -538,3 +543,13 @@ interval, the ``ID`` value and the width of ``SKEW``. The receive minimum of
 the partition constraints is 45 ps, against 40 ps. Clocks, the other
 partition budgets, budgets at the block's pins, resets, test and the ring
 are release 1.5's.
+
+Against release 1.6, release 1.7 changes how the block behaves across a main
+reset. Reads during the reset return snapshots taken during it, writes made
+at least 16 ``ring_clk`` cycles before ``rst_n`` rises are in place when the
+marker search starts, and the alignment instance of the specification's
+section 10 holds after every main reset of the minimum length at every
+``ring_clk`` period allowed. When both resets are low, ``rst_n`` must rise
+at least 8 ``ring_clk`` cycles after ``ring_rst_n`` (section 5). Pins,
+outline, budgets and view formats are release 1.6's, and the timing views
+are those of the new layout.

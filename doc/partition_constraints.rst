@@ -274,9 +274,9 @@ In that run every group of every copy had positive slack at both corners in
 both modes, and every clock pin was reached within its budget. The top took
 no more than any budget and delivered no less than any minimum, on every
 copy, at SS and FF, in both modes. The closest figures at SS are the
-transmit outputs (572.0 ps of 580 on ``u_part0``), the partial syndromes
-(621.5 ps of 640 on ``u_part1``) and the receive inputs (613.8 ps of 650 on
-``u_part0``); at FF the receive inputs are reached 53.1 ps after the
+receive inputs (617.2 ps of 650 on ``u_part1``), the partial syndromes
+(605.5 ps of 640 on ``u_part0``) and the transmit outputs (533.4 ps of 580
+on ``u_part0``); at FF the receive inputs are reached 54.8 ps after the
 registers against the 45 ps minimum. With release 1.3's budgets and the top
 timed by the views (run tc0) the top took more than four budgets and
 delivered less than two minimums, 24 misses over the four copies. The
@@ -285,4 +285,4 @@ margin than the others, because its ``ring_out_*`` and ``ring_out_ready`` are
 the block's own ring ports, with the top's budget of 2000 ps. The test
 controls are constant in the functional mode and have no timed path. In the
 shift mode every budget is 5500 ps and the top takes at most about
-4,730 ps of the scan inputs' budget.
+4,680 ps of the scan inputs' budget.

@@ -9,7 +9,7 @@ lane words and sends four, and a symbol
 leaves at most 17 cycles after it arrived on the latest lane. The block is
 built in ASAP7 as four identical hardened partitions (``lane_partition``)
 around the spine of the top level (``belluno_fec``). This specification is
-that of release 1.6 (section 16). The ports and registers are given in the
+that of release 1.7 (section 16). The ports and registers are given in the
 Belluno-FEC interface document.
 
 1 Function

@@ -120,3 +120,6 @@ drc8,2026-12-27,4e92985,belluno_fec,"sign-off drc draws seeds 1-7 on rel16 (96 o
 x0,2026-12-27,3f93baa (tree),both levels,"final, views, GDS of the mended crossing; flat +22.7 / +3.3; clock report 2 misses (spine +31.2 ps, late against early 102.5 ps); boundary report 9 misses",,,,0,0,3214.4 / 3448.0,27294 / 37677,,11.61 (both),x.rst
 x1b,2026-12-27,3f93baa (tree),belluno_fec,"tree step with a BUFx2 pin buffer: pins 177.7 ps against 170; stopped",,,,,,,,,,x.rst
 x1,2026-12-27,e7fe581,both levels,"final, views, GDS; register gates ICGx2; flat +31.1 / +8.1; clock report PASS (spine -14.3 ps); boundary report PASS",,,,0,0,3222.7 / 3004.8,27226 / 30764,,10.95 (both),x.rst
+rel17a,2026-12-27,e7fe581,both levels,"release attempt with release 1.6's committed views: partition SIGNOFF FAIL on rebuilt (three Liberty files); stopped in the top's sign-off",,,,,,,,,,rel17.rst
+rel17,2026-12-27,7139568,lane_partition,release sign-off PASS at 855.6 ps,+28.8,0,+6.9,0,0,3169.4,25398,38.07 / 23.90,11.84,rel17.rst
+rel17,2026-12-27,7139568,belluno_fec,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +31.1 / +8.1",+103.0,0,+14.0,0,0,2772.0,22779,11.67 / 9.48 own cells; block 163.94 / 105.09,6.95,rel17.rst
