@@ -975,8 +975,10 @@ The findings are listed in the order in which they were raised.
      - serious
      - The part states its own values as constants of the RTL, a limit of
        3188 bits, a window of 136 cycles, a shortest interval of 10 pairs and
-       ``ID`` 0xFEC4 (specification, section 16.1). The RTL is release 1.3's,
-       and both levels' synthesized netlists are proved equal to it.
+       ``ID`` 0xFEC4 (specification, section 16.1). The RTL is release 1.3's
+       but for the register crossing of release 1.7 (row 99), and both
+       levels' synthesized netlists are proved equal to it with that unit in
+       place of its own.
      - Bench runs ``test=vectors`` (the locked 1.0 set), ``test=skew``
        (3188 bits on every bit phase) and ``test=skew_refused`` (3189 and
        3215 bits refused). ``make eq-release13``, and ``eq-release13-bad``,
