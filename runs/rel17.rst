@@ -213,11 +213,11 @@ windows of interest, and the top's drew 174 of its 870 windows and reached
 25 of its 136.
 
 Further draws ran on rel17's final layouts in its own build folder, each in
-a folder of its own: partition seeds 1 to 16 with ``-j 2``, two at a time
-(8 to 9.5 minutes a draw), and top seeds 1 to 4 with ``-j 3``, two at a time
-(22 to 25 minutes a draw). Every draw passed, with no violation and every
-marker in a rule that stock blocks break too: 11,830 to 13,498 stock markers
-a partition draw and 94,488 to 98,124 a top draw.
+a folder of its own: partition seeds 1 to 26 with ``-j 2``, two at a time
+(8 to 10 minutes a draw), and top seeds 1 to 8 with ``-j 3``, two at a time
+(22 to 26 minutes a draw). Every draw passed, with no violation and every
+marker in a rule that stock blocks break too: 11,741 to 13,498 stock markers
+a partition draw and 94,488 to 103,191 a top draw.
 
 .. list-table:: Draws on rel17 that reached a window of interest (column, row); the other seeds added none.
    :header-rows: 1
@@ -267,6 +267,14 @@ a partition draw and 94,488 to 98,124 a top draw.
      - 12,728
      - (1, 3)
      - 13 of 21
+   * - partition 18
+     - 11,741
+     - (0, 4), (1, 5)
+     - 15 of 21
+   * - partition 23
+     - 13,026
+     - (2, 1)
+     - 16 of 21
    * - top 0 (rel17)
      - 103,191
      - 25 windows
@@ -287,17 +295,29 @@ a partition draw and 94,488 to 98,124 a top draw.
      - 94,488
      - 8 windows
      - 74 of 136
+   * - top 5
+     - 95,723
+     - 10 windows
+     - 84 of 136
+   * - top 6
+     - 100,876
+     - 5 windows
+     - 89 of 136
+   * - top 7
+     - 96,504
+     - 6 windows
+     - 95 of 136
+   * - top 8
+     - 98,388
+     - 2 windows
+     - 97 of 136
 
-No seed reached the partition's windows (0, 2), (0, 4), (0, 6), (1, 4), (1,
-5), (2, 1), (2, 2) and (2, 3), nor 62 of the top's: (0, 1), (0, 14), (0,
-15), (0, 17), (0, 21), (1, 2), (1, 3), (1, 7), (1, 16), (1, 18), (1, 19),
-(1, 20), (1, 21), (1, 22), (2, 1), (2, 2), (2, 3), (2, 4), (2, 6), (2, 7),
-(2, 14), (2, 15), (2, 16), (2, 18), (2, 19), (2, 21), (3, 1), (3, 3), (3,
-5), (3, 6), (3, 7), (3, 18), (3, 19), (3, 22), (6, 15), (12, 15), (13, 14),
-(14, 15), (15, 14), (16, 2), (16, 3), (16, 5), (16, 15), (16, 17), (16, 21),
-(17, 1), (17, 2), (17, 3), (17, 6), (17, 7), (17, 16), (17, 17), (17, 19),
-(17, 21), (17, 22), (18, 2), (18, 5), (18, 7), (18, 15), (18, 17), (18, 18),
-(18, 22).
+No seed reached the partition's windows (0, 2), (0, 6), (1, 4), (2, 2) and
+(2, 3), nor 39 of the top's: (0, 1), (0, 14), (0, 17), (1, 2), (1, 3), (1,
+7), (1, 16), (1, 18), (1, 21), (2, 1), (2, 2), (2, 3), (2, 4), (2, 6), (2,
+7), (2, 14), (2, 15), (2, 16), (2, 18), (2, 21), (3, 5), (3, 6), (3, 7), (3,
+19), (3, 22), (6, 15), (16, 3), (16, 5), (16, 15), (17, 6), (17, 7), (17,
+16), (17, 19), (17, 21), (17, 22), (18, 2), (18, 5), (18, 17), (18, 22).
 
 6 Function and equivalence
 --------------------------
@@ -350,7 +370,7 @@ corners, netlists, SPEF and constraints of both modes into
 
 - ``ir`` stays open on the command's fault (section 4).
 - The view check stays open (9 differences, all pessimistic).
-- Drc windows of interest: 13 of the partition's 21 and 74 of the top's 136
+- Drc windows of interest: 16 of the partition's 21 and 97 of the top's 136
   reached by the draws that ran (section 5).
 - Coverage at the top is given by its uncovered point alone; the command
   printed no percentage for it.

@@ -123,3 +123,5 @@ x1,2026-12-27,e7fe581,both levels,"final, views, GDS; register gates ICGx2; flat
 rel17a,2026-12-27,e7fe581,both levels,"release attempt with release 1.6's committed views: partition SIGNOFF FAIL on rebuilt (three Liberty files); stopped in the top's sign-off",,,,,,,,,,rel17.rst
 rel17,2026-12-27,7139568,lane_partition,release sign-off PASS at 855.6 ps,+28.8,0,+6.9,0,0,3169.4,25398,38.07 / 23.90,11.84,rel17.rst
 rel17,2026-12-27,7139568,belluno_fec,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +31.1 / +8.1",+103.0,0,+14.0,0,0,2772.0,22779,11.67 / 9.48 own cells; block 163.94 / 105.09,6.95,rel17.rst
+drc9,2026-12-27,7139568,lane_partition,"sign-off drc draws seeds 1-26 on rel17 (16 of 21 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.84,rel17.rst
+drc9,2026-12-27,7139568,belluno_fec,"sign-off drc draws seeds 1-8 on rel17 (97 of 136 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,6.95,rel17.rst
