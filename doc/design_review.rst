@@ -1162,3 +1162,23 @@ The findings are listed in the order in which they were raised.
      - Specification, sections 5.1 and 10, and interface, section 3.5, give
        what the design does.
      - Reading of the RTL; no test.
+   * - 106
+     - A relock without a main reset that starts inside a marker instance:
+       the first window after arming misses the slots whose marker passed
+       before the block armed, and an earlier attempt since the last main
+       reset has already succeeded. Section 5.1 of the specification makes
+       that window no refusal. Alignment comes at the same pair whether or
+       not it is taken for one, so only ``STATUS.skew_refused`` can show
+       it, from that window's end until the block aligns on the next
+       instance. Runs ``+test=errors``, ``+test=resets`` and ``+test=ring``
+       also relock inside an instance, but at the seeds tried none of their
+       ``STATUS`` checks falls in that time.
+     - minor
+     - None needed in the design.
+     - Bench ``+test=skew_refused``, its last part: at 20 pairs one lane's
+       four slots lead the other twelve by 2000 bits, one cycle of
+       ``rx_valid`` low on that lane makes them relock, and ``STATUS`` is
+       read back to back until the block aligns again (bit 3 always 0,
+       0x0013 in the reads wholly between the first window's end and the
+       next instance, of which there must be one). A retry flag that is
+       cleared only in main reset fails it.

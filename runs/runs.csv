@@ -125,3 +125,4 @@ rel17,2026-12-27,7139568,lane_partition,release sign-off PASS at 855.6 ps,+28.8,
 rel17,2026-12-27,7139568,belluno_fec,"release sign-off OPEN (ir); own checks pass but view check; boundary report PASS in both modes; flat +31.1 / +8.1",+103.0,0,+14.0,0,0,2772.0,22779,11.67 / 9.48 own cells; block 163.94 / 105.09,6.95,rel17.rst
 drc9,2026-12-27,7139568,lane_partition,"sign-off drc draws seeds 1-26 on rel17 (16 of 21 SRAM windows with seed 0; all PASS)",,,,,0,,,,11.84,rel17.rst
 drc9,2026-12-27,7139568,belluno_fec,"sign-off drc draws seeds 1-8 on rel17 (97 of 136 SRAM and channel windows with seed 0; all PASS)",,,,,0,,,,6.95,rel17.rst
+relock1,2026-12-27,4e35004,belluno_fec,"sign-off lock, design, bench, coverage and mutants only (bench PASS; mutants 28 of 30, 18 of 20)",,,,,,,,,,relock1.rst
